@@ -1,0 +1,17 @@
+// Integrated clock gate, scan enable forces the clock on
+
+module msc_clock_gate (
+  input  clk,
+  input  enable,
+  input  scan_en,
+  output gated_clk
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule
