@@ -8,9 +8,10 @@ module msc_apb_regs (
   input         apb_pclk,
   input         apb_reset,
   input         apb_psel,
-  input         apb_penable,
-  // Byte offsets and unused data bits are ignored
+  // A transfer starts at psel and is answered in the following cycle, the access phase, so
+  // penable is not needed. Byte offsets and unused data bits are ignored.
   /* verilator lint_off UNUSEDSIGNAL */
+  input         apb_penable,
   input         apb_pwrite,
   input  [11:0] apb_paddr,
   input  [31:0] apb_pwdata,
@@ -94,7 +95,7 @@ module msc_apb_regs (
   reg        count_issued;
 
   wire transfer_busy = count_waiting | count_issued;
-  wire transfer_start = apb_psel & ~apb_penable & ~pready_register & ~transfer_busy & ~apb_reset;
+  wire transfer_start = apb_psel & ~pready_register & ~transfer_busy & ~apb_reset;
   wire count_start = transfer_start & ~apb_pwrite & address_counter;
   wire register_write = transfer_start & apb_pwrite & (address_ctrl | address_bias);
 

@@ -1,0 +1,646 @@
+// Request tracker. Every accepted request holds one entry from allocation to its last step, with
+// its set hash and state in flops and its address, ID and opcode in the payload macro. A new
+// request is compared with the youngest live entry of its set and with the request one stage ahead,
+// and waits in its own entry until that one releases. Entries whose next step needs the payload are
+// picked here, one a cycle, the long-waiting ones first.
+
+module msc_tracker #(
+  parameter ENTRIES = 144
+) (
+  input         clk,
+  input         reset,
+  input         scan_en,
+
+  // north register
+  input         s1_valid,
+  input  [1:0]  s1_opcode,
+  input  [34:0] s1_address,
+  input  [9:0]  s1_id,
+  input  [5:0]  s1_line,
+
+  // front stages
+  output        s2_valid,
+  output        s3_valid,
+  output        s4_valid,
+  output [28:0] s3_region,
+  input         s3_predicted_way,
+  input         s3_install_known,
+  input         s3_install_way,
+
+  // first read of the request in allocation
+  output        s4_read_request,
+  output [21:0] s4_unit,
+  output [7:0]  s4_index,
+  input         s4_read_issued,
+  output        s4_new_reader,
+
+  // entry picked for a payload read
+  output reg       grant_valid,
+  output reg [7:0] grant_index,
+  input            grant_cancel,
+  input            payload_taken,
+  input            east_available,
+  input            return_available,
+  input            write_line_available,
+  output reg       hold_reads,
+
+  // entry fields for the payload pipeline
+  input  [7:0]  p1_index,
+  input         payload_read_enable,
+  output [63:0] payload_row,
+  output [3:0]  p1_phase,
+  output [15:0] p1_hash,
+  output        p1_predicted_way,
+  output        p1_way,
+  output        p1_install_known,
+  output        p1_install_way,
+  output        p1_first_dirty,
+  output [3:0]  p1_capture_line,
+  output [5:0]  p1_line,
+
+  // outcome of the payload pipeline
+  input         update_valid,
+  input  [7:0]  update_index,
+  input  [3:0]  update_phase,
+  input         update_way,
+  input         update_first_dirty,
+  input  [3:0]  update_capture_line,
+  input  [5:0]  update_line,
+  input         update_release,
+  input         update_free,
+
+  // fill arrival
+  input  [7:0]  fill_index,
+  output [5:0]  fill_line,
+  input         fill_update_valid,
+  input  [3:0]  fill_update_phase,
+
+  output        wake_valid,
+  output reg [7:0] free_count
+);
+
+  // Entry phases, shared with the sequencer
+  localparam [3:0] PH_BLOCKED      = 4'd0;
+  localparam [3:0] PH_FIRST        = 4'd1;
+  localparam [3:0] PH_WAIT_FIRST   = 4'd2;
+  localparam [3:0] PH_REISSUE      = 4'd3;
+  localparam [3:0] PH_VICTIM_READ  = 4'd5;
+  localparam [3:0] PH_VICTIM_SEND  = 4'd7;
+  localparam [3:0] PH_MISS         = 4'd8;
+  localparam [3:0] PH_FILL_RESPOND = 4'd10;
+  localparam [3:0] PH_INSTALL      = 4'd11;
+  localparam [3:0] PH_WRITE        = 4'd12;
+  localparam [3:0] PH_COMPLETE     = 4'd13;
+
+  localparam [7:0] ENTRY_COUNT = ENTRIES;
+
+  // Entry registers, gathered from the per-entry blocks below
+  wire [ENTRIES-1:0]    entry_valid;
+  wire [ENTRIES-1:0]    entry_live;
+  wire [ENTRIES-1:0]    entry_tail;
+  wire [16*ENTRIES-1:0] entry_hash;
+  wire [ENTRIES-1:0]    entry_predicted_way;
+  wire [ENTRIES-1:0]    entry_install_known;
+  wire [ENTRIES-1:0]    entry_install_way;
+  wire [4*ENTRIES-1:0]  entry_phase;
+  wire [ENTRIES-1:0]    entry_way;
+  wire [ENTRIES-1:0]    entry_first_dirty;
+  wire [4*ENTRIES-1:0]  entry_capture_line;
+  wire [6*ENTRIES-1:0]  entry_line;
+
+  // Set hash, the set is recovered from it and set[20:16]
+  function [15:0] set_hash;
+    input [20:0] set;
+    begin
+      set_hash = set[15:0] ^ {set[20:16], set[20:16], set[20:16], set[16]};
+    end
+  endfunction
+
+  // S2: hash
+  reg        stage2_valid;
+  reg [1:0]  stage2_opcode;
+  reg [34:0] stage2_address;
+  reg [9:0]  stage2_id;
+  reg [5:0]  stage2_line;
+  reg [15:0] stage2_hash;
+  wire       stage2_gated_clk;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= s1_valid;
+    end
+  end
+
+  msc_clock_gate u_stage2_gate (
+    .clk       (clk),
+    .enable    (s1_valid | reset),
+    .scan_en   (scan_en),
+    .gated_clk (stage2_gated_clk)
+  );
+
+  always @(posedge stage2_gated_clk) begin
+    stage2_opcode <= s1_opcode;
+    stage2_address <= s1_address;
+    stage2_id <= s1_id;
+    stage2_line <= s1_line;
+    stage2_hash <= set_hash(s1_address[20:0]);
+  end
+
+  // S3: conflict check and free-entry select
+  reg        stage3_valid;
+  reg [1:0]  stage3_opcode;
+  reg [34:0] stage3_address;
+  reg [9:0]  stage3_id;
+  reg [5:0]  stage3_line;
+  reg [15:0] stage3_hash;
+  wire       stage3_gated_clk;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      stage3_valid <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  msc_clock_gate u_stage3_gate (
+    .clk       (clk),
+    .enable    (stage2_valid | reset),
+    .scan_en   (scan_en),
+    .gated_clk (stage3_gated_clk)
+  );
+
+  always @(posedge stage3_gated_clk) begin
+    stage3_opcode <= stage2_opcode;
+    stage3_address <= stage2_address;
+    stage3_id <= stage2_id;
+    stage3_line <= stage2_line;
+    stage3_hash <= stage2_hash;
+  end
+
+  // S4 registers, declared here for the compare with the request ahead
+  reg                stage4_valid;
+  reg [1:0]          stage4_opcode;
+  reg [34:0]         stage4_address;
+  reg [9:0]          stage4_id;
+  reg [5:0]          stage4_line;
+  reg [15:0]         stage4_hash;
+  reg [7:0]          stage4_index;
+  reg [ENTRIES-1:0]  stage4_match;
+  reg                stage4_match_ahead;
+  reg [7:0]          stage4_index_ahead;
+  reg                stage4_predicted_way;
+  reg                stage4_install_known;
+  reg                stage4_install_way;
+
+  // Reserved opcodes have bit 1 set and take no part in set order
+  wire stage3_ordered = ~stage3_opcode[1];
+  wire stage4_ordered = ~stage4_opcode[1];
+
+  // Youngest live entry of the set, and the request ahead that is not yet allocated
+  wire [ENTRIES-1:0] stage3_match;
+  genvar entry;
+  generate
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_match
+      assign stage3_match[entry] = entry_live[entry] & entry_tail[entry] & (entry_hash[16*entry +: 16] == stage3_hash);
+    end
+  endgenerate
+
+  wire stage3_match_ahead = stage4_valid & stage4_ordered & (stage4_hash == stage3_hash);
+
+  // Free entry, not the one being allocated now
+  wire [ENTRIES-1:0] stage4_onehot;
+  wire [ENTRIES-1:0] entry_available = ~entry_valid & ~stage4_onehot;
+  wire               free_found;
+  wire [7:0]         free_index;
+
+  generate
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_onehot
+      assign stage4_onehot[entry] = stage4_valid & (stage4_index == entry);
+    end
+  endgenerate
+
+  msc_find_first #(
+    .WIDTH       (ENTRIES),
+    .INDEX_WIDTH (8)
+  ) u_free_select (
+    .request (entry_available),
+    .found   (free_found),
+    .index   (free_index)
+  );
+
+  // S4: allocate
+  wire stage4_gated_clk;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      stage4_valid <= 1'b0;
+    end else begin
+      stage4_valid <= stage3_valid;
+    end
+  end
+
+  msc_clock_gate u_stage4_gate (
+    .clk       (clk),
+    .enable    (stage3_valid | reset),
+    .scan_en   (scan_en),
+    .gated_clk (stage4_gated_clk)
+  );
+
+  always @(posedge stage4_gated_clk) begin
+    stage4_opcode <= stage3_opcode;
+    stage4_address <= stage3_address;
+    stage4_id <= stage3_id;
+    stage4_line <= stage3_line;
+    stage4_hash <= stage3_hash;
+    stage4_index <= free_index;
+    stage4_match <= stage3_match & {ENTRIES{stage3_ordered}};
+    stage4_match_ahead <= stage3_match_ahead & stage3_ordered;
+    stage4_index_ahead <= stage4_index;
+    stage4_predicted_way <= s3_predicted_way;
+    stage4_install_known <= s3_install_known;
+    stage4_install_way <= s3_install_way;
+  end
+
+  // Entry the new request waits on
+  wire               release_valid = update_valid & update_release;
+  wire [ENTRIES-1:0] release_onehot;
+  wire [ENTRIES-1:0] stage4_live_match = stage4_match & entry_live;
+  wire               stage4_blocked = stage4_match_ahead | (|stage4_live_match);
+  reg  [7:0]         live_match_index;
+  integer            bit_index;
+
+  always @(*) begin
+    live_match_index = 8'd0;
+    for (bit_index = 0; bit_index < ENTRIES; bit_index = bit_index + 1) begin
+      live_match_index = live_match_index | ({8{stage4_live_match[bit_index]}} & bit_index[7:0]);
+    end
+  end
+
+  wire [7:0] stage4_wait_on = stage4_match_ahead ? stage4_index_ahead : live_match_index;
+
+  // An entry that releases in this very cycle wakes no one, so its waiter starts as a reader.
+  // Its first read is not issued here, to keep the release off the command path.
+  wire stage4_released = release_valid & (update_index == stage4_wait_on);
+
+  wire stage4_alloc = stage4_valid;
+  reg [3:0] stage4_phase;
+
+  always @(*) begin
+    if (~stage4_ordered) begin
+      stage4_phase = PH_COMPLETE;
+    end else if (stage4_blocked & stage4_released) begin
+      stage4_phase = PH_FIRST;
+    end else if (stage4_blocked) begin
+      stage4_phase = PH_BLOCKED;
+    end else if (s4_read_issued) begin
+      stage4_phase = PH_WAIT_FIRST;
+    end else begin
+      stage4_phase = PH_FIRST;
+    end
+  end
+
+  assign s2_valid = stage2_valid;
+  assign s3_valid = stage3_valid;
+  assign s4_valid = stage4_valid;
+  assign s3_region = stage3_address[34:6];
+  assign s4_read_request = stage4_valid & stage4_ordered & ~stage4_blocked;
+  assign s4_unit = {stage4_address[20:0], stage4_predicted_way};
+  assign s4_index = stage4_index;
+  assign s4_new_reader = stage4_valid & (~stage4_ordered | (stage4_blocked ? stage4_released : ~s4_read_issued));
+
+  // Payload macro, two entries a row
+  wire [31:0] payload_word = {1'b0, stage4_opcode, stage4_id, stage4_address[34:21], stage4_address[20:16]};
+
+  msc_sram_128x64 u_payload (
+    .clk           (clk),
+    .read_enable   (payload_read_enable),
+    .read_address  (p1_index[7:1]),
+    .read_data     (payload_row),
+    .write_enable  (stage4_alloc),
+    .write_address (stage4_index[7:1]),
+    .write_data    ({payload_word, payload_word}),
+    .write_mask    ({{32{stage4_index[0]}}, {32{~stage4_index[0]}}})
+  );
+
+  // Wake-up
+
+  generate
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_release
+      assign release_onehot[entry] = release_valid & (update_index == entry);
+    end
+  endgenerate
+
+  // Epoch tick for the wait age, every 16 cycles. A reader that has seen ten ticks has waited
+  // 145 to 160 cycles. A reader waits about one round trip plus 7 cycles for its empty slot, so
+  // at a 128-cycle round trip a threshold of 128 would hold the stream for every reader.
+  reg [3:0] epoch_count;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      epoch_count <= 4'd0;
+    end else begin
+      epoch_count <= epoch_count + 4'd1;
+    end
+  end
+
+  wire epoch_tick = (epoch_count == 4'd15);
+  localparam [3:0] OLD_AGE = 4'd10;
+
+  // Decoded indexes
+  wire [ENTRIES-1:0] p1_onehot;
+  wire [ENTRIES-1:0] fill_onehot;
+
+  generate
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_decode
+      assign p1_onehot[entry] = (p1_index == entry);
+      assign fill_onehot[entry] = (fill_index == entry);
+    end
+  endgenerate
+
+  // Reader classes
+  wire [ENTRIES-1:0] entry_reader;
+  wire [ENTRIES-1:0] entry_eligible;
+  wire [ENTRIES-1:0] entry_old;
+  wire [ENTRIES-1:0] entry_wake;
+
+  generate
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_entry
+      reg        valid;
+      reg        live;
+      reg        tail;
+      reg        busy;
+      reg [3:0]  age;
+      reg [15:0] hash;
+      reg [7:0]  wait_on;
+      reg        predicted_way;
+      reg        install_known;
+      reg        install_way;
+      reg [3:0]  phase;
+      reg        way;
+      reg        first_dirty;
+      reg [3:0]  capture_line;
+      reg [5:0]  line;
+
+      wire is_reader = (phase == PH_FIRST) | (phase == PH_REISSUE) | (phase == PH_VICTIM_READ)
+                     | (phase == PH_VICTIM_SEND) | (phase == PH_MISS) | (phase == PH_FILL_RESPOND)
+                     | (phase == PH_INSTALL) | (phase == PH_WRITE) | (phase == PH_COMPLETE);
+      // A write that sent a victim east installs only once the east register is empty again,
+      // which means that the victim has been accepted
+      wire resource_ready = ((phase == PH_VICTIM_SEND) & east_available)
+                          | ((phase == PH_MISS) & east_available & return_available)
+                          | ((phase == PH_REISSUE) & write_line_available)
+                          | ((phase == PH_WRITE) & (~first_dirty | east_available))
+                          | ((phase != PH_VICTIM_SEND) & (phase != PH_MISS) & (phase != PH_REISSUE)
+                             & (phase != PH_WRITE));
+
+      assign entry_valid[entry] = valid;
+      assign entry_live[entry] = live;
+      assign entry_tail[entry] = tail;
+      assign entry_hash[16*entry +: 16] = hash;
+      assign entry_predicted_way[entry] = predicted_way;
+      assign entry_install_known[entry] = install_known;
+      assign entry_install_way[entry] = install_way;
+      assign entry_phase[4*entry +: 4] = phase;
+      assign entry_way[entry] = way;
+      assign entry_first_dirty[entry] = first_dirty;
+      assign entry_capture_line[4*entry +: 4] = capture_line;
+      assign entry_line[6*entry +: 6] = line;
+
+      assign entry_reader[entry] = valid & is_reader;
+      wire grant_here = grant_valid & (grant_index == entry);
+
+      // The entry in the grant register is not picked again unless a read unit drops its grant
+      assign entry_eligible[entry] = entry_reader[entry] & ~busy & ~(grant_here & ~payload_taken) & resource_ready;
+      assign entry_old[entry] = (age == OLD_AGE);
+      assign entry_wake[entry] = release_valid & valid & (phase == PH_BLOCKED) & (wait_on == update_index);
+
+      wire alloc_here = stage4_alloc & (stage4_index == entry);
+      wire update_here = update_valid & (update_index == entry);
+      wire fill_here = fill_update_valid & fill_onehot[entry];
+      wire successor_here = stage4_alloc & stage4_ordered
+                          & (stage4_live_match[entry] | (stage4_match_ahead & (stage4_index_ahead == entry)));
+
+      // Control bits
+      always @(posedge clk) begin
+        if (reset) begin
+          valid <= 1'b0;
+          live <= 1'b0;
+          tail <= 1'b0;
+          busy <= 1'b0;
+          age <= 4'd0;
+        end else begin
+          if (alloc_here) begin
+            valid <= 1'b1;
+          end else if (update_here & update_free) begin
+            valid <= 1'b0;
+          end
+
+          if (alloc_here) begin
+            live <= stage4_ordered;
+          end else if (release_onehot[entry]) begin
+            live <= 1'b0;
+          end
+
+          if (alloc_here) begin
+            tail <= stage4_ordered;
+          end else if (release_onehot[entry] | successor_here) begin
+            tail <= 1'b0;
+          end
+
+          if (grant_here & ~grant_cancel) begin
+            busy <= 1'b1;
+          end else if (update_here) begin
+            busy <= 1'b0;
+          end
+
+          if (alloc_here | update_here | fill_here | entry_wake[entry]) begin
+            age <= 4'd0;
+          end else if (epoch_tick & entry_reader[entry] & (age != OLD_AGE)) begin
+            age <= age + 4'd1;
+          end
+        end
+      end
+
+      // Fields written at allocation
+      wire static_gated_clk;
+
+      msc_clock_gate u_static_gate (
+        .clk       (clk),
+        .enable    (alloc_here | reset),
+        .scan_en   (scan_en),
+        .gated_clk (static_gated_clk)
+      );
+
+      always @(posedge static_gated_clk) begin
+        hash <= stage4_hash;
+        wait_on <= stage4_wait_on;
+        predicted_way <= stage4_predicted_way;
+        install_known <= stage4_install_known;
+        install_way <= stage4_install_way;
+      end
+
+      // Phase and working fields
+      wire dynamic_gated_clk;
+
+      msc_clock_gate u_dynamic_gate (
+        .clk       (clk),
+        .enable    (alloc_here | update_here | fill_here | entry_wake[entry] | reset),
+        .scan_en   (scan_en),
+        .gated_clk (dynamic_gated_clk)
+      );
+
+      always @(posedge dynamic_gated_clk) begin
+        if (reset) begin
+          phase <= PH_BLOCKED;
+        end else if (alloc_here) begin
+          phase <= stage4_phase;
+        end else if (update_here) begin
+          phase <= update_phase;
+        end else if (fill_here) begin
+          phase <= fill_update_phase;
+        end else begin
+          phase <= PH_FIRST;
+        end
+
+        if (alloc_here) begin
+          line <= stage4_line;
+        end else if (update_here) begin
+          line <= update_line;
+        end
+
+        if (update_here) begin
+          way <= update_way;
+          first_dirty <= update_first_dirty;
+          capture_line <= update_capture_line;
+        end
+      end
+    end
+  endgenerate
+
+  assign wake_valid = |entry_wake;
+
+  // Free entry count
+  always @(posedge clk) begin
+    if (reset) begin
+      free_count <= ENTRY_COUNT;
+    end else begin
+      free_count <= free_count + {7'd0, update_valid & update_free} - {7'd0, stage4_alloc};
+    end
+  end
+
+  // Reader select, round robin over the long-waiting readers if any, else over all
+  wire [ENTRIES-1:0] old_eligible = entry_eligible & entry_old;
+  wire               any_old = |old_eligible;
+  wire [ENTRIES-1:0] candidates = any_old ? old_eligible : entry_eligible;
+  reg  [7:0]         select_pointer;
+  wire [ENTRIES-1:0] above_pointer;
+
+  generate
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_above
+      /* verilator lint_off UNSIGNED */
+      assign above_pointer[entry] = (entry > select_pointer);
+      /* verilator lint_on UNSIGNED */
+    end
+  endgenerate
+
+  wire       upper_found;
+  wire [7:0] upper_index;
+  wire       lower_found;
+  wire [7:0] lower_index;
+
+  msc_find_first #(
+    .WIDTH       (ENTRIES),
+    .INDEX_WIDTH (8)
+  ) u_upper_select (
+    .request (candidates & above_pointer),
+    .found   (upper_found),
+    .index   (upper_index)
+  );
+
+  msc_find_first #(
+    .WIDTH       (ENTRIES),
+    .INDEX_WIDTH (8)
+  ) u_lower_select (
+    .request (candidates),
+    .found   (lower_found),
+    .index   (lower_index)
+  );
+
+  wire [7:0] select_index = upper_found ? upper_index : lower_index;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      grant_valid <= 1'b0;
+      grant_index <= 8'd0;
+      select_pointer <= 8'd0;
+      hold_reads <= 1'b0;
+    end else begin
+      grant_valid <= lower_found;
+      grant_index <= select_index;
+      if (lower_found) begin
+        select_pointer <= select_index;
+      end
+      hold_reads <= any_old;
+    end
+  end
+
+  // Field reads, as AND-OR selects on a decoded index
+  reg [3:0]  read_phase;
+  reg [15:0] read_hash;
+  reg        read_predicted_way;
+  reg        read_way;
+  reg        read_install_known;
+  reg        read_install_way;
+  reg        read_first_dirty;
+  reg [3:0]  read_capture_line;
+  reg [5:0]  read_line;
+  reg [5:0]  read_fill_line;
+  integer    read_entry;
+
+  always @(*) begin
+    read_phase = 4'd0;
+    read_hash = 16'd0;
+    read_predicted_way = 1'b0;
+    read_way = 1'b0;
+    read_install_known = 1'b0;
+    read_install_way = 1'b0;
+    read_first_dirty = 1'b0;
+    read_capture_line = 4'd0;
+    read_line = 6'd0;
+    read_fill_line = 6'd0;
+    for (read_entry = 0; read_entry < ENTRIES; read_entry = read_entry + 1) begin
+      read_phase = read_phase | ({4{p1_onehot[read_entry]}} & entry_phase[4*read_entry +: 4]);
+      read_hash = read_hash | ({16{p1_onehot[read_entry]}} & entry_hash[16*read_entry +: 16]);
+      read_predicted_way = read_predicted_way | (p1_onehot[read_entry] & entry_predicted_way[read_entry]);
+      read_way = read_way | (p1_onehot[read_entry] & entry_way[read_entry]);
+      read_install_known = read_install_known | (p1_onehot[read_entry] & entry_install_known[read_entry]);
+      read_install_way = read_install_way | (p1_onehot[read_entry] & entry_install_way[read_entry]);
+      read_first_dirty = read_first_dirty | (p1_onehot[read_entry] & entry_first_dirty[read_entry]);
+      read_capture_line = read_capture_line | ({4{p1_onehot[read_entry]}} & entry_capture_line[4*read_entry +: 4]);
+      read_line = read_line | ({6{p1_onehot[read_entry]}} & entry_line[6*read_entry +: 6]);
+      read_fill_line = read_fill_line | ({6{fill_onehot[read_entry]}} & entry_line[6*read_entry +: 6]);
+    end
+  end
+
+  assign p1_phase = read_phase;
+  assign p1_hash = read_hash;
+  assign p1_predicted_way = read_predicted_way;
+  assign p1_way = read_way;
+  assign p1_install_known = read_install_known;
+  assign p1_install_way = read_install_way;
+  assign p1_first_dirty = read_first_dirty;
+  assign p1_capture_line = read_capture_line;
+  assign p1_line = read_line;
+  assign fill_line = read_fill_line;
+
+  // Allocation needs a free entry, which the ready count guarantees
+  always @(posedge clk) begin
+    if (!reset && stage3_valid) begin
+      assert (free_found);
+    end
+  end
+
+endmodule
