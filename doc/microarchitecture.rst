@@ -1,0 +1,298 @@
+Microarchitecture
+=================
+
+This is the slice as built in ``rtl/``. The specification says what the slice
+does and why. Here we describe how the RTL does it, so that a new colleague
+can find a signal, follow a request through the pipeline and see which
+counter keeps which resource from running out. Cycle numbers are counted at
+the ports, and cycle 0 is the cycle in which a transfer is on its port.
+
+Units and modules
+-----------------
+
+.. csv-table::
+   :header: "Module", "Instance", "Contents"
+   :widths: 20, 22, 58
+
+   ``msc_mesh_port``, ``u_mesh_port``, "North request register, response register, registered ``mesh_req_ready``"
+   ``msc_tracker``, ``u_tracker``, "Front stages 2 to 4, entry registers, conflict check, free-entry select, payload macro ``u_payload``, pick of the entry that reads the payload next"
+   ``msc_predictor``, ``u_predictor``, "Lookup table, install table, recent-install buffer, LFSR draw, table clear after reset"
+   ``msc_sequencer``, ``u_sequencer``, "Payload pipeline P1 to P3, tag compare, entry steps, command and response arbitration, empty-slot count, ``mesh_req_ready`` terms"
+   ``msc_data_path``, ``u_data_path``, "The 512-bit stations, the request holding queue and the write-line write-port mux"
+   ``msc_line_buffer``, "``u_write_lines``, ``u_return_lines``", "Eight 64x64 macros and a free list of 64 lines"
+   ``msc_chan_port``, ``u_chan_port``, "South command, write data, credit count, read unit register"
+   ``msc_mem_port``, ``u_mem_port``, "East request register held until taken, fill register, ``mem_fill_ready``"
+   ``msc_find_first``, several, "Lowest set bit of a vector as a balanced tree"
+
+Request pipeline
+----------------
+
+Every request passes the same four front stages, one request per cycle and
+without a stall. ``mesh_req_ready`` guarantees that the entry, write line and
+queue slot that a request needs are there when it gets to them.
+
+.. csv-table::
+   :header: "Cycle", "Stage", "Work"
+   :widths: 8, 22, 70
+
+   0, port, "Transfer on ``mesh_req_*``"
+   1, north register (S1), "Request in ``u_mesh_port``. A write takes the lowest free request line. The predictor tables are addressed with ``region[7:0]``."
+   2, hash (S2), "Set hash in flops. Write data in the request station. Table rows come out of the macros and the entry half is picked."
+   3, check (S3), "Hash compared with every live tail entry and with the request in S4. Table entries and the recent-install buffer compared. Lowest free entry picked, not the one that S4 is taking."
+   4, allocate (S4), "Entry written, payload written, first read offered to the command port"
+   5, port, "First read on ``chan_cmd``"
+
+A reserved opcode is allocated like any other request but takes no part in set
+order. Its entry starts in ``COMPLETE`` and answers north through the payload
+pipeline.
+
+The first read goes out in cycle 5 when the command port is free at the end of
+cycle 4 and a credit is there. The compare stage of the payload pipeline has
+the first claim on the port. A first read that loses its slot goes into a
+two-place deferred queue and leaves in the next slot that the compare stage
+leaves free, ahead of later first reads, so the stream slips by one cycle. A
+request that finds the deferred queue full, or that was found blocked, waits in
+its entry and later issues its read as an entry step.
+
+Payload pipeline
+----------------
+
+Read units from the channel and entry steps share one pipeline, because both
+need the payload macro. A read unit always takes stage P1. An entry step takes
+P1 only in a cycle without a read unit, and its grant is dropped otherwise.
+
+.. csv-table::
+   :header: "Cycle", "Stage", "Read unit", "Entry step"
+   :widths: 8, 16, 38, 38
+
+   0, port, "``chan_rd`` valid", "Entry picked, grant registered"
+   1, P1, "South register. Payload row addressed by the channel tag", "Payload row addressed by the granted entry. Line buffer read when the step needs one"
+   2, P2, "Middle station. A unit with a capture line is written into it", "Line data into the upper or install station"
+   3, P3, "Upper station. Tag compare", "The step acts"
+   4, port, "Hit line on ``mesh_rsp``, or reissue on ``chan_cmd``", "Command, east request or response on its port"
+
+The compare in P3 gives the uncontended figures of 4 cycles from a read unit to
+its hit line and 4 cycles from a read unit to its reissue. The hit data runs
+south register, middle station, upper station, north register, so each of its
+four cycles crosses about a quarter of the slice height.
+
+The entry fields that P3 needs (phase, hash, ways, lines) are read in P1 with
+an AND-OR select on the decoded index and carried in P2 and P3 registers.
+Nothing else changes an entry while it is in the pipeline, so the copy stays
+true.
+
+Entry phases
+------------
+
+Each entry holds a 4-bit phase. The reader phases need a payload read and wait
+for a grant. The others wait for an event.
+
+.. csv-table::
+   :header: "Phase", "Reader", "Waits for", "Next"
+   :widths: 18, 8, 34, 40
+
+   ``BLOCKED``, no, "the entry ahead in its set to release", "``FIRST``"
+   ``FIRST``, yes, "a grant", "first read issued, ``WAIT_FIRST``"
+   ``WAIT_FIRST``, no, "its read unit", "hit, or reissue (``WAIT_REISSUE`` or ``REISSUE``)"
+   ``REISSUE``, yes, "a grant and a capture line", "reissue issued, ``WAIT_REISSUE``"
+   ``WAIT_REISSUE``, no, "its read unit", "hit in the other way, or install decision"
+   ``VICTIM_READ``, yes, "a grant", "victim read issued, ``WAIT_VICTIM``"
+   ``WAIT_VICTIM``, no, "its read unit", "``VICTIM_SEND``"
+   ``VICTIM_SEND``, yes, "a grant and an empty east register", "victim loaded east, then ``MISS`` or ``WRITE``"
+   ``MISS``, yes, "a grant, an empty east register and a return line", "miss loaded east, ``WAIT_FILL``"
+   ``WAIT_FILL``, no, "the fill", "``INSTALL`` when the fill went north by the bypass, else ``FILL_RESPOND``"
+   ``FILL_RESPOND``, yes, "a grant", "line north and install south, entry free"
+   ``INSTALL``, yes, "a grant", "install south, entry free"
+   ``WRITE``, yes, "a grant, and for a write miss with a victim an empty east register", "write south, ``COMPLETE``"
+   ``COMPLETE``, yes, "a grant", "write response north, entry free"
+
+A read that hits frees its entry at the compare. A step whose command finds no
+credit stays in its phase and waits for another grant.
+
+The double miss is handled in a fixed order: victim first, then the miss or
+the write. The install way is decided at the compare of the reissue. When the
+install way is the way just read, a dirty victim is already in the capture
+line and goes east from ``VICTIM_SEND``. When it is the first way, the victim
+was not captured and is read again into the same capture line
+(``VICTIM_READ``). The miss goes east only after the victim register has
+emptied, and the install follows the fill, so an install is never written
+before its victim has been accepted east. A write miss has no fill, so its
+``WRITE`` step waits for the empty east register itself, which is the flag
+kept in ``first_dirty`` once the victim has been sent.
+
+Set order
+---------
+
+A new request waits for the youngest older entry of its set. Each entry has a
+``live`` bit, set at allocation and cleared at release, and a ``tail`` bit that
+marks the youngest live entry of its set. In S3 the new hash is compared with
+every live tail entry and with the request in S4, which is the only older
+request not yet allocated at that time. (The request two ahead was allocated
+at the end of cycle 3 and is already among the live entries.) S4 then writes
+the index of the matched entry into ``wait_on``, clears that entry's tail bit
+and makes itself the tail.
+
+A read that hits releases at its compare. Every other entry releases when its
+last south write is loaded into the command register. A release clears
+``live`` and ``tail`` and wakes the one entry whose ``wait_on`` names it, which
+moves from ``BLOCKED`` to ``FIRST``. When the entry that S4 matched releases in
+the same cycle, the new entry starts in ``FIRST`` and does not issue its read
+from S4, which keeps the release off the command path.
+
+Two sets can share a hash. That only delays the later request.
+
+Arbitration
+-----------
+
+Command port
+~~~~~~~~~~~~
+
+At each edge the command register takes the P3 command when there is one,
+else the oldest deferred first read, else the first read from S4. All need a
+credit (``credit_count`` > 0). One credit is taken per command and one
+returned per cycle with ``chan_cmd_credit``, one cycle late through its input
+register.
+
+Payload port and empty slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracker picks one reader entry a cycle, round robin from the last pick,
+and registers the grant. An entry whose grant a read unit drops in P1 can be
+picked again at once, so that it is on offer in every cycle. Entries that need
+a resource are only picked when it is there. A ``MISS`` or ``VICTIM_SEND``
+needs an empty east register with no east step in P2 or P3, a ``MISS`` a free
+return line and a ``REISSUE`` a free capture line. These checks use registers
+only, to keep them off the pick path, so a step granted just behind another
+east step can find the east register busy in P3. It then keeps its phase and
+waits for another grant. A ``WRITE`` whose data still sits in the holding
+queue has its grant dropped in P1.
+
+The stream of first reads needs a gap for every extra command and for every
+entry that waits for the payload port. The sequencer adds one to
+``owed_slots`` for each command from P3 and for each entry that becomes a
+reader, and takes one off for every cycle in which S4 offers no first read.
+While ``owed_slots`` is larger than the number of front stages that will reach
+S4 without a first read, ``mesh_req_ready`` is held low for a cycle. A gap
+either carries a deferred first read or leaves the command port without a
+read, and one round trip later such a cycle has no read unit, so a reader gets
+P1. Fill responses and write completions are readers too, so they are served
+the same way. In a solid hit stream a reader waits one round trip plus about 7
+cycles.
+
+Hold
+~~~~
+
+Each entry has a 4-bit wait age that counts 16-cycle epochs while the entry is
+a reader and restarts whenever its phase changes. An entry that has seen ten
+epochs has waited between 145 and 160 cycles. While any such entry is
+pickable, ``hold_reads`` is set. It holds new requests back
+(``mesh_req_ready`` low) and turns reissues from the compare into ``REISSUE``
+readers, and the pick prefers the long-waiting entries. The first reads already
+in S1 to S4 and the reads of granted steps still go out, so no accepted request
+turns into a reader and a woken request is not held by its own wait. The reads
+in flight return within one round trip, the payload port falls idle and the
+waiting entry is served.
+
+The threshold is above the normal wait of one round trip plus about 7 cycles.
+At a 128-cycle round trip a threshold of 128 would hold the stream once for
+every reader.
+
+North port
+~~~~~~~~~~
+
+The north response register takes the P3 item whenever that item may answer,
+which is a read unit, a ``FILL_RESPOND`` or a ``COMPLETE``. Otherwise it takes
+a fill from the bypass station. The fill bypass is decided one cycle ahead,
+in the fill's cycle 1, from the P2 item, so the two never meet. Hits therefore
+never wait.
+
+Fill path
+---------
+
+.. csv-table::
+   :header: "Cycle", "Work"
+   :widths: 8, 92
+
+   0, "Fill on ``mem_fill``"
+   1, "East register. The entry's return line (``fill_tag[17:10]``) is written. When the P2 item cannot answer north, the fill goes into the bypass station."
+   2, "North register loaded from the bypass station"
+   3, "Line on ``mesh_rsp``"
+
+A fill that finds P2 busy goes to ``FILL_RESPOND`` instead. Its line is read
+from the return line in P1 and reaches the port in P3 + 1, which is cycle 4 at
+the earliest. The east tag is ``{entry, ID}``, so the bypass needs no payload
+read.
+
+Resources and reservations
+--------------------------
+
+.. csv-table::
+   :header: "Resource", "Count", "Taken", "Given back"
+   :widths: 20, 10, 35, 35
+
+   "tracker entry", "``TRACKER_ENTRIES``", "S4", "read hit at its compare, install issued, completion sent"
+   "request line", "48 (write lines 0 to 47)", "S1, by a write", "its south write issued"
+   "capture line", "16 (write lines 48 to 63)", "reissue issued", "hit, clean victim, or victim loaded east"
+   "return line", "64", "miss loaded east", "install issued"
+   "holding queue slot", "3", "S2, by a write", "written into its line"
+   "credit", "``CHAN_CREDITS``", "every command", "``chan_cmd_credit``"
+
+Request data can never take a capture line, because the two pools are apart.
+A capture line is taken only for a reissue and kept for a victim read of the
+same entry, never for a first read, because only a read that may return a
+dirty victim needs one. The victim's tag is kept beside its capture line
+(``victim_tag``, 16 x 14 bits) until ``VICTIM_SEND``.
+
+The write-line write port takes a capture from the middle station first,
+because read units cannot wait. The holding queue writes its head in every
+other cycle.
+
+``mesh_req_ready``
+~~~~~~~~~~~~~~~~~~
+
+``mesh_req_ready`` is a register. It counts the request that may transfer in
+the present cycle (whenever ``mesh_req_ready`` is high) and every request in
+S1 to S4 as if each still needed its resources. It is high when all of these
+hold:
+
+* the core is out of reset, ``cfg_loaded`` and ``cfg_enable`` are set and the
+  table clear is done,
+* free entries exceed the requests in S0 to S4,
+* free request lines exceed the write in S1 and the request in S0,
+* the holding queue plus the writes in S1 and S2 plus the request in S0 leave
+  one slot,
+* ``owed_slots`` does not exceed the front stages without a first read
+  (the present cycle counts when ``mesh_req_ready`` is low),
+* ``hold_reads`` is clear.
+
+Predictor
+---------
+
+The tables are read in S1 and their entries are in flops in S3, where the
+lookup table, the recent-install buffer and the install table give the
+predicted way in that order. The install-table result also goes into the entry
+(``install_known``, ``install_way``) for the install decision. At the reissue
+compare the decision looks in the recent-install buffer first, then at the
+entry's copy, and otherwise draws the LFSR (preferred way when
+``lfsr[7:0] < BIAS``). A decision for a region that is already in the buffer
+changes its way in place, and a new region goes in front, so that one region
+streamed at a line per cycle keeps one way. The lookup table is written on
+every hit and the install table on every decision, one half-row with the
+write mask. After a core reset both tables are written with zeros, one row a
+cycle, for 128 cycles.
+
+Clock gates and resets
+----------------------
+
+Every register bank with an enable sits behind ``msc_clock_gate``, whose
+enable includes ``core_reset``. Each tracker entry has two gates, one for the
+fields written at allocation and one for the phase and working fields. Only
+control bits have a synchronous reset. Data registers are written before they
+are read.
+
+The registers that take the data pins (``mesh_req_*``, ``chan_rd_data``,
+``mem_fill_data``) are clocked in every cycle and have no gate. The bench
+drives its inputs from processes that can change a pin at the same edge, and
+in Verilator a flop behind a latch-based gate samples the changed value, while
+a flop on ``clk`` samples the old one. Taking the data in every cycle also
+needs no enable, because it is used only in the cycle after a valid.

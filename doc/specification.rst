@@ -1,0 +1,505 @@
+Specification
+=============
+
+The server processor uses its stacked DRAM as a memory-side cache in front of
+DDR5. The die carries 32 slices of this controller, one per stacked-DRAM
+channel, and ``msc_slice`` is one of them. It takes line requests from the
+mesh stop on its north edge, keeps a 2-way set-associative cache in the
+channel on its south edge, and goes to backing memory over the east edge on a
+double miss. The slice runs at 1.0 GHz, the channel's pin rate of 8.0 Gb/s
+divided by eight, and the channel moves one 72-byte unit per cycle.
+
+The cache stores its tags with the data. Each way of a set is one unit, the
+64-byte line followed by 8 bytes of tag, valid and dirty, so one channel
+access reads a whole way with its tag. We predict the way so that a hit costs
+one access, and we steer installs so that the prediction is usually right. The
+scheme is that of the ACCORD paper ("ACCORD: Associativity for DRAM Caches by
+Coordinating Way-Install and Way-Prediction", ISCA 2018, sections on
+probabilistic and ganged way-steering), with an 85% bias towards the preferred
+way.
+
+The slice is built flat in ASAP7 as one level, with about 50,000 cells and 19
+SRAM macros as placed. Every cell count in this document is an estimate until
+the first synthesis. The ports, the registers and every rule that the
+testbench checks are in the interface specification. The internal design as
+built is in the microarchitecture description.
+
+Addresses and capacity
+----------------------
+
+A request carries a 35-bit line address, from which the mesh has removed the
+6-bit line offset and the 5 slice-select bits (32 slices). The physical
+address is therefore 35 + 5 + 6 = 46 bits. The low 21 bits are the set and the
+upper 14 bits the tag. One slice holds 2^21 sets of two 64-byte lines, which
+is 256 MiB of data, and the 32 slices hold 8 GiB. In the channel the same
+slice takes 2^22 units of 72 bytes, or 288 MiB. The unit address is
+``{set, way}``, 22 bits.
+
+A region is 4 KB, which is 64 lines, so the region number is the line address
+without its low 6 bits (29 bits). The two predictor tables have 256 entries
+indexed by the low 8 region bits, and each entry holds the other 21 region
+bits, the way and a valid bit. These 23 bits fit twice in a 64-bit row, so
+each table is one 128x64 macro.
+
+The fields that the neighbours see are listed in the interface specification,
+section Addresses and units.
+
+Units
+-----
+
+.. csv-table::
+   :header: "Unit", "Job"
+   :widths: 22, 78
+
+   ``msc_mesh_port``, "North request and response registers, and the registered ``mesh_req_ready``"
+   ``msc_tracker``, "Entry state, the 16-bit set hash of each entry in flops, the conflict check, allocation and release, and the payload macro"
+   ``msc_predictor``, "Lookup and install tables (one 128x64 macro each), the 8-entry recent-install buffer, the preferred way and the LFSR-biased install choice"
+   ``msc_sequencer``, "Issue arbiter, tag compare, reissue, miss and victim handling, install and response scheduling"
+   ``msc_line_buffer``, "Eight 64x64 macros as 64 lines of 512 bits, with a free list. One instance holds the write lines and one the return lines."
+   ``msc_chan_port``, "South command, credit counter, write data and read data registers"
+   ``msc_mem_port``, "East request and fill registers"
+   ``msc_apb_regs``, "APB registers in the ``apb_pclk`` domain and the handshakes to the core"
+   ``msc_counters``, "Hit and mispredict counters in the core domain, with a snapshot register for the APB side"
+   wrappers, "``msc_sram_64x64``, ``msc_sram_128x64``, ``msc_clock_gate``, ``msc_sync``, ``msc_reset_sync``"
+
+The tracker sets the size. ``TRACKER_ENTRIES`` is 144, accepted from 96 to
+160. Throughput scales with it, as the section Throughput shows. An entry's
+payload is the address bits that its hash does not give (``set[20:16]`` and
+the 14-bit tag), the 10-bit ID and the 2-bit opcode, 5 + 14 + 10 + 2 = 31
+bits. Two entries share a 64-bit row of the payload macro, and a write mask
+writes one half. Its 128 rows hold up to 256 entries, so every legal value of
+the parameter fits.
+
+The hash is ``set[15:0] ^ spread(set[20:16])``, which depends on the set
+alone, because the conflict check guards sets and not lines. The set is
+recovered from the hash and the five stored bits.
+
+Pipeline
+--------
+
+Cycles are counted at the ports, and cycle 0 is the cycle in which the
+transfer is on its port. Every port is registered next to its pins. The table
+gives the stages that we plan and the margin to the specification's bound.
+How each figure is measured is stated in the interface specification, section
+Bounds.
+
+.. csv-table::
+   :header: "Path", "Stages", "Planned", "Bound", "Margin"
+   :widths: 20, 56, 8, 8, 8
+
+   "Request accepted to way read issued", "north register (1), set hash and table read address registered (2), conflict check, table compare and free-entry select (3), allocate and arbitrate (4), south command register (5)", 5, 7, 2
+   "Read unit in to reissue out", "south register (1), payload read (2), tag compare (3), south command register (4)", 4, 5, 1
+   "Read unit in to hit line out", "south register (1), middle station (2), upper station with the compare result (3), north output register (4)", 4, 7, 3
+   "Fill in to line out", "east register (1), return-line write or bypass (2), north output register (3, or 4 through the buffer)", "3 or 4", 6, "3 or 2"
+
+The reissue path has the smallest margin, and we keep it at one cycle because
+every added cycle there lands on every mispredicted hit. The hit path's three
+steps carry the line up the full height of the slice, about 230 um from the
+south to the north registers, and the stations are placed so that each step
+is a wire of under 140 um. The bus plan gives their positions.
+
+A hit line goes straight north. It has the first claim on the north response
+port, and the mesh stop never refuses a response, so a hit needs no line
+buffer and never waits.
+
+Memories
+--------
+
+.. csv-table::
+   :header: "Group", "Macro", "Count", "Rows x bits", "Content"
+   :widths: 14, 20, 8, 12, 46
+
+   write lines, ``fakeregfile_64x64``, 8, 64 x 64, "one 64-bit lane of 64 lines each, request write data and dirty victims"
+   return lines, ``fakeregfile_64x64``, 8, 64 x 64, "one lane each, fill data for the north response and the install"
+   tracker payload, ``fakeregfile_128x64``, 1, 128 x 64, "two 31-bit entries a row"
+   lookup table, ``fakeregfile_128x64``, 1, 128 x 64, "two 23-bit entries a row"
+   install table, ``fakeregfile_128x64``, 1, 128 x 64, "two 23-bit entries a row"
+
+The kit's LEF gives 8.36 x 28.0 um for the 64x64 macro and 8.36 x 33.6 um for
+the 128x64 macro. The macro area is therefore
+
+   16 x 8.36 x 28.0 + 3 x 8.36 x 33.6 = 3,745.3 + 842.7 = 4,588.0 um2.
+
+Each macro has one read port and one write port, on ``rclk`` and ``wclk``,
+both tied to ``clk``. Its signal pins are on M4 along its west side, and it
+blocks M1 to M4 over its whole area. Read data appears 218 ps after the clock
+in the kit's typical view. The kit has no slow or fast view of these macros,
+so we derate the typical one by 10%, to 240 ps, and every macro timing figure
+here is an estimate on that basis. The kit ships no usable simulation model of
+the macros either, so we write our own, with a read and a write of one row at
+one edge returning the old row. The line-buffer write masks are tied high.
+
+Ordering
+--------
+
+Requests to one set are served in acceptance order. The tracker keeps the
+16-bit set hash of every live entry in flops. A new request's hash is compared
+with every live entry and with the two requests ahead of it that are not yet
+allocated, because their entries are not yet written when it is checked. A
+request that matches is accepted anyway and waits in its own entry until the
+older one releases, so a conflict never stalls the north port. A read hit
+releases its entry at its tag compare. Every other entry releases only when
+its last south write has been issued, so a later read of the line cannot reach
+the channel ahead of that write.
+
+Two hashes can match for different sets, which only delays the later request.
+Responses carry their ID and may leave in any order, also within one set.
+
+This rule is enough only because the neighbours keep their own order. The
+channel serves commands to one unit, and backing memory commands to one line
+address, in acceptance order. Without that, a read issued after a released
+write could overtake the write inside the channel and return the old unit.
+Both rules are part of the interface specification, and the testbench's
+models reorder everything else.
+
+The ordering protocol is checked with two small Murphi models, one of the
+messages and one of the pipeline. What they cover, what they leave out and
+what they found are described in the protocol model description.
+
+Reservations
+------------
+
+Read units from the south can never be stalled, so any buffer space that a
+returning unit needs is reserved when its read is issued. Only a read that may
+return a dirty victim needs a write line. We reserve one for a reissue or a
+victim read, never for a first read. Sixteen of the 64 write lines are kept
+for these reservations, and request data may never take them. Without that
+floor, a stream of 64 write misses at one per cycle would take every write
+line, and each would then wait for a reissue that needs one. A dirty victim
+that was not captured on an earlier read is read again.
+
+Units from the south also have the first claim on the write-line write port.
+Request write data waits in a short holding queue in front of the write
+lines, and ``mesh_req_ready`` counts both the queue and the 48 write lines
+that request data may use.
+
+A return line is reserved when a miss goes east, so every fill has its line
+and ``mem_fill_ready`` is high whenever the core is out of reset. Fill
+acceptance therefore never depends on the victim path, and backing memory may
+make its own request acceptance depend on fills without a deadlock. An install
+is written south only after its dirty victim has been accepted east, so a
+reset at any point never loses a dirty line that the channel held.
+
+Prediction and install
+----------------------
+
+A request's predicted way comes from the lookup table (the last hit way of
+its region) if that has the region. Otherwise it comes from the recent-install
+buffer or the install table (the last install way of the region), and
+otherwise it is the preferred way, the parity of the tag. A hit in the way
+that was not predicted costs one reissue, and the mispredict counter counts
+it.
+
+A double miss installs in the region's install way if one is known, which
+gangs the lines of a region into one way. Otherwise it draws an LFSR and
+picks the preferred way with probability ``BIAS``/256. The reset value of 218
+gives 218/256 = 85.2%, the 85% bias of the requirements (section Context).
+Because the preferred way
+is a function of the tag, a line usually lands where a cold lookup would look
+first.
+
+The recent-install buffer holds the last 8 install decisions in flops, and it
+is checked before the install-table entry that the request read on arrival. We
+need it because of the stream rate. A new region streamed at one line per
+cycle reads the install table 64 times before its first install decision is
+made, roughly two round trips later. Without the buffer every line of the
+region would find no install way and draw the LFSR on its own, which steers
+per line rather than per region.
+
+The exact rules, and the tolerances to which the testbench checks them, are in
+the interface specification, section Prediction and install way.
+
+Throughput
+----------
+
+The targets are one request per cycle and, on a correctly predicted hit
+stream, one line per cycle while the channel round trip stays within 128
+cycles. The round trip is the channel's own latency, from a command leaving
+the south port to its read unit arriving there.
+
+A tracker entry is allocated in cycle 4 and its first read leaves in cycle 5.
+At a round trip of R cycles the read unit arrives in cycle 5 + R, and a hit
+releases the entry at its compare two cycles after the south register, in
+cycle 8 + R. The entry therefore lives R + 4 cycles. The registered
+``mesh_req_ready`` must also cover the three requests that can arrive before
+it falls, so one request per cycle needs R + 7 entries, which is 135 at R =
+128. With 144 entries the target holds up to R = 137, a margin of 9 cycles of
+round trip. With N entries the hit rate is about N / (R + 7) per cycle, so the
+lowest accepted size of 96 gives 0.71 at R = 128.
+
+Credits bound the channel's command queue, not the reads in flight. With 32
+credits, one command per cycle is sustained while a credit returns within
+about 30 cycles of its command.
+
+Writes are slower, for two reasons that we state here because the target
+does not cover them:
+
+* Each write holds a write line from acceptance in cycle 0 to its south
+  write, which follows its compare in cycle 8 + R, about 136 cycles at
+  R = 128. The 48 write lines open to request data then carry
+  48 / 136 = 0.35 writes per cycle.
+* Each write takes two channel commands, the read that finds its way and the
+  write. With a fraction w of writes, the single command slot per cycle limits
+  the request rate to 1 / (1 + w).
+
+A write hit stream therefore runs at about 0.35 requests per cycle, and a
+stream with a third writes at 1 / (1 + 1/3) = 0.75, below the write-line
+limit of 0.35 / (1/3) = 1.06. One request per cycle holds on read streams
+only. Mispredicts and misses take further commands (a reissue, and for a miss
+an install write), so a read stream with a fraction m of mispredicted hits
+runs at 1 / (1 + m).
+
+Waits behind the hit stream
+---------------------------
+
+Hit lines always take the north response port first. Fill lines and write or
+reserved completions wait their turn. A waiting response makes the issue
+arbiter leave one read slot empty at once, so that after one round trip a
+cycle without a read unit reaches the response port. When the channel queues
+its commands, an empty issue slot does not always give an empty cycle at the
+response port, so a response still waiting after 192 cycles makes the arbiter
+hold back all new reads until it has gone. The reads already in flight still
+return within R, so the wait is bounded by 192 + R + 32 cycles. The last 32
+cycles allow for the issue pipeline and for other waiting responses that leave
+ahead of it. We have not derived that allowance from the design, so the bound
+stands only as far as the pipeline model and the testbench show it.
+
+The payload read port has the same problem. Installs, victim reads and
+requests woken from a conflict need it, and read units take it in every cycle
+of a busy stream. The arbiter leaves one read slot empty for each waiting
+reader, the reader takes the first cycle without a read unit, and a reader
+still waiting after 192 cycles holds back all new reads until it is served.
+The bound is the same.
+
+Both bounds are stated in the interface specification, section Bounds. They
+are checked in the pipeline model and by the testbench, with a channel model
+that queues and pauses. The threshold of 192 cycles lies above the 128-cycle
+round trip plus the issue and return pipelines, so the empty slot normally
+comes back first and the hold-back acts only when the channel has absorbed
+the gap in a queue. With a threshold equal to the round trip, every waiting
+response would also stop all issue for a few cycles.
+
+Clocks and modes
+----------------
+
+.. csv-table::
+   :header: "Clock", "Port", "func", "shift"
+   :widths: 14, 18, 34, 18
+
+   ``clk``, ``clk``, "1.0 ns", "10 ns"
+   ``pclk``, ``apb_pclk``, "10 ns, asynchronous to ``clk``", "10 ns"
+
+Setup is checked at SS, 0.63 V, 100 C and hold at SS and FF. The setup
+uncertainty is 30 ps and the hold uncertainty 8 ps. The port budgets are
+450 ps north, 350 ps south, 550 ps east and 5 ns on APB. In ``shift``,
+``scan_en`` and ``test_mode`` are held at 1 by case analysis, both clocks run
+from their own ports at 100 MHz, and every port is held to 5 ns. There is no
+test clock mux.
+
+Signals between the domains cross only through two-flop synchronizers or
+handshakes whose data is held stable. Each crossing path is bounded to one
+core period with a maximum delay that ignores clock latency, and has no hold
+check. The crossings are described in APB crossings.
+
+The 38 macro clock pins (19 macros, ``rclk`` and ``wclk``) hang on the
+register tree about 50 ps early. That pays the macros' 50 ps hold time
+without buffer chains and gives the same 50 ps to the macro read paths, so a
+read result is at the register inputs about 190 ps after the register clock
+(an estimate on the derated typical view). The pins come off the tree before
+clock tree synthesis and go back on afterwards.
+
+Resets
+------
+
+Core logic is reset from ``rst_n`` and the APB side from ``apb_presetn``.
+Each goes through its own synchronizer, and every other flop has a
+synchronous reset, because ASAP7 scan flops have no asynchronous reset. Every
+clock gate's enable includes its domain's synchronized reset, so a gated
+register still sees the reset. With ``test_mode`` = 1 the synchronized resets
+follow the inputs directly.
+
+While a domain is in reset, no port of that domain accepts a transfer. The
+mesh, channel and backing-memory neighbours are reset with ``rst_n``, since
+credits and tags cannot be recovered otherwise. Backing memory completes every
+victim write that it has accepted, across ``rst_n``, and resets only its read
+tags and handshake state. Without that, a reset could destroy a dirty line
+that had already left the cache. The channel likewise completes the writes it
+has accepted. A core reset clears both predictor tables, which takes 128
+cycles, one row a cycle.
+
+Configuration (``CTRL`` and ``BIAS``) lives in the ``pclk`` domain and
+reaches the core through a toggle handshake that loads a core-side copy.
+Counter reads go the other way through a request and acknowledge handshake and
+a snapshot register. The core keeps a "configuration needed" level, which its
+reset sets and which a new load clears. This level crosses into ``pclk``,
+where it makes the APB side send the configuration again and ends any counter
+read with an error. A level is used, rather than a pulse or the reset itself,
+because a core reset can be as short as 3 ``clk`` cycles, well under one
+``pclk`` period, and a pulse that short can be missed. Until the load arrives,
+the core accepts no request. A reset of the APB domain alone returns the core
+to the default configuration, with ``ENABLE`` at 0, once the resend arrives.
+
+The behaviour at the ports during and after each reset is given in the
+interface specification, section Resets.
+
+Enable and DRAM initialization
+------------------------------
+
+The cache state lives in the channel, and a reset does not clear it. After
+power-up the channel's own initialization must zero every unit's metadata
+before software sets ``ENABLE``. Until then, about half the units would read
+as valid and dirty with random tags. ``ENABLE`` resets to 0, and the slice
+accepts no request while it is 0. The sequence at power-up is:
+
+#. Release both resets.
+#. Let the channel's initialization zero the metadata.
+#. Write ``BIAS`` and ``CTRL`` if other values are wanted, and set
+   ``ENABLE``.
+#. Wait for ``STATUS.CONFIG_LOADED`` before relying on the configuration.
+
+DFT
+---
+
+Every flop is scanned, in 17 chains ordered by placement. Sixteen chains are
+on ``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on ``pclk`` (bit
+16), with ``scan_en`` and ``test_mode``. Registers with an enable get a clock
+gate (``ICGx1``) whose test enable is ``scan_en``, so every flop shifts.
+Scan flops and chains are added after global placement, and the RTL leaves
+the scan ports unconnected. No chain ends on the first stage of a
+synchronizer.
+
+We estimate about 11,000 flops on ``clk``: 3,380 port registers, about 3,500
+in the tracker, about 1,100 in the hit stations, about 1,500 in the write-data
+queue and the rest in the sequencer and predictor. That gives chains of about
+690 flops, and 6.9 us of shift at 100 MHz. The count is an estimate until the
+scan netlist exists.
+
+Floorplan
+---------
+
+The floorplan figures in this section are the plan's estimates. The first
+synthesis replaces the cell-area estimate, and the outline is fixed at RTL
+freeze.
+
+Outline
+~~~~~~~
+
+The cell area estimate is 7,100 um2, about 0.14 um2 a cell for 50,000 cells.
+The scan flop ``SDFHx1`` takes 1.35 x 0.27 = 0.36 um2, so the estimated
+11,000 flops alone are about 4,000 um2 of it. With the 4,588 um2 of macros the
+placed area is about 11,690 um2, and 50% starting utilization needs a core of
+about 23,380 um2. At a width-to-height ratio of 1 : 2.5 the width W satisfies
+2.5 W^2 = 23,380, so W = 96.7 um and the height is 241.8 um.
+
+We round to 97.2 x 243.0 um. The width is 1,800 placement sites of 0.054 um,
+the height is 900 rows of 0.27 um, and the ratio is exactly 2.5. The area is
+23,620 um2, and the utilization 11,690 / 23,620 = 49.5%. The outline and the
+core are the same rectangle.
+
+Bands
+~~~~~
+
+The floorplan follows the data. The 512-bit paths are eight 64-bit lanes, and
+lane i keeps one column of 97.2 / 8 = 12.15 um from its south pins to its
+north pins. Each line-buffer macro sits in its lane's column.
+
+.. csv-table::
+   :header: "Band", "y (um)", "Contents"
+   :widths: 16, 14, 70
+
+   south edge, 0 to 11, "channel port registers, lane-ordered under the write lines"
+   south band, 11 to 39, "write-line row of eight macros, mirrored in pairs so that each pair's pins face a shared channel"
+   middle band, 39 to 204, "hit-path stations, tracker, sequencer, predictor, the three 128x64 macros, the APB block against the west edge, and the keep-out"
+   north band, 204 to 232, "return-line row of eight macros, mirrored in pairs like the write lines"
+   north edge, 232 to 243, "mesh port registers, lane-ordered over the return lines"
+
+The edge bands are sized by their port registers. The south edge holds 1,194
+registers of 0.36 um2, which is 435 um2. At about 45% local density that
+needs 10 um of height across 97.2 um, and we give it 11 um for the command
+and data selection. The north edge holds 1,085 registers and the response
+select, and gets the same 11 um.
+A macro row of eight 8.36 um macros takes 66.9 um of the width and leaves
+30.3 um for the four shared pin channels and the edges.
+
+Keep-out
+~~~~~~~~
+
+The 15 x 15 um keep-out for the thermal diode and process monitor is centred
+10 um east of the centre line and a third of the way up. Its centre is at
+
+   x = 97.2 / 2 + 10 = 58.6 um,  y = 243.0 / 3 = 81.0 um,
+
+so it spans x 51.1 to 66.1 um and y 73.5 to 88.5 um. It lies in the middle
+band, 34.5 um above the write-line row, and meets lane 4 (x 48.6 to 60.75) and
+lane 5 (x 60.75 to 72.9). It gets a placement blockage and a routing blockage
+on M1 to M5, and its rows and rails are cut.
+
+Pins
+~~~~
+
+The north and south edges need more pins than one layer holds at a usable
+pitch, so their pins are shared between M5 and M7. East and west pins use M4
+and M6. We space pins two tracks apart, which is 0.096 um on M4 and M5 and
+0.128 um on M6 and M7. Each layer is filled at its own spacing, so a pair of
+layers gives 1 / 0.096 + 1 / 0.128 = 18.2 pins per um of edge.
+
+.. csv-table::
+   :header: "Edge", "Group", "Pins", "Edge needed (um)", "Placed"
+   :widths: 10, 30, 10, 16, 34
+
+   north, "request 561, response 524", "1,085", 59.5, "centred, lanes in order"
+   south, "command 609, read 585", "1,194", 65.5, "centred, lanes in order"
+   east, fill (``mem_fill_*``), 532, 29.2, "about 35 um centred on the return-line row"
+   east, miss and victim (``mem_req_*``), 568, 31.2, "about 35 um centred on the write-line row"
+   west, "APB 83, clock, reset and scan 38", 121, 6.6, "mid-height"
+
+The power grid's via stacks take 32 pin sites out of the 1,771 that the two
+layers give across the south edge (see the bus plan), leaving 1,739 for 1,194
+pins. Each east group needs a little more than its 28 um macro row, so it is
+spread over about 35 um centred on the row.
+
+Power
+-----
+
+The estimate at the typical corner is about 80 mW. The macros take 41 mW, at
+the 2 mW of each 64x64 macro and 3 mW of each 128x64 macro that the IR
+analysis uses (16 x 2 + 3 x 3). The cells take about 39 mW, which is the
+plan's estimate until the workload run gives the activity. A row of eight
+line-buffer macros puts 16 mW into about 97 x 28 um, which is
+16 mW / 2,716 um2 = 5.9 W/mm2, so the rows are where the drop is largest.
+
+The grid is the cells' M1 and M2 rails and straps on M8 and M9 only. M3 to
+M7 belong to signals. The via stacks from the straps down to the rails and to
+each macro's M4 supply stripes are at most two cuts wide and sit in fixed
+columns, one VDD and one VSS column over each lane's macros, 16 in all.
+Each column takes three tracks of M3 and two of M5 and M7. A stack under the
+full width of a strap would block whole columns of vertical tracks, which the
+buses need.
+
+Static IR drop must stay within 3% on each rail, 21 mV of the 0.7 V nominal
+supply. We share it out as 10 mV in the M9 and M8 straps from the feed points,
+5 mV in the stacks, macro stripes and rails, and 6 mV of margin. The cells
+draw about 39 mW / 0.7 V = 56 mA over the roughly 19,000 um2 outside the
+macros, about 3 uA/um2, which is 0.8 uA for each um of a rail. The M1 and M2
+rails together have about 28 ohm/um, so midway between two stack columns
+12.15 um apart a rail drops 0.8 uA x 28 ohm/um x 12.15^2 / 8 = 0.4 mV. The
+straps and feeds therefore take most of the budget. The supply is
+fed at points that model the chip's bumps, spread over each bump's landing pad
+and not along every strap, at the 50 um pitch that we assume until the chip
+team gives its bump map. A static IR estimate on the placed floorplan comes
+before the outline is fixed, so that the strap widths and pitch are set by it
+rather than found at sign-off. Every figure in this section is an estimate.
+
+The chip's own drop, from its bumps to our feed points, adds to ours. The
+integration notes say how the limit is shared between the levels.
+
+Vt plan
+-------
+
+Flops, clock buffers and most logic are LVT, which has no limit. SLVT is
+allowed on at most 28% of the cells, and we use it only where a path misses at
+SS. We expect that on the hash check's fan-out into the request path, the tag
+compare and reissue path, and the macro read paths. We aim at no more than
+20% SLVT at the first routed run, so that 8 points remain for later fixes.
+RVT may replace LVT on paths with slack to save leakage. The share is counted
+on the routed netlist.
