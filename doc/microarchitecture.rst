@@ -59,15 +59,16 @@ Payload pipeline
 
 Read units from the channel and entry steps share one pipeline, because both
 need the payload macro. A read unit always takes stage P1. An entry step takes
-P1 only in a cycle without a read unit, and its grant is dropped otherwise.
+P1 only in a cycle without a read unit, which the tracker learns one cycle
+ahead from ``chan_rd_valid`` and registers as ``action_go``.
 
 .. csv-table::
    :header: "Cycle", "Stage", "Read unit", "Entry step"
    :widths: 8, 16, 38, 38
 
-   0, port, "``chan_rd`` valid", "Entry picked, grant registered"
-   1, P1, "South register. Payload row addressed by the channel tag", "Payload row addressed by the granted entry. Line buffer read when the step needs one"
-   2, P2, "Middle station. A unit with a capture line is written into it", "Line data into the upper or install station"
+   0, port, "``chan_rd`` valid", "Grant waits in the second grant stage"
+   1, P1, "South register. Payload row addressed by the channel tag, tag decoded", "Payload row and line buffer addressed from the grant registers"
+   2, P2, "Middle station. A unit with a capture line is written into it. Entry fields selected", "Line data into the upper or install station. Entry fields selected"
    3, P3, "Upper station. Tag compare", "The step acts"
    4, port, "Hit line on ``mesh_rsp``, or reissue on ``chan_cmd``", "Command, east request or response on its port"
 
@@ -76,10 +77,13 @@ its hit line and 4 cycles from a read unit to its reissue. The hit data runs
 south register, middle station, upper station, north register, so each of its
 four cycles crosses about a quarter of the slice height.
 
-The entry fields that P3 needs (phase, hash, ways, lines) are read in P1 with
-an AND-OR select on the decoded index and carried in P2 and P3 registers.
-Nothing else changes an entry while it is in the pipeline, so the copy stays
-true.
+The entry fields that P3 needs (phase, hash, ways, line) are read in P2 with
+an AND-OR select on a registered one-hot, which P1 loads from the decoded
+channel tag or from the grant, and are carried into P3 registers. Nothing
+else changes an entry while it is in the pipeline, so the copy stays true.
+The outcome of P3 reaches the tracker, the free lists and the capture owners
+one cycle later (P4), which keeps the compare off their wide fan-out. The
+entry stays busy until then.
 
 Entry phases
 ------------
@@ -156,16 +160,20 @@ register.
 Payload port and empty slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tracker picks one reader entry a cycle, round robin from the last pick,
-and registers the grant. An entry whose grant a read unit drops in P1 can be
-picked again at once, so that it is on offer in every cycle. Entries that need
-a resource are only picked when it is there. A ``MISS`` or ``VICTIM_SEND``
+The tracker picks one reader entry a cycle from a registered candidate
+vector, so that the pick starts from flops. It starts above the entry picked
+two cycles before (a registered round-robin mask) and wraps around. A pick
+passes two grant stages. The first holds the pick as a one-hot and reads the
+entry's phase and line, and the second holds the grant, with those fields,
+until a cycle without a read unit. An entry is busy from its first grant cycle
+until its P4 update. Entries that need a resource are only picked when it is
+there. A ``MISS`` or ``VICTIM_SEND``
 needs an empty east register with no east step in P2 or P3, a ``MISS`` a free
-return line and a ``REISSUE`` a free capture line. These checks use registers
-only, to keep them off the pick path, so a step granted just behind another
-east step can find the east register busy in P3. It then keeps its phase and
-waits for another grant. A ``WRITE`` whose data still sits in the holding
-queue has its grant dropped in P1.
+return line and a ``REISSUE`` a free capture line. These checks are registered with the
+candidates and a grant can wait for its slot, so a step can still find the
+east register busy, or no line free, when it gets to P3. It then keeps its
+phase and waits for another grant. So does a ``WRITE`` whose data was still in
+the holding queue when it read its line in P1.
 
 The stream of first reads needs a gap for every extra command and for every
 entry that waits for the payload port. The sequencer adds one to
@@ -183,8 +191,9 @@ Hold
 ~~~~
 
 Each entry has a 4-bit wait age that counts 16-cycle epochs while the entry is
-a reader and restarts whenever its phase changes. An entry that has seen ten
-epochs has waited between 145 and 160 cycles. While any such entry is
+a reader and restarts whenever its phase changes. An entry that has seen
+twelve epochs has waited between 177 and 192 cycles, so the hold starts no
+later than the specification's 192 cycles. While any such entry is
 pickable, ``hold_reads`` is set. It holds new requests back
 (``mesh_req_ready`` low) and turns reissues from the compare into ``REISSUE``
 readers, and the pick prefers the long-waiting entries. The first reads already
@@ -193,16 +202,16 @@ turns into a reader and a woken request is not held by its own wait. The reads
 in flight return within one round trip, the payload port falls idle and the
 waiting entry is served.
 
-The threshold is above the normal wait of one round trip plus about 7 cycles.
-At a 128-cycle round trip a threshold of 128 would hold the stream once for
-every reader.
+The threshold is above the normal wait of one round trip plus about 7 cycles,
+so at a 128-cycle round trip the hold only acts when the channel has squeezed
+the gaps out.
 
 North port
 ~~~~~~~~~~
 
 The north response register takes the P3 item whenever that item may answer,
 which is a read unit, a ``FILL_RESPOND`` or a ``COMPLETE``. Otherwise it takes
-a fill from the bypass station. The fill bypass is decided one cycle ahead,
+a bypassed fill from the upper station. The bypass is decided one cycle ahead,
 in the fill's cycle 1, from the P2 item, so the two never meet. Hits therefore
 never wait.
 
@@ -214,14 +223,15 @@ Fill path
    :widths: 8, 92
 
    0, "Fill on ``mem_fill``"
-   1, "East register. The entry's return line (``fill_tag[17:10]``) is written. When the P2 item cannot answer north, the fill goes into the bypass station."
-   2, "North register loaded from the bypass station"
+   1, "East register. The entry's return line (``fill_tag[17:10]``) is written. When the P2 item cannot answer north, the fill goes into the upper station, which that item leaves free."
+   2, "North register loaded from the upper station"
    3, "Line on ``mesh_rsp``"
 
-A fill that finds P2 busy goes to ``FILL_RESPOND`` instead. Its line is read
-from the return line in P1 and reaches the port in P3 + 1, which is cycle 4 at
-the earliest. The east tag is ``{entry, ID}``, so the bypass needs no payload
-read.
+A fill that finds P2 busy goes to ``FILL_RESPOND`` instead and waits for a
+grant like any reader. Its line is then read from the return line in P1 and
+reaches the port one cycle after P3, about 9 cycles after the fill at the
+earliest, because the entry first passes the pick and both grant stages. The
+east tag is ``{entry, ID}``, so the bypass needs no payload read.
 
 Resources and reservations
 --------------------------
@@ -238,6 +248,10 @@ Resources and reservations
    "credit", "``CHAN_CREDITS``", "every command", "``chan_cmd_credit``"
 
 Request data can never take a capture line, because the two pools are apart.
+The sequencer keeps the owner entry of each capture line (16 x 8 bits), and
+P1 finds an item's capture line by comparing its entry with the owners, so the
+entries hold no capture field and a read unit knows in P1 whether its data is
+to be captured.
 A capture line is taken only for a reissue and kept for a victim read of the
 same entry, never for a first read, because only a read that may return a
 dirty victim needs one. The victim's tag is kept beside its capture line
@@ -278,7 +292,9 @@ entry's copy, and otherwise draws the LFSR (preferred way when
 changes its way in place, and a new region goes in front, so that one region
 streamed at a line per cycle keeps one way. The lookup table is written on
 every hit and the install table on every decision, one half-row with the
-write mask. After a core reset both tables are written with zeros, one row a
+write mask, from registers loaded at the compare. The recent-install buffer
+is updated in the cycle of the decision itself, so that the next decision of
+the region sees it. After a core reset both tables are written with zeros, one row a
 cycle, for 128 cycles.
 
 Clock gates and resets

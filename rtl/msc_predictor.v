@@ -199,21 +199,54 @@ module msc_predictor (
     end
   end
 
-  // Table writes
-  wire [31:0] lookup_word = {9'd0, 1'b1, hit_way, compare_region[28:8]};
-  wire [31:0] install_word = {9'd0, 1'b1, decided_way, compare_region[28:8]};
-  wire [63:0] half_mask = {{32{compare_region[0]}}, {32{~compare_region[0]}}};
-  wire [6:0]  write_row = clear_done ? compare_region[7:1] : clear_row;
-  wire [63:0] write_mask = clear_done ? half_mask : {64{1'b1}};
+  // Table writes, registered so that the compare stage does not reach the macro pins
+  reg        lookup_write;
+  reg        install_write;
+  reg        table_clear;
+  reg [6:0]  table_row;
+  reg        table_half;
+  reg [22:0] lookup_entry;
+  reg [22:0] install_entry;
+  wire       table_gated_clk;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      lookup_write <= 1'b0;
+      install_write <= 1'b0;
+      table_clear <= 1'b0;
+    end else begin
+      lookup_write <= ~clear_done | hit_update;
+      install_write <= ~clear_done | install_update;
+      table_clear <= ~clear_done;
+    end
+  end
+
+  msc_clock_gate u_table_gate (
+    .clk       (clk),
+    .enable    (~clear_done | hit_update | install_update | reset),
+    .scan_en   (scan_en),
+    .gated_clk (table_gated_clk)
+  );
+
+  always @(posedge table_gated_clk) begin
+    table_row <= clear_done ? compare_region[7:1] : clear_row;
+    table_half <= compare_region[0];
+    lookup_entry <= {1'b1, hit_way, compare_region[28:8]};
+    install_entry <= {1'b1, decided_way, compare_region[28:8]};
+  end
+
+  wire [63:0] write_mask = table_clear ? {64{1'b1}} : {{32{table_half}}, {32{~table_half}}};
+  wire [31:0] lookup_word = {9'd0, lookup_entry};
+  wire [31:0] install_word = {9'd0, install_entry};
 
   msc_sram_128x64 u_lookup_table (
     .clk           (clk),
     .read_enable   (s1_valid),
     .read_address  (s1_region_index[7:1]),
     .read_data     (lookup_row),
-    .write_enable  (~clear_done | hit_update),
-    .write_address (write_row),
-    .write_data    (clear_done ? {lookup_word, lookup_word} : 64'd0),
+    .write_enable  (lookup_write),
+    .write_address (table_row),
+    .write_data    (table_clear ? 64'd0 : {lookup_word, lookup_word}),
     .write_mask    (write_mask)
   );
 
@@ -222,9 +255,9 @@ module msc_predictor (
     .read_enable   (s1_valid),
     .read_address  (s1_region_index[7:1]),
     .read_data     (install_row),
-    .write_enable  (~clear_done | install_update),
-    .write_address (write_row),
-    .write_data    (clear_done ? {install_word, install_word} : 64'd0),
+    .write_enable  (install_write),
+    .write_address (table_row),
+    .write_data    (table_clear ? 64'd0 : {install_word, install_word}),
     .write_mask    (write_mask)
   );
 

@@ -34,39 +34,37 @@ module msc_sequencer #(
   input         wake_valid,
 
   // tracker grant and entry fields
-  input         grant_valid,
+  input         action_go,
   input  [7:0]  grant_index,
-  output        grant_cancel,
+  input  [3:0]  grant_phase,
+  input  [5:0]  grant_line,
   output        east_available,
   output        return_available,
   output        write_line_available,
   input         hold_reads,
-  output [7:0]  p1_index,
-  output        payload_read_enable,
+  output [6:0]  payload_read_row,
   // Bit 31 of each half is a spare
   /* verilator lint_off UNUSEDSIGNAL */
   input  [63:0] payload_row,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  [3:0]  p1_phase,
-  input  [15:0] p1_hash,
-  input         p1_predicted_way,
-  input         p1_way,
-  input         p1_install_known,
-  input         p1_install_way,
-  input         p1_first_dirty,
-  input  [3:0]  p1_capture_line,
-  input  [5:0]  p1_line,
+  input  [3:0]  p2_phase,
+  input  [15:0] p2_hash,
+  input         p2_predicted_way,
+  input         p2_way,
+  input         p2_install_known,
+  input         p2_install_way,
+  input         p2_first_dirty,
+  input  [5:0]  p2_line,
 
-  // tracker update
-  output        update_valid,
-  output [7:0]  update_index,
+  // tracker update, one cycle after the compare stage
+  output reg       update_valid,
+  output reg [7:0] update_index,
   output reg [3:0] update_phase,
-  output reg    update_way,
-  output reg    update_first_dirty,
-  output reg [3:0] update_capture_line,
+  output reg       update_way,
+  output reg       update_first_dirty,
   output reg [5:0] update_line,
-  output reg    update_release,
-  output reg    update_free,
+  output reg       update_release,
+  output reg       update_free,
   output [7:0]  fill_index,
   output        fill_update_valid,
   output [3:0]  fill_update_phase,
@@ -104,7 +102,7 @@ module msc_sequencer #(
   output reg    return_take,
   input  [5:0]  return_high,
   output reg    return_release,
-  output [5:0]  return_released,
+  output reg [5:0] return_released,
   input  [6:0]  return_free_count,
 
   // south port
@@ -178,7 +176,28 @@ module msc_sequencer #(
     end
   endfunction
 
+  // Capture lines and the entries that own them. An entry owns at most one, from its reissue to
+  // its hit, its clean victim or its victim write-back.
+  wire [15:0]     capture_owned;
+  wire [8*16-1:0] capture_owner;
+
   // P1: payload read, by a read unit or else by the granted entry
+  wire       p1_unit = read_valid;
+  wire       p1_valid = p1_unit | action_go;
+  wire [7:0] p1_index = p1_unit ? read_tag : grant_index;
+  reg  [15:0] capture_match;
+  reg  [3:0]  capture_index;
+  integer     owner;
+
+  always @(*) begin
+    capture_index = 4'd0;
+    for (owner = 0; owner < 16; owner = owner + 1) begin
+      capture_match[owner] = capture_owned[owner] & (capture_owner[8*owner +: 8] == p1_index);
+      capture_index = capture_index | ({4{capture_match[owner]}} & owner[3:0]);
+    end
+  end
+
+  // A write whose data still waits in the holding queue reads a stale line, and is turned back in P3
   wire [5:0] queue_line [0:QUEUE_DEPTH-1];
   reg        queue_hit;
   integer    slot;
@@ -190,52 +209,40 @@ module msc_sequencer #(
     end
   endgenerate
 
-  // A write whose data still waits in the holding queue must not read its line yet
   always @(*) begin
     queue_hit = 1'b0;
     for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin
-      queue_hit = queue_hit | (queue_valid[slot] & (queue_line[slot] == p1_line));
+      queue_hit = queue_hit | (queue_valid[slot] & (queue_line[slot] == grant_line));
     end
   end
 
-  wire p1_unit = read_valid;
-  wire p1_action = grant_valid & ~p1_unit & ~((p1_phase == PH_WRITE) & queue_hit);
-  wire p1_valid = p1_unit | p1_action;
-
-  assign p1_index = p1_unit ? read_tag : grant_index;
-  assign payload_read_enable = p1_valid;
-  assign grant_cancel = grant_valid & ~p1_action;
+  assign payload_read_row = p1_index[7:1];
   assign unit_load = p1_unit;
 
-  assign return_read_enable = p1_action & ((p1_phase == PH_FILL_RESPOND) | (p1_phase == PH_INSTALL));
-  assign return_read_address = p1_line;
-  assign write_line_read_enable = p1_action & ((p1_phase == PH_WRITE) | (p1_phase == PH_VICTIM_SEND));
-  assign write_line_read_address = (p1_phase == PH_VICTIM_SEND) ? {2'b11, p1_capture_line} : p1_line;
+  assign return_read_enable = action_go & ((grant_phase == PH_FILL_RESPOND) | (grant_phase == PH_INSTALL));
+  assign return_read_address = grant_line;
+  assign write_line_read_enable = action_go & ((grant_phase == PH_WRITE) | (grant_phase == PH_VICTIM_SEND));
+  assign write_line_read_address = (grant_phase == PH_VICTIM_SEND) ? {2'b11, capture_index} : grant_line;
 
   // P2 registers
   reg        p2_valid;
   reg        p2_unit;
+  reg [3:0]  p2_step;
   reg [7:0]  p2_index;
-  reg [3:0]  p2_phase;
-  reg [15:0] p2_hash;
-  reg        p2_predicted_way;
-  reg        p2_way;
-  reg        p2_install_known;
-  reg        p2_install_way;
-  reg        p2_first_dirty;
+  reg        p2_capture_valid;
   reg [3:0]  p2_capture_line;
-  reg [5:0]  p2_line;
+  reg        p2_stale;
   wire       p2_gated_clk;
 
   always @(posedge clk) begin
     if (reset) begin
       p2_valid <= 1'b0;
       p2_unit <= 1'b0;
-      p2_phase <= PH_BLOCKED;
+      p2_step <= PH_BLOCKED;
     end else begin
       p2_valid <= p1_valid;
       p2_unit <= p1_unit;
-      p2_phase <= p1_phase;
+      p2_step <= p1_unit ? PH_BLOCKED : grant_phase;
     end
   end
 
@@ -248,28 +255,23 @@ module msc_sequencer #(
 
   always @(posedge p2_gated_clk) begin
     p2_index <= p1_index;
-    p2_hash <= p1_hash;
-    p2_predicted_way <= p1_predicted_way;
-    p2_way <= p1_way;
-    p2_install_known <= p1_install_known;
-    p2_install_way <= p1_install_way;
-    p2_first_dirty <= p1_first_dirty;
-    p2_capture_line <= p1_capture_line;
-    p2_line <= p1_line;
+    p2_capture_valid <= |capture_match;
+    p2_capture_line <= capture_index;
+    p2_stale <= queue_hit;
   end
 
   // P2: payload out, capture into a write line, stations loaded from the line reads
   wire p2_action = p2_valid & ~p2_unit;
-  wire p2_fill_respond = p2_action & (p2_phase == PH_FILL_RESPOND);
-  wire p2_return_read = p2_action & ((p2_phase == PH_FILL_RESPOND) | (p2_phase == PH_INSTALL));
-  wire p2_write_read = p2_action & ((p2_phase == PH_WRITE) | (p2_phase == PH_VICTIM_SEND));
-  wire p2_response_slot = p2_valid & (p2_unit | (p2_phase == PH_FILL_RESPOND) | (p2_phase == PH_COMPLETE));
+  wire p2_fill_respond = p2_action & (p2_step == PH_FILL_RESPOND);
+  wire p2_return_read = p2_action & ((p2_step == PH_FILL_RESPOND) | (p2_step == PH_INSTALL));
+  wire p2_write_read = p2_action & ((p2_step == PH_WRITE) | (p2_step == PH_VICTIM_SEND));
+  wire p2_response_slot = p2_valid & (p2_unit | (p2_step == PH_FILL_RESPOND) | (p2_step == PH_COMPLETE));
 
   // A fill takes the upper station when the P2 item cannot answer north
   wire bypass_ok = ~p2_response_slot;
   wire bypass_load = fill_valid & bypass_ok;
 
-  assign capture_valid = p2_valid & p2_unit & ((p2_phase == PH_WAIT_REISSUE) | (p2_phase == PH_WAIT_VICTIM));
+  assign capture_valid = p2_valid & p2_unit & p2_capture_valid;
   assign capture_line = {2'b11, p2_capture_line};
   assign upper_load = (p2_valid & p2_unit) | p2_fill_respond | bypass_load;
   assign upper_from_return = ~p2_unit;
@@ -292,6 +294,7 @@ module msc_sequencer #(
   reg        p3_first_dirty;
   reg [3:0]  p3_capture_line;
   reg [5:0]  p3_line;
+  reg        p3_stale;
   reg [30:0] p3_payload;
   reg [15:0] p3_metadata;
   wire       p3_gated_clk;
@@ -325,6 +328,7 @@ module msc_sequencer #(
     p3_first_dirty <= p2_first_dirty;
     p3_capture_line <= p2_capture_line;
     p3_line <= p2_line;
+    p3_stale <= p2_stale;
     p3_payload <= p2_payload;
     p3_metadata <= unit_metadata;
   end
@@ -375,6 +379,16 @@ module msc_sequencer #(
   endgenerate
 
   // P3 outcome
+  reg  [3:0] next_phase;
+  reg        next_way;
+  reg        next_first_dirty;
+  reg  [3:0] next_capture_line;
+  reg  [5:0] next_line;
+  reg        next_release;
+  reg        next_free;
+  reg        next_line_release;
+  reg  [5:0] next_line_released;
+  reg        next_return_release;
   reg        command_request;
   reg        command_is_write;
   reg        command_way;
@@ -386,13 +400,13 @@ module msc_sequencer #(
   wire       return_free = (return_free_count != 7'd0);
 
   always @(*) begin
-    update_phase = p3_phase;
-    update_way = p3_way;
-    update_first_dirty = p3_first_dirty;
-    update_capture_line = p3_capture_line;
-    update_line = p3_line;
-    update_release = 1'b0;
-    update_free = 1'b0;
+    next_phase = p3_phase;
+    next_way = p3_way;
+    next_first_dirty = p3_first_dirty;
+    next_capture_line = p3_capture_line;
+    next_line = p3_line;
+    next_release = 1'b0;
+    next_free = 1'b0;
     command_request = 1'b0;
     command_is_write = 1'b0;
     command_way = p3_predicted_way;
@@ -401,10 +415,10 @@ module msc_sequencer #(
     response_request = 1'b0;
     response_is_write = 1'b0;
     write_line_take_high = 1'b0;
-    write_line_release = 1'b0;
-    write_line_released = {2'b11, p3_capture_line};
+    next_line_release = 1'b0;
+    next_line_released = {2'b11, p3_capture_line};
     return_take = 1'b0;
-    return_release = 1'b0;
+    next_return_release = 1'b0;
     east_load = 1'b0;
     east_victim = 1'b0;
     east_address = {p3_tag, p3_set};
@@ -419,25 +433,25 @@ module msc_sequencer #(
           if (unit_match) begin
             hit_update = 1'b1;
             if (p3_write) begin
-              update_phase = PH_WRITE;
-              update_way = p3_predicted_way;
-              update_first_dirty = 1'b0;
+              next_phase = PH_WRITE;
+              next_way = p3_predicted_way;
+              next_first_dirty = 1'b0;
             end else begin
               response_request = 1'b1;
-              update_release = 1'b1;
-              update_free = 1'b1;
+              next_release = 1'b1;
+              next_free = 1'b1;
             end
           end else begin
-            update_first_dirty = unit_valid & unit_dirty;
+            next_first_dirty = unit_valid & unit_dirty;
             command_way = p3_other_way;
             if (credit_available && !hold_reads && write_line_free) begin
               command_request = 1'b1;
               command_granted = 1'b1;
               write_line_take_high = 1'b1;
-              update_capture_line = write_line_high;
-              update_phase = PH_WAIT_REISSUE;
+              next_capture_line = write_line_high;
+              next_phase = PH_WAIT_REISSUE;
             end else begin
-              update_phase = PH_REISSUE;
+              next_phase = PH_REISSUE;
             end
           end
         end
@@ -446,35 +460,35 @@ module msc_sequencer #(
           if (unit_match) begin
             hit_update = 1'b1;
             hit_way = p3_other_way;
-            write_line_release = 1'b1;
+            next_line_release = 1'b1;
             if (p3_write) begin
-              update_phase = PH_WRITE;
-              update_way = p3_other_way;
-              update_first_dirty = 1'b0;
+              next_phase = PH_WRITE;
+              next_way = p3_other_way;
+              next_first_dirty = 1'b0;
             end else begin
               response_request = 1'b1;
-              update_release = 1'b1;
-              update_free = 1'b1;
+              next_release = 1'b1;
+              next_free = 1'b1;
             end
           end else begin
             install_update = 1'b1;
-            update_way = install_way;
+            next_way = install_way;
             if ((install_way == p3_other_way) && unit_valid && unit_dirty) begin
               victim_tag_write = 1'b1;
-              update_phase = PH_VICTIM_SEND;
+              next_phase = PH_VICTIM_SEND;
             end else if ((install_way == p3_predicted_way) && p3_first_dirty) begin
-              update_phase = PH_VICTIM_READ;
+              next_phase = PH_VICTIM_READ;
             end else begin
-              write_line_release = 1'b1;
-              update_first_dirty = 1'b0;
-              update_phase = p3_write ? PH_WRITE : PH_MISS;
+              next_line_release = 1'b1;
+              next_first_dirty = 1'b0;
+              next_phase = p3_write ? PH_WRITE : PH_MISS;
             end
           end
         end
 
         default: begin
           victim_tag_write = 1'b1;
-          update_phase = PH_VICTIM_SEND;
+          next_phase = PH_VICTIM_SEND;
         end
       endcase
     end else if (p3_valid) begin
@@ -482,7 +496,7 @@ module msc_sequencer #(
         PH_FIRST: begin
           command_request = 1'b1;
           command_granted = credit_available;
-          update_phase = credit_available ? PH_WAIT_FIRST : PH_FIRST;
+          next_phase = credit_available ? PH_WAIT_FIRST : PH_FIRST;
         end
 
         PH_REISSUE: begin
@@ -490,34 +504,34 @@ module msc_sequencer #(
           command_way = p3_other_way;
           command_granted = credit_available & write_line_free;
           write_line_take_high = command_granted;
-          update_capture_line = write_line_high;
-          update_phase = command_granted ? PH_WAIT_REISSUE : PH_REISSUE;
+          next_capture_line = write_line_high;
+          next_phase = command_granted ? PH_WAIT_REISSUE : PH_REISSUE;
         end
 
         PH_VICTIM_READ: begin
           command_request = 1'b1;
           command_way = p3_way;
           command_granted = credit_available;
-          update_phase = credit_available ? PH_WAIT_VICTIM : PH_VICTIM_READ;
+          next_phase = credit_available ? PH_WAIT_VICTIM : PH_VICTIM_READ;
         end
 
         PH_VICTIM_SEND: begin
           east_load = ~east_busy;
           east_victim = 1'b1;
           east_address = {victim_tags[14*p3_capture_line +: 14], p3_set};
-          write_line_release = ~east_busy;
-          update_first_dirty = 1'b1;
+          next_line_release = ~east_busy;
+          next_first_dirty = 1'b1;
           if (!east_busy) begin
-            update_phase = p3_write ? PH_WRITE : PH_MISS;
+            next_phase = p3_write ? PH_WRITE : PH_MISS;
           end
         end
 
         PH_MISS: begin
           east_load = ~east_busy & return_free;
           return_take = ~east_busy & return_free;
-          update_line = return_high;
+          next_line = return_high;
           if (!east_busy && return_free) begin
-            update_phase = PH_WAIT_FILL;
+            next_phase = PH_WAIT_FILL;
           end
         end
 
@@ -527,10 +541,10 @@ module msc_sequencer #(
           command_is_write = 1'b1;
           command_way = p3_way;
           command_granted = credit_available;
-          update_release = credit_available;
-          update_free = credit_available;
-          return_release = credit_available;
-          update_phase = PH_INSTALL;
+          next_release = credit_available;
+          next_free = credit_available;
+          next_return_release = credit_available;
+          next_phase = PH_INSTALL;
         end
 
         PH_WRITE: begin
@@ -538,25 +552,89 @@ module msc_sequencer #(
           command_is_write = 1'b1;
           command_way = p3_way;
           command_dirty = 1'b1;
-          command_granted = credit_available & ~(p3_first_dirty & east_busy);
-          update_release = command_granted;
-          write_line_release = command_granted;
-          write_line_released = p3_line;
-          update_phase = command_granted ? PH_COMPLETE : PH_WRITE;
+          command_granted = credit_available & ~(p3_first_dirty & east_busy) & ~p3_stale;
+          next_release = command_granted;
+          next_line_release = command_granted;
+          next_line_released = p3_line;
+          next_phase = command_granted ? PH_COMPLETE : PH_WRITE;
         end
 
         default: begin
           response_request = 1'b1;
           response_is_write = 1'b1;
-          update_free = 1'b1;
+          next_free = 1'b1;
         end
       endcase
     end
   end
 
-  assign return_released = p3_line;
-  assign update_valid = p3_valid;
-  assign update_index = p3_index;
+  // P4: the outcome reaches the tracker, the line free lists and the capture owners one cycle
+  // after the compare, which keeps the compare off their wide fan-out
+  reg       capture_taken;
+  reg [3:0] capture_taken_line;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      update_valid <= 1'b0;
+      update_release <= 1'b0;
+      update_free <= 1'b0;
+      write_line_release <= 1'b0;
+      return_release <= 1'b0;
+      capture_taken <= 1'b0;
+    end else begin
+      update_valid <= p3_valid;
+      update_release <= p3_valid & next_release;
+      update_free <= p3_valid & next_free;
+      write_line_release <= next_line_release;
+      return_release <= next_return_release;
+      capture_taken <= write_line_take_high;
+    end
+  end
+
+  wire update_gated_clk;
+
+  msc_clock_gate u_update_gate (
+    .clk       (clk),
+    .enable    (p3_valid | reset),
+    .scan_en   (scan_en),
+    .gated_clk (update_gated_clk)
+  );
+
+  always @(posedge update_gated_clk) begin
+    update_index <= p3_index;
+    update_phase <= next_phase;
+    update_way <= next_way;
+    update_first_dirty <= next_first_dirty;
+    update_line <= next_line;
+    write_line_released <= next_line_released;
+    return_released <= p3_line;
+    capture_taken_line <= next_capture_line;
+  end
+
+  // Capture owners follow the takes and releases of the high write-line pool
+  genvar capture;
+  generate
+    for (capture = 0; capture < 16; capture = capture + 1) begin : g_capture_owner
+      reg       owned;
+      reg [7:0] owner_entry;
+
+      always @(posedge clk) begin
+        if (reset) begin
+          owned <= 1'b0;
+          owner_entry <= 8'd0;
+        end else if (capture_taken & (capture_taken_line == capture)) begin
+          owned <= 1'b1;
+          owner_entry <= update_index;
+        end else if (write_line_release & (write_line_released == {2'b11, capture[3:0]})) begin
+          owned <= 1'b0;
+        end
+      end
+
+      assign capture_owned[capture] = owned;
+      assign capture_owner[8*capture +: 8] = owner_entry;
+    end
+  endgenerate
+
   assign east_tag = {p3_index, p3_id};
 
   // Command port: the compare stage first, then first reads that lost their slot, in order,
@@ -635,7 +713,8 @@ module msc_sequencer #(
   // East availability from registers only, to keep it off the pick path. A step granted
   // in the cycle before can still meet a busy east register in P3, and then waits again.
   assign east_available = ~east_busy
-                        & ~(p2_action & is_east(p2_phase))
+                        & ~(action_go & is_east(grant_phase))
+                        & ~(p2_action & is_east(p2_step))
                         & ~(p3_valid & ~p3_unit & is_east(p3_phase));
   assign return_available = return_free;
   assign write_line_available = write_line_free;
@@ -650,7 +729,7 @@ module msc_sequencer #(
   // which S4 offers no read, and it is made by holding mesh_req_ready low.
   reg  [7:0] owed_slots;
   wire [2:0] new_needs = {2'd0, s4_new_reader}
-                       + {2'd0, p3_valid & ~update_free & is_reader(update_phase)}
+                       + {2'd0, update_valid & ~update_free & is_reader(update_phase)}
                        + {2'd0, fill_valid}
                        + {2'd0, wake_valid}
                        + {2'd0, p3_command};

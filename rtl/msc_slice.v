@@ -386,31 +386,29 @@ module msc_slice #(
   wire [7:0]  s4_index;
   wire        s4_read_issued;
   wire        s4_new_reader;
-  wire        grant_valid;
+  wire        action_go;
   wire [7:0]  grant_index;
-  wire        grant_cancel;
+  wire [3:0]  grant_phase;
+  wire [5:0]  grant_line;
   wire        east_available;
   wire        return_available;
   wire        write_line_available;
   wire        hold_reads;
-  wire [7:0]  p1_index;
-  wire        payload_read_enable;
+  wire [6:0]  payload_read_row;
   wire [63:0] payload_row;
-  wire [3:0]  p1_phase;
-  wire [15:0] p1_hash;
-  wire        p1_predicted_way;
-  wire        p1_way;
-  wire        p1_install_known;
-  wire        p1_install_way;
-  wire        p1_first_dirty;
-  wire [3:0]  p1_capture_line;
-  wire [5:0]  p1_line;
+  wire [3:0]  p2_phase;
+  wire [15:0] p2_hash;
+  wire        p2_predicted_way;
+  wire        p2_way;
+  wire        p2_install_known;
+  wire        p2_install_way;
+  wire        p2_first_dirty;
+  wire [5:0]  p2_line;
   wire        update_valid;
   wire [7:0]  update_index;
   wire [3:0]  update_phase;
   wire        update_way;
   wire        update_first_dirty;
-  wire [3:0]  update_capture_line;
   wire [5:0]  update_line;
   wire        update_release;
   wire        update_free;
@@ -443,32 +441,32 @@ module msc_slice #(
     .s4_index             (s4_index),
     .s4_read_issued       (s4_read_issued),
     .s4_new_reader        (s4_new_reader),
-    .grant_valid          (grant_valid),
+    .unit_next            (chan_rd_valid),
+    .action_go            (action_go),
     .grant_index          (grant_index),
-    .grant_cancel         (grant_cancel),
-    .payload_taken        (read_valid),
+    .grant_phase          (grant_phase),
+    .grant_line           (grant_line),
     .east_available       (east_available),
     .return_available     (return_available),
     .write_line_available (write_line_available),
     .hold_reads           (hold_reads),
-    .p1_index             (p1_index),
-    .payload_read_enable  (payload_read_enable),
+    .unit_valid           (read_valid),
+    .unit_tag             (read_tag),
+    .payload_read_row     (payload_read_row),
     .payload_row          (payload_row),
-    .p1_phase             (p1_phase),
-    .p1_hash              (p1_hash),
-    .p1_predicted_way     (p1_predicted_way),
-    .p1_way               (p1_way),
-    .p1_install_known     (p1_install_known),
-    .p1_install_way       (p1_install_way),
-    .p1_first_dirty       (p1_first_dirty),
-    .p1_capture_line      (p1_capture_line),
-    .p1_line              (p1_line),
+    .p2_phase             (p2_phase),
+    .p2_hash              (p2_hash),
+    .p2_predicted_way     (p2_predicted_way),
+    .p2_way               (p2_way),
+    .p2_install_known     (p2_install_known),
+    .p2_install_way       (p2_install_way),
+    .p2_first_dirty       (p2_first_dirty),
+    .p2_line              (p2_line),
     .update_valid         (update_valid),
     .update_index         (update_index),
     .update_phase         (update_phase),
     .update_way           (update_way),
     .update_first_dirty   (update_first_dirty),
-    .update_capture_line  (update_capture_line),
     .update_line          (update_line),
     .update_release       (update_release),
     .update_free          (update_free),
@@ -537,31 +535,29 @@ module msc_slice #(
     .s4_new_reader           (s4_new_reader),
     .entry_free_count        (entry_free_count),
     .wake_valid              (wake_valid),
-    .grant_valid             (grant_valid),
+    .action_go               (action_go),
     .grant_index             (grant_index),
-    .grant_cancel            (grant_cancel),
+    .grant_phase             (grant_phase),
+    .grant_line              (grant_line),
     .east_available          (east_available),
     .return_available        (return_available),
     .write_line_available    (write_line_available),
     .hold_reads              (hold_reads),
-    .p1_index                (p1_index),
-    .payload_read_enable     (payload_read_enable),
+    .payload_read_row        (payload_read_row),
     .payload_row             (payload_row),
-    .p1_phase                (p1_phase),
-    .p1_hash                 (p1_hash),
-    .p1_predicted_way        (p1_predicted_way),
-    .p1_way                  (p1_way),
-    .p1_install_known        (p1_install_known),
-    .p1_install_way          (p1_install_way),
-    .p1_first_dirty          (p1_first_dirty),
-    .p1_capture_line         (p1_capture_line),
-    .p1_line                 (p1_line),
+    .p2_phase                (p2_phase),
+    .p2_hash                 (p2_hash),
+    .p2_predicted_way        (p2_predicted_way),
+    .p2_way                  (p2_way),
+    .p2_install_known        (p2_install_known),
+    .p2_install_way          (p2_install_way),
+    .p2_first_dirty          (p2_first_dirty),
+    .p2_line                 (p2_line),
     .update_valid            (update_valid),
     .update_index            (update_index),
     .update_phase            (update_phase),
     .update_way              (update_way),
     .update_first_dirty      (update_first_dirty),
-    .update_capture_line     (update_capture_line),
     .update_line             (update_line),
     .update_release          (update_release),
     .update_free             (update_free),

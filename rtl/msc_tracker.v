@@ -34,29 +34,30 @@ module msc_tracker #(
   input         s4_read_issued,
   output        s4_new_reader,
 
-  // entry picked for a payload read
-  output reg       grant_valid,
+  // entry granted a payload read, and when it takes P1
+  input            unit_next,
+  output reg       action_go,
   output reg [7:0] grant_index,
-  input            grant_cancel,
-  input            payload_taken,
+  output reg [3:0] grant_phase,
+  output reg [5:0] grant_line,
   input            east_available,
   input            return_available,
   input            write_line_available,
   output reg       hold_reads,
 
-  // entry fields for the payload pipeline
-  input  [7:0]  p1_index,
-  input         payload_read_enable,
+  // payload read in P1, entry fields in P2
+  input         unit_valid,
+  input  [7:0]  unit_tag,
+  input  [6:0]  payload_read_row,
   output [63:0] payload_row,
-  output [3:0]  p1_phase,
-  output [15:0] p1_hash,
-  output        p1_predicted_way,
-  output        p1_way,
-  output        p1_install_known,
-  output        p1_install_way,
-  output        p1_first_dirty,
-  output [3:0]  p1_capture_line,
-  output [5:0]  p1_line,
+  output [3:0]  p2_phase,
+  output [15:0] p2_hash,
+  output        p2_predicted_way,
+  output        p2_way,
+  output        p2_install_known,
+  output        p2_install_way,
+  output        p2_first_dirty,
+  output [5:0]  p2_line,
 
   // outcome of the payload pipeline
   input         update_valid,
@@ -64,7 +65,6 @@ module msc_tracker #(
   input  [3:0]  update_phase,
   input         update_way,
   input         update_first_dirty,
-  input  [3:0]  update_capture_line,
   input  [5:0]  update_line,
   input         update_release,
   input         update_free,
@@ -105,7 +105,6 @@ module msc_tracker #(
   wire [4*ENTRIES-1:0]  entry_phase;
   wire [ENTRIES-1:0]    entry_way;
   wire [ENTRIES-1:0]    entry_first_dirty;
-  wire [4*ENTRIES-1:0]  entry_capture_line;
   wire [6*ENTRIES-1:0]  entry_line;
 
   // Set hash, the set is recovered from it and set[20:16]
@@ -316,8 +315,8 @@ module msc_tracker #(
 
   msc_sram_128x64 u_payload (
     .clk           (clk),
-    .read_enable   (payload_read_enable),
-    .read_address  (p1_index[7:1]),
+    .read_enable   (unit_valid | action_go),
+    .read_address  (payload_read_row),
     .read_data     (payload_row),
     .write_enable  (stage4_alloc),
     .write_address (stage4_index[7:1]),
@@ -333,9 +332,9 @@ module msc_tracker #(
     end
   endgenerate
 
-  // Epoch tick for the wait age, every 16 cycles. A reader that has seen ten ticks has waited
-  // 145 to 160 cycles. A reader waits about one round trip plus 7 cycles for its empty slot, so
-  // at a 128-cycle round trip a threshold of 128 would hold the stream for every reader.
+  // Epoch tick for the wait age, every 16 cycles. A reader that has seen twelve ticks has waited
+  // 177 to 192 cycles, so the hold starts no later than 192 cycles. A reader normally waits one
+  // round trip plus about 7 cycles for its empty slot, which stays below that.
   reg [3:0] epoch_count;
 
   always @(posedge clk) begin
@@ -347,15 +346,14 @@ module msc_tracker #(
   end
 
   wire epoch_tick = (epoch_count == 4'd15);
-  localparam [3:0] OLD_AGE = 4'd10;
+  localparam [3:0] OLD_AGE = 4'd12;
 
   // Decoded indexes
-  wire [ENTRIES-1:0] p1_onehot;
   wire [ENTRIES-1:0] fill_onehot;
+  reg  [ENTRIES-1:0] first_grant_onehot;
 
   generate
     for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_decode
-      assign p1_onehot[entry] = (p1_index == entry);
       assign fill_onehot[entry] = (fill_index == entry);
     end
   endgenerate
@@ -381,7 +379,6 @@ module msc_tracker #(
       reg [3:0]  phase;
       reg        way;
       reg        first_dirty;
-      reg [3:0]  capture_line;
       reg [5:0]  line;
 
       wire is_reader = (phase == PH_FIRST) | (phase == PH_REISSUE) | (phase == PH_VICTIM_READ)
@@ -406,14 +403,11 @@ module msc_tracker #(
       assign entry_phase[4*entry +: 4] = phase;
       assign entry_way[entry] = way;
       assign entry_first_dirty[entry] = first_dirty;
-      assign entry_capture_line[4*entry +: 4] = capture_line;
       assign entry_line[6*entry +: 6] = line;
 
       assign entry_reader[entry] = valid & is_reader;
-      wire grant_here = grant_valid & (grant_index == entry);
-
-      // The entry in the grant register is not picked again unless a read unit drops its grant
-      assign entry_eligible[entry] = entry_reader[entry] & ~busy & ~(grant_here & ~payload_taken) & resource_ready;
+      // The entry in the first grant stage is not yet busy
+      assign entry_eligible[entry] = entry_reader[entry] & ~busy & ~first_grant_onehot[entry] & resource_ready;
       assign entry_old[entry] = (age == OLD_AGE);
       assign entry_wake[entry] = release_valid & valid & (phase == PH_BLOCKED) & (wait_on == update_index);
 
@@ -450,7 +444,7 @@ module msc_tracker #(
             tail <= 1'b0;
           end
 
-          if (grant_here & ~grant_cancel) begin
+          if (first_grant_onehot[entry]) begin
             busy <= 1'b1;
           end else if (update_here) begin
             busy <= 1'b0;
@@ -514,7 +508,6 @@ module msc_tracker #(
         if (update_here) begin
           way <= update_way;
           first_dirty <= update_first_dirty;
-          capture_line <= update_capture_line;
         end
       end
     end
@@ -531,31 +524,31 @@ module msc_tracker #(
     end
   end
 
-  // Reader select, round robin over the long-waiting readers if any, else over all
+  // Reader pick. The candidates are registered, so that the pick starts from flops, and a pick
+  // passes two grant stages. The first reads the picked entry's phase and line, and the second
+  // holds the grant until a cycle without a read unit, which the pin tells one cycle ahead.
   wire [ENTRIES-1:0] old_eligible = entry_eligible & entry_old;
   wire               any_old = |old_eligible;
-  wire [ENTRIES-1:0] candidates = any_old ? old_eligible : entry_eligible;
-  reg  [7:0]         select_pointer;
-  wire [ENTRIES-1:0] above_pointer;
-
-  generate
-    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_above
-      /* verilator lint_off UNSIGNED */
-      assign above_pointer[entry] = (entry > select_pointer);
-      /* verilator lint_on UNSIGNED */
-    end
-  endgenerate
-
-  wire       upper_found;
-  wire [7:0] upper_index;
-  wire       lower_found;
-  wire [7:0] lower_index;
+  reg  [ENTRIES-1:0] candidates;
+  reg  [ENTRIES-1:0] above_pointer;
+  reg                first_grant_valid;
+  reg  [7:0]         first_grant_index;
+  reg                grant_valid;
+  reg  [ENTRIES-1:0] grant_onehot;
+  wire               grant_free = ~grant_valid | action_go;
+  wire               first_grant_move = first_grant_valid & grant_free;
+  wire               first_grant_free = ~first_grant_valid | first_grant_move;
+  wire [ENTRIES-1:0] pick_request = candidates & ~first_grant_onehot;
+  wire               upper_found;
+  wire [7:0]         upper_index;
+  wire               lower_found;
+  wire [7:0]         lower_index;
 
   msc_find_first #(
     .WIDTH       (ENTRIES),
     .INDEX_WIDTH (8)
   ) u_upper_select (
-    .request (candidates & above_pointer),
+    .request (pick_request & above_pointer),
     .found   (upper_found),
     .index   (upper_index)
   );
@@ -564,30 +557,115 @@ module msc_tracker #(
     .WIDTH       (ENTRIES),
     .INDEX_WIDTH (8)
   ) u_lower_select (
-    .request (candidates),
+    .request (pick_request),
     .found   (lower_found),
     .index   (lower_index)
   );
 
-  wire [7:0] select_index = upper_found ? upper_index : lower_index;
+  wire               pick = first_grant_free & lower_found;
+  wire [7:0]         pick_index = upper_found ? upper_index : lower_index;
+  wire [ENTRIES-1:0] pick_onehot;
+  wire [ENTRIES-1:0] first_grant_above;
+
+  // The round-robin mask follows the first grant stage one cycle later, to keep the compare
+  // with the index off the pick path
+  generate
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_pick
+      assign pick_onehot[entry] = (pick_index == entry);
+      /* verilator lint_off UNSIGNED */
+      assign first_grant_above[entry] = (entry > first_grant_index);
+      /* verilator lint_on UNSIGNED */
+    end
+  endgenerate
+
+  // Long-waiting readers only, while the hold is on
+  always @(posedge clk) begin
+    if (reset) begin
+      candidates <= {ENTRIES{1'b0}};
+      hold_reads <= 1'b0;
+      above_pointer <= {ENTRIES{1'b0}};
+    end else begin
+      candidates <= any_old ? old_eligible : entry_eligible;
+      hold_reads <= any_old;
+      above_pointer <= first_grant_above;
+    end
+  end
+
+  // First grant stage
+  always @(posedge clk) begin
+    if (reset) begin
+      first_grant_valid <= 1'b0;
+      first_grant_index <= 8'd0;
+      first_grant_onehot <= {ENTRIES{1'b0}};
+    end else if (pick) begin
+      first_grant_valid <= 1'b1;
+      first_grant_index <= pick_index;
+      first_grant_onehot <= pick_onehot;
+    end else if (first_grant_move) begin
+      first_grant_valid <= 1'b0;
+      first_grant_onehot <= {ENTRIES{1'b0}};
+    end
+  end
+
+  // Second grant stage, with the phase and line of the entry
+  reg [3:0] first_grant_phase;
+  reg [5:0] first_grant_line;
+  integer   grant_entry;
+
+  always @(*) begin
+    first_grant_phase = 4'd0;
+    first_grant_line = 6'd0;
+    for (grant_entry = 0; grant_entry < ENTRIES; grant_entry = grant_entry + 1) begin
+      first_grant_phase = first_grant_phase | ({4{first_grant_onehot[grant_entry]}} & entry_phase[4*grant_entry +: 4]);
+      first_grant_line = first_grant_line | ({6{first_grant_onehot[grant_entry]}} & entry_line[6*grant_entry +: 6]);
+    end
+  end
+
+  wire grant_valid_next = first_grant_move | (grant_valid & ~action_go);
 
   always @(posedge clk) begin
     if (reset) begin
       grant_valid <= 1'b0;
       grant_index <= 8'd0;
-      select_pointer <= 8'd0;
-      hold_reads <= 1'b0;
+      grant_phase <= 4'd0;
+      grant_line <= 6'd0;
+      grant_onehot <= {ENTRIES{1'b0}};
+      action_go <= 1'b0;
     end else begin
-      grant_valid <= lower_found;
-      grant_index <= select_index;
-      if (lower_found) begin
-        select_pointer <= select_index;
+      grant_valid <= grant_valid_next;
+      action_go <= grant_valid_next & ~unit_next;
+      if (first_grant_move) begin
+        grant_index <= first_grant_index;
+        grant_phase <= first_grant_phase;
+        grant_line <= first_grant_line;
+        grant_onehot <= first_grant_onehot;
       end
-      hold_reads <= any_old;
     end
   end
 
-  // Field reads, as AND-OR selects on a decoded index
+  // Entry of the item in P2, a read unit's tag or the granted entry
+  reg  [ENTRIES-1:0] select_onehot;
+  wire [ENTRIES-1:0] unit_onehot;
+  wire               select_gated_clk;
+
+  generate
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_unit_decode
+      assign unit_onehot[entry] = (unit_tag == entry);
+    end
+  endgenerate
+
+  msc_clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (unit_valid | action_go | reset),
+    .scan_en   (scan_en),
+    .gated_clk (select_gated_clk)
+  );
+
+  always @(posedge select_gated_clk) begin
+    select_onehot <= unit_valid ? unit_onehot : grant_onehot;
+  end
+
+  // Field reads in P2, as AND-OR selects on the registered one-hot
   reg [3:0]  read_phase;
   reg [15:0] read_hash;
   reg        read_predicted_way;
@@ -595,7 +673,6 @@ module msc_tracker #(
   reg        read_install_known;
   reg        read_install_way;
   reg        read_first_dirty;
-  reg [3:0]  read_capture_line;
   reg [5:0]  read_line;
   reg [5:0]  read_fill_line;
   integer    read_entry;
@@ -608,32 +685,29 @@ module msc_tracker #(
     read_install_known = 1'b0;
     read_install_way = 1'b0;
     read_first_dirty = 1'b0;
-    read_capture_line = 4'd0;
     read_line = 6'd0;
     read_fill_line = 6'd0;
     for (read_entry = 0; read_entry < ENTRIES; read_entry = read_entry + 1) begin
-      read_phase = read_phase | ({4{p1_onehot[read_entry]}} & entry_phase[4*read_entry +: 4]);
-      read_hash = read_hash | ({16{p1_onehot[read_entry]}} & entry_hash[16*read_entry +: 16]);
-      read_predicted_way = read_predicted_way | (p1_onehot[read_entry] & entry_predicted_way[read_entry]);
-      read_way = read_way | (p1_onehot[read_entry] & entry_way[read_entry]);
-      read_install_known = read_install_known | (p1_onehot[read_entry] & entry_install_known[read_entry]);
-      read_install_way = read_install_way | (p1_onehot[read_entry] & entry_install_way[read_entry]);
-      read_first_dirty = read_first_dirty | (p1_onehot[read_entry] & entry_first_dirty[read_entry]);
-      read_capture_line = read_capture_line | ({4{p1_onehot[read_entry]}} & entry_capture_line[4*read_entry +: 4]);
-      read_line = read_line | ({6{p1_onehot[read_entry]}} & entry_line[6*read_entry +: 6]);
+      read_phase = read_phase | ({4{select_onehot[read_entry]}} & entry_phase[4*read_entry +: 4]);
+      read_hash = read_hash | ({16{select_onehot[read_entry]}} & entry_hash[16*read_entry +: 16]);
+      read_predicted_way = read_predicted_way | (select_onehot[read_entry] & entry_predicted_way[read_entry]);
+      read_way = read_way | (select_onehot[read_entry] & entry_way[read_entry]);
+      read_install_known = read_install_known | (select_onehot[read_entry] & entry_install_known[read_entry]);
+      read_install_way = read_install_way | (select_onehot[read_entry] & entry_install_way[read_entry]);
+      read_first_dirty = read_first_dirty | (select_onehot[read_entry] & entry_first_dirty[read_entry]);
+      read_line = read_line | ({6{select_onehot[read_entry]}} & entry_line[6*read_entry +: 6]);
       read_fill_line = read_fill_line | ({6{fill_onehot[read_entry]}} & entry_line[6*read_entry +: 6]);
     end
   end
 
-  assign p1_phase = read_phase;
-  assign p1_hash = read_hash;
-  assign p1_predicted_way = read_predicted_way;
-  assign p1_way = read_way;
-  assign p1_install_known = read_install_known;
-  assign p1_install_way = read_install_way;
-  assign p1_first_dirty = read_first_dirty;
-  assign p1_capture_line = read_capture_line;
-  assign p1_line = read_line;
+  assign p2_phase = read_phase;
+  assign p2_hash = read_hash;
+  assign p2_predicted_way = read_predicted_way;
+  assign p2_way = read_way;
+  assign p2_install_known = read_install_known;
+  assign p2_install_way = read_install_way;
+  assign p2_first_dirty = read_first_dirty;
+  assign p2_line = read_line;
   assign fill_line = read_fill_line;
 
   // Allocation needs a free entry, which the ready count guarantees
