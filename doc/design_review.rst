@@ -12,7 +12,7 @@ part of the specification or the interface specification.
    :header: "Id", "Failing case", "Severity", "Fix, or reason for none", "Covered by"
    :widths: 5, 33, 8, 30, 24
 
-   R1, "A write of line X is accepted in cycle 0 and a read of X in cycle 1. The read's conflict check in its cycle 3 runs before the write is allocated in cycle 4, so both issue and the read returns the old X. Releasing a write's entry at its compare also lets a waiting read reach the channel ahead of the write.", serious, "The hash is also compared with the two requests ahead that are not yet allocated. A read hit releases at its compare, every other entry after its last south write.", "testbench run with back-to-back requests to one set and one line (write then read, two misses), and the pipeline model"
+   R1, "A write of line X is accepted in cycle 0 and a read of X in cycle 1. The read's conflict check in its cycle 3 runs before the write is allocated in cycle 4, so both issue and the read returns the old X. Releasing a write's entry at its compare also lets a waiting read reach the channel ahead of the write.", serious, "The hash is also compared with the request in the allocate stage, the one not yet visible in the entry flops (the plan said two; the pipeline model shows one is enough for a check that reads the flops in the cycle they are written). A read hit releases at its compare, every other entry after its last south write.", "testbench run with back-to-back requests to one set and one line (write then read, two misses), and the pipeline model"
    R2, "64 write misses at one per cycle take all 64 write lines. Each first read misses and its reissue needs a write line, so nothing moves. In an east variant, victims fill the write lines while ``mem_req_ready`` is low, fills take the return lines, and installs wait for victim re-reads that need write lines.", serious, "16 write lines are kept for reissues and victim reads and never given to request data. A return line is reserved when a miss goes east, so fill acceptance never depends on the victim path.", "testbench runs with a write-miss stream to a fresh region and with ``mem_req_ready`` held low for a long stretch, and the message model's deadlock check"
    R3, "Request data reaches the write-line write port in the same cycle as a dirty victim from the channel, which cannot wait, and one line is lost.", serious, "Units from the south have the first claim. Request data waits in a short queue that ``mesh_req_ready`` counts.", "testbench run with writes colliding with dirty victims, and an assertion that the write port never has two writers"
    R4, "At one request per cycle with 10% mispredicts, read units use the payload read port in every cycle. An install never reads its payload, the return lines fill and the tracker fills with misses.", serious, "For each waiting reader the issue arbiter leaves one read slot empty. The wait is bounded, and the bound is stated in the interface specification.", "testbench run with a sustained mixed stream and misses, checking every install against the bound, and the pipeline model"

@@ -360,7 +360,9 @@ during a wait (a testbench may take the longest of the whole run). Two waits
 are bounded. Every response that waits behind hits (a fill line, a write or a
 reserved completion) leaves within 192 + R + 32 cycles of being ready. Every
 payload-port reader (an install, a victim read or a request woken from a
-conflict) is served within 192 + R + 32 cycles of being ready. At the ports
+conflict) is served within 192 + 2R + 32 cycles of being ready. A payload
+reader can need a second round trip, because reissues already on their way
+can fill the gap that the hold-back opens. At the ports
 these bounds are checked between the events below, with an allowance for the
 pipeline between the port and the point where the waiter is ready.
 
@@ -371,8 +373,8 @@ pipeline between the port and the point where the waiter is ready.
    fill response, "fill accepted on ``mem_fill``", "response on ``mesh_rsp``", "192 + R + 32 + 6"
    write completion, "the write's last south write on ``chan_cmd``", "response on ``mesh_rsp``", "192 + R + 32 + 8"
    reserved completion, "request accepted on ``mesh_req``", "response on ``mesh_rsp``", "192 + R + 32 + 8"
-   install, "the latest of its last read unit on ``chan_rd``, its fill's acceptance and its victim's acceptance on ``mem_req``", "install write on ``chan_cmd``", "192 + R + 32 + 12"
-   woken request, "release of the request ahead in its set (its hitting read unit, or its last south write)", "first read command on ``chan_cmd``", "192 + R + 32 + 12"
+   install, "the latest of its last read unit on ``chan_rd``, its fill's acceptance and its victim's acceptance on ``mem_req``", "install write on ``chan_cmd``", "192 + 2R + 32 + 12"
+   woken request, "release of the request ahead in its set (its hitting read unit, or its last south write)", "first read command on ``chan_cmd``", "192 + 2R + 32 + 12"
 
 A victim read is covered through the install that waits for it. Both bounds
 must hold with a channel that queues commands and pauses. Streams with writes

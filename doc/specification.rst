@@ -134,8 +134,11 @@ Ordering
 
 Requests to one set are served in acceptance order. The tracker keeps the
 16-bit set hash of every live entry in flops. A new request's hash is compared
-with every live entry and with the two requests ahead of it that are not yet
-allocated, because their entries are not yet written when it is checked. A
+with every live entry and with the request ahead of it in the allocate stage,
+whose entry is not yet written when the check runs. The plan compared with two
+requests ahead, but our check reads the entry flops in the same cycle as they
+are written, so one is enough (the pipeline model shows this, and shows that
+a check reading the flops a cycle late would need two). A
 request that matches is accepted anyway and waits in its own entry until the
 older one releases, so a conflict never stalls the north port. A read hit
 releases its entry at its tag compare. Every other entry releases only when
@@ -152,8 +155,9 @@ write could overtake the write inside the channel and return the old unit.
 Both rules are part of the interface specification, and the testbench's
 models reorder everything else.
 
-The ordering protocol is checked with two small Murphi models, one of the
-messages and one of the pipeline. What they cover, what they leave out and
+The ordering protocol is checked with three small Murphi models, one of the
+messages, one of the issue arbiter and its ports, and one of the request
+pipeline. What they cover, what they leave out and
 what they found are described in the protocol model description.
 
 Reservations
@@ -242,7 +246,11 @@ does not cover them:
   write. With a fraction w of writes, the single command slot per cycle limits
   the request rate to 1 / (1 + w).
 
-A write hit stream therefore runs at about 0.35 requests per cycle, and a
+A write hit stream therefore runs at about 0.35 requests per cycle. A write
+that misses both ways holds its line for about three round trips (its first
+read, its reissue and its install), so a stream of write misses to a fresh
+region runs near 48 / (3 x 136), and the testbench measured 0.14 writes per
+cycle (the stress run, figure ``write_stream_requests_per_cycle``). A
 stream with a third writes at 1 / (1 + 1/3) = 0.75, below the write-line
 limit of 0.35 / (1/3) = 1.06. One request per cycle holds on read streams
 only. Mispredicts and misses take further commands (a reissue, and for a miss
@@ -269,7 +277,12 @@ requests woken from a conflict need it, and read units take it in every cycle
 of a busy stream. The arbiter leaves one read slot empty for each waiting
 reader, the reader takes the first cycle without a read unit, and a reader
 still waiting after 192 cycles holds back all new reads until it is served.
-The bound is the same.
+Reissues that were already decided still go out during the hold, so the gap
+can be taken again and the reader may need a second round trip. Its bound is
+therefore 192 + 2R + 32 cycles. The arbiter model finds H + 2R + 5 the tight
+bound for a hold threshold H when reissues are never held, and one cycle less
+fails. The testbench measured every reader within the tighter 192 + R + 32
+plus its port allowance.
 
 Both bounds are stated in the interface specification, section Bounds. They
 are checked in the pipeline model and by the testbench, with a channel model
