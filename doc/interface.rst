@@ -11,7 +11,7 @@ document that the testbench and the reference model are written from. The
 internal design is in the microarchitecture description, and the reasons for
 the numbers are in the specification.
 
-The top level has two parameters. ``TRACKER_ENTRIES`` is 144 (legal 96 to
+The top level has two parameters. ``TRACKER_ENTRIES`` is 139 (legal 96 to
 160) and ``CHAN_CREDITS`` is 32. The testbench uses the defaults.
 
 Ports
@@ -76,6 +76,8 @@ scan shift mode every port is held to 5 ns against its clock instead.
 While the core is in reset, ``mesh_req_ready``, ``mesh_rsp_valid``,
 ``chan_cmd_valid``, ``mem_req_valid`` and ``mem_fill_ready`` are 0. While the
 APB side is in reset, ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are 0.
+``mesh_rsp_write`` is 0 whenever ``mesh_rsp_valid`` is 0, also during a core
+reset.
 Data, address, tag and ID outputs are defined only while their valid signal is
 high, and the testbench must not judge them otherwise.
 
@@ -268,6 +270,8 @@ when the core copy holds the values now in ``CTRL`` and ``BIAS``. It falls
 with a write to either register and rises again when the copy is loaded,
 within 8 ``apb_pclk`` cycles of the write's completion. It also reads 0 from a
 core or APB reset until the configuration has been sent again and loaded.
+After a core reset of any length, it reads 0 in at least 3 consecutive
+``apb_pclk`` cycles before it reads 1 again.
 Every request accepted after ``CONFIG_LOADED`` reads 1 uses the new values.
 A request accepted while a load is on its way may use the old or the new ones.
 

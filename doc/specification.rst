@@ -62,7 +62,7 @@ Units
    ``msc_counters``, "Hit and mispredict counters in the core domain, with a snapshot register for the APB side"
    wrappers, "``msc_sram_64x64``, ``msc_sram_128x64``, ``msc_clock_gate``, ``msc_sync``, ``msc_reset_sync``"
 
-The tracker sets the size. ``TRACKER_ENTRIES`` is 144, accepted from 96 to
+The tracker sets the size. ``TRACKER_ENTRIES`` is 139, accepted from 96 to
 160. Throughput scales with it, as the section Throughput shows. An entry's
 payload is the address bits that its hash does not give (``set[20:16]`` and
 the 14-bit tag), the 10-bit ID and the 2-bit opcode, 5 + 14 + 10 + 2 = 31
@@ -227,9 +227,27 @@ releases the entry at its compare two cycles after the south register, in
 cycle 8 + R. The entry therefore lives R + 4 cycles. The registered
 ``mesh_req_ready`` must also cover the three requests that can arrive before
 it falls, so one request per cycle needs R + 7 entries, which is 135 at R =
-128. With 144 entries the target holds up to R = 137, a margin of 9 cycles of
-round trip. With N entries the hit rate is about N / (R + 7) per cycle, so the
-lowest accepted size of 96 gives 0.71 at R = 128.
+128 by this count. The testbench's workload run measured the need directly,
+with the parameter set to each value in turn:
+
+.. csv-table::
+   :header: "TRACKER_ENTRIES", "requests per cycle at R = 128"
+   :widths: 20, 30
+
+   136, 0.978
+   137, 0.986
+   138, 0.993
+   139, 1.0
+   140, 1.0
+   144, 1.0
+
+Each missing entry costs 1/139 of the rate, so the occupancy is 139 entries,
+four more than the count above (the compare and release take two cycles more
+than counted, and the request pipeline holds two more). The placed cell count
+lies above 50,000 at every legal size, so the size rule (no lower than the
+occupancy, otherwise nearest 50,000 placed cells) gives 139. With N entries
+the hit rate is about N / 139 per cycle at R = 128, so the lowest accepted
+size of 96 gives 0.69.
 
 Credits bound the channel's command queue, not the reads in flight. With 32
 credits, one command per cycle is sustained while a credit returns within

@@ -1,7 +1,7 @@
 // Memory-side DRAM-cache controller slice for one stacked-DRAM channel
 
 module msc_slice #(
-  parameter TRACKER_ENTRIES = 144,
+  parameter TRACKER_ENTRIES = 139,
   parameter CHAN_CREDITS = 32
 ) (
   input          clk,
