@@ -1074,13 +1074,15 @@ package msc_bench;
         configured = 1;
       if (configured && !mem_fill_ready)
         report_error("mem_fill_ready low while the core is out of reset and configured");
+      if (mesh_rsp_write && !mesh_rsp_valid)
+        report_error("mesh_rsp_write high without mesh_rsp_valid");
     endfunction
 
     function void check_quiet_in_reset();
-      if (mesh_req_ready || mesh_rsp_valid || chan_cmd_valid || mem_req_valid || mem_fill_ready)
-        report_error($sformatf("port active %0d cycles into a core reset (ready %0d, rsp %0d, cmd %0d, mem %0d, fill ready %0d)",
-                               cycle - reset_fall_cycle, mesh_req_ready, mesh_rsp_valid, chan_cmd_valid, mem_req_valid,
-                               mem_fill_ready));
+      if (mesh_req_ready || mesh_rsp_valid || mesh_rsp_write || chan_cmd_valid || mem_req_valid || mem_fill_ready)
+        report_error($sformatf("port active %0d cycles into a core reset (ready %0d, rsp %0d, write %0d, cmd %0d, mem %0d, fill ready %0d)",
+                               cycle - reset_fall_cycle, mesh_req_ready, mesh_rsp_valid, mesh_rsp_write, chan_cmd_valid,
+                               mem_req_valid, mem_fill_ready));
     endfunction
 
     // One cycle

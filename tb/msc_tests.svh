@@ -481,6 +481,28 @@ task automatic test_stress();
   wait_quiet();
   check_counters();
 
+  // R7: released entries keep no hold on their sets. The same lines go again in
+  // the same order once a full tracker has drained, and then, after a longer
+  // stream, at a short round trip that keeps few entries in use.
+  env.channel_latency_min = 400;
+  env.channel_latency_max = 400;
+  env.hit_stream(96, stream);
+  repeat (2) begin
+    foreach (stream[index])
+      env.send(OPCODE_READ, stream[index], 0);
+    wait_quiet();
+  end
+  env.hit_stream(160, stream);
+  foreach (stream[index])
+    env.send(OPCODE_READ, stream[index], 0);
+  wait_quiet();
+  env.channel_latency_min = 20;
+  env.channel_latency_max = 20;
+  foreach (stream[index])
+    env.send(OPCODE_READ, stream[index], 0);
+  wait_quiet();
+  check_counters();
+
   // credits at zero
   env.channel_latency_min = 100;
   env.channel_latency_max = 128;
@@ -657,8 +679,14 @@ task automatic test_steering();
   check_counters();
   env.check_prediction = 0;
 
-  // STEER_EN = 0 and BIAS = 0: every install in the other way
+  // STEER_EN = 1 and BIAS = 0: the first install of every new region in the other way
   register_write(REG_BIAS, 0);
+  repeat (20) @(posedge apb_pclk);
+  for (int index = 0; index < 100; index++)
+    env.send(OPCODE_READ, env.random_address(), 0);
+  wait_quiet();
+
+  // STEER_EN = 0 and BIAS = 0: every install in the other way
   register_write(REG_CTRL, 32'h3);
   repeat (20) @(posedge apb_pclk);
   for (int index = 0; index < 100; index++)
@@ -696,6 +724,30 @@ task automatic test_steering();
   env.check_prediction = 0;
   register_write(REG_CTRL, 32'h7);
   repeat (20) @(posedge apb_pclk);
+endtask
+
+// CONFIG_LOADED reads 0 in at least three pclk cycles after a core reset, so
+// STATUS reads three pclk cycles apart see the reload, even after a 3-cycle reset
+task automatic check_reload_seen();
+  bit [31:0] read_data;
+  bit slave_error;
+  int waits;
+  bit aborted;
+  bit seen_low;
+  seen_low = 0;
+  for (int poll = 0; poll < 8; poll++) begin
+    apb_access(0, REG_STATUS, 0, read_data, slave_error, waits, aborted);
+    if (waits != 0 || slave_error || aborted)
+      env.report_error($sformatf("STATUS read took %0d wait states, pslverr %0d", waits, slave_error));
+    if (!read_data[1])
+      seen_low = 1;
+    else if (seen_low)
+      break;
+  end
+  if (!seen_low)
+    env.report_error("CONFIG_LOADED never read 0 after a core reset");
+  else if (!read_data[1])
+    env.report_error("CONFIG_LOADED still 0 24 pclk cycles after a core reset");
 endtask
 
 // R6, R7: core resets in mid-traffic
@@ -736,6 +788,7 @@ task automatic test_core_reset();
   core_reset_pulse(3);
   if (env.mesh_queue.size() == 0)
     env.send(OPCODE_READ, env.pool_address(), 0);
+  check_reload_seen();
   wait_quiet();
   foreach (env.live_sets[index])
     foreach (env.pool_sets[position])
