@@ -42,6 +42,11 @@ queue slot that a request needs are there when it gets to them.
    4, allocate (S4), "Entry written, payload written, first read offered to the command port"
    5, port, "First read on ``chan_cmd``"
 
+S4 holds its entry both as an index and as a one-hot. The free-entry select in
+S3 excludes the S4 entry through the one-hot flops and forms the next one-hot
+with a prefix OR beside the index tree, so the select starts from flops and
+no index is decoded on the way round.
+
 A reserved opcode is allocated like any other request but takes no part in set
 order. Its entry starts in ``COMPLETE`` and answers north through the payload
 pipeline.
@@ -83,7 +88,8 @@ channel tag or from the grant, and are carried into P3 registers. Nothing
 else changes an entry while it is in the pipeline, so the copy stays true.
 The outcome of P3 reaches the tracker, the free lists and the capture owners
 one cycle later (P4), which keeps the compare off their wide fan-out. The
-entry stays busy until then.
+entry stays busy until then. The tracker carries the P2 one-hot on through P3
+and P4, so the update selects its entry without a decode of ``update_index``.
 
 Entry phases
 ------------
@@ -139,9 +145,12 @@ and makes itself the tail.
 A read that hits releases at its compare. Every other entry releases when its
 last south write is loaded into the command register. A release clears
 ``live`` and ``tail`` and wakes the one entry whose ``wait_on`` names it, which
-moves from ``BLOCKED`` to ``FIRST``. When the entry that S4 matched releases in
-the same cycle, the new entry starts in ``FIRST`` and does not issue its read
-from S4, which keeps the release off the command path.
+moves from ``BLOCKED`` to ``FIRST``. Each entry also has a ``waited`` bit, set
+when a blocked request starts to wait on it and cleared at its release. The
+sequencer learns of a wake from that bit of the releasing entry, which comes
+from flops, and not from the compare of every ``wait_on``. When the entry that
+S4 matched releases in the same cycle, the new entry starts in ``FIRST`` and
+does not issue its read from S4, which keeps the release off the command path.
 
 Two sets can share a hash. That only delays the later request.
 
@@ -169,7 +178,10 @@ until a cycle without a read unit. An entry is busy from its first grant cycle
 until its P4 update. Entries that need a resource are only picked when it is
 there. A ``MISS`` or ``VICTIM_SEND``
 needs an empty east register with no east step in P2 or P3, a ``MISS`` a free
-return line and a ``REISSUE`` a free capture line. These checks are registered with the
+return line and a ``REISSUE`` a free capture line. The east steps in P2 and P3
+are flagged in flops one stage ahead. The long-waiting entries are gathered by
+the resource they need before these checks come in, so that the checks stay
+off the long OR of the hold. These checks are registered with the
 candidates and a grant can wait for its slot, so a step can still find the
 east register busy, or no line free, when it gets to P3. It then keeps its
 phase and waits for another grant. So does a ``WRITE`` whose data was still in
@@ -179,6 +191,8 @@ The stream of first reads needs a gap for every extra command and for every
 entry that waits for the payload port. The sequencer adds one to
 ``owed_slots`` for each command from P3 and for each entry that becomes a
 reader, and takes one off for every cycle in which S4 offers no first read.
+The P3 command is known last, so the count is formed both with and without it
+and the command picks one.
 While ``owed_slots`` is larger than the number of front stages that will reach
 S4 without a first read, ``mesh_req_ready`` is held low for a cycle. A gap
 either carries a deferred first read or leaves the command port without a

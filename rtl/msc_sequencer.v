@@ -29,7 +29,7 @@ module msc_sequencer #(
   input  [21:0] s4_unit,
   input  [7:0]  s4_index,
   output        s4_read_issued,
-  input         s4_new_reader,
+  input         s4_starts_reader,
   input  [7:0]  entry_free_count,
   input         wake_valid,
 
@@ -232,6 +232,7 @@ module msc_sequencer #(
   reg        p2_capture_valid;
   reg [3:0]  p2_capture_line;
   reg        p2_stale;
+  reg        p2_east;
   wire       p2_gated_clk;
 
   always @(posedge clk) begin
@@ -239,10 +240,12 @@ module msc_sequencer #(
       p2_valid <= 1'b0;
       p2_unit <= 1'b0;
       p2_step <= PH_BLOCKED;
+      p2_east <= 1'b0;
     end else begin
       p2_valid <= p1_valid;
       p2_unit <= p1_unit;
       p2_step <= p1_unit ? PH_BLOCKED : grant_phase;
+      p2_east <= action_go & ~p1_unit & is_east(grant_phase);
     end
   end
 
@@ -297,6 +300,7 @@ module msc_sequencer #(
   reg        p3_stale;
   reg [30:0] p3_payload;
   reg [15:0] p3_metadata;
+  reg        p3_east;
   wire       p3_gated_clk;
 
   always @(posedge clk) begin
@@ -304,10 +308,12 @@ module msc_sequencer #(
       p3_valid <= 1'b0;
       p3_unit <= 1'b0;
       p3_phase <= PH_BLOCKED;
+      p3_east <= 1'b0;
     end else begin
       p3_valid <= p2_valid;
       p3_unit <= p2_unit;
       p3_phase <= p2_phase;
+      p3_east <= p2_action & is_east(p2_phase);
     end
   end
 
@@ -710,12 +716,13 @@ module msc_sequencer #(
   assign response_id = p3_response_slot ? p3_id : bypass_id;
   assign response_data_load = (p3_valid & (p3_unit | (p3_phase == PH_FILL_RESPOND))) | bypass_pending;
 
-  // East availability from registers only, to keep it off the pick path. A step granted
-  // in the cycle before can still meet a busy east register in P3, and then waits again.
+  // East availability from registers only, to keep it off the pick path. The east steps in P2
+  // and P3 are flagged one stage ahead. A step granted in the cycle before can still meet a busy
+  // east register in P3, and then waits again.
   assign east_available = ~east_busy
                         & ~(action_go & is_east(grant_phase))
-                        & ~(p2_action & is_east(p2_step))
-                        & ~(p3_valid & ~p3_unit & is_east(p3_phase));
+                        & ~p2_east
+                        & ~p3_east;
   assign return_available = return_free;
   assign write_line_available = write_line_free;
 
@@ -728,17 +735,23 @@ module msc_sequencer #(
   // and one for each entry that starts to wait for the payload port. A gap is a cycle in
   // which S4 offers no read, and it is made by holding mesh_req_ready low.
   reg  [7:0] owed_slots;
-  wire [2:0] new_needs = {2'd0, s4_new_reader}
-                       + {2'd0, update_valid & ~update_free & is_reader(update_phase)}
-                       + {2'd0, fill_valid}
-                       + {2'd0, wake_valid}
-                       + {2'd0, p3_command};
+  wire [2:0] steady_needs = {2'd0, s4_starts_reader}
+                          + {2'd0, update_valid & ~update_free & is_reader(update_phase)}
+                          + {2'd0, fill_valid}
+                          + {2'd0, wake_valid};
+  wire [7:0] owed_steady = owed_slots + {5'd0, steady_needs} - {7'd0, (owed_slots != 8'd0) & ~s4_read_request};
+
+  // The P3 command comes last, so both sums are formed ahead of it. A first read in S4 that
+  // finds the deferred queue full makes a reader, without a P3 command only if no credit is left.
+  wire       queue_full_read = s4_read_request & (deferred_count == 2'd2);
+  wire [7:0] owed_with_command = owed_steady + 8'd1 + {7'd0, queue_full_read};
+  wire [7:0] owed_without_command = owed_steady + {7'd0, queue_full_read & ~credit_available};
 
   always @(posedge clk) begin
     if (reset) begin
       owed_slots <= 8'd0;
     end else begin
-      owed_slots <= owed_slots + {5'd0, new_needs} - {7'd0, (owed_slots != 8'd0) & ~s4_read_request};
+      owed_slots <= p3_command ? owed_with_command : owed_without_command;
     end
   end
 

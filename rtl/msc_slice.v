@@ -385,7 +385,7 @@ module msc_slice #(
   wire [21:0] s4_unit;
   wire [7:0]  s4_index;
   wire        s4_read_issued;
-  wire        s4_new_reader;
+  wire        s4_starts_reader;
   wire        action_go;
   wire [7:0]  grant_index;
   wire [3:0]  grant_phase;
@@ -440,7 +440,7 @@ module msc_slice #(
     .s4_unit              (s4_unit),
     .s4_index             (s4_index),
     .s4_read_issued       (s4_read_issued),
-    .s4_new_reader        (s4_new_reader),
+    .s4_starts_reader     (s4_starts_reader),
     .unit_next            (chan_rd_valid),
     .action_go            (action_go),
     .grant_index          (grant_index),
@@ -532,7 +532,7 @@ module msc_slice #(
     .s4_unit                 (s4_unit),
     .s4_index                (s4_index),
     .s4_read_issued          (s4_read_issued),
-    .s4_new_reader           (s4_new_reader),
+    .s4_starts_reader        (s4_starts_reader),
     .entry_free_count        (entry_free_count),
     .wake_valid              (wake_valid),
     .action_go               (action_go),

@@ -32,7 +32,7 @@ module msc_tracker #(
   output [21:0] s4_unit,
   output [7:0]  s4_index,
   input         s4_read_issued,
-  output        s4_new_reader,
+  output        s4_starts_reader,
 
   // entry granted a payload read, and when it takes P1
   input            unit_next,
@@ -187,6 +187,7 @@ module msc_tracker #(
   reg [5:0]          stage4_line;
   reg [15:0]         stage4_hash;
   reg [7:0]          stage4_index;
+  reg [ENTRIES-1:0]  stage4_entry;
   reg [ENTRIES-1:0]  stage4_match;
   reg                stage4_match_ahead;
   reg [7:0]          stage4_index_ahead;
@@ -209,17 +210,22 @@ module msc_tracker #(
 
   wire stage3_match_ahead = stage4_valid & stage4_ordered & (stage4_hash == stage3_hash);
 
-  // Free entry, not the one being allocated now
-  wire [ENTRIES-1:0] stage4_onehot;
-  wire [ENTRIES-1:0] entry_available = ~entry_valid & ~stage4_onehot;
+  // Free entry, not the one being allocated now. S4 holds its entry as a one-hot as well as an
+  // index, so that the next select starts from flops and not from a decode of the index.
+  wire [ENTRIES-1:0] entry_available = ~entry_valid & ~(stage4_entry & {ENTRIES{stage4_valid}});
   wire               free_found;
   wire [7:0]         free_index;
+  reg  [ENTRIES-1:0] available_below;
+  integer            shift;
 
-  generate
-    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_onehot
-      assign stage4_onehot[entry] = stage4_valid & (stage4_index == entry);
+  always @(*) begin
+    available_below = {entry_available[ENTRIES-2:0], 1'b0};
+    for (shift = 1; shift < ENTRIES; shift = shift * 2) begin
+      available_below = available_below | (available_below << shift);
     end
-  endgenerate
+  end
+
+  wire [ENTRIES-1:0] free_onehot = entry_available & ~available_below;
 
   msc_find_first #(
     .WIDTH       (ENTRIES),
@@ -255,6 +261,7 @@ module msc_tracker #(
     stage4_line <= stage3_line;
     stage4_hash <= stage3_hash;
     stage4_index <= free_index;
+    stage4_entry <= free_onehot;
     stage4_match <= stage3_match & {ENTRIES{stage3_ordered}};
     stage4_match_ahead <= stage3_match_ahead & stage3_ordered;
     stage4_index_ahead <= stage4_index;
@@ -280,9 +287,15 @@ module msc_tracker #(
 
   wire [7:0] stage4_wait_on = stage4_match_ahead ? stage4_index_ahead : live_match_index;
 
+  // One-hots of the items in P3 and P4, following the P2 select, so that the outcome of the
+  // compare needs no decode of its index
+  reg [ENTRIES-1:0] compare_onehot;
+  reg [ENTRIES-1:0] update_onehot;
+
   // An entry that releases in this very cycle wakes no one, so its waiter starts as a reader.
   // Its first read is not issued here, to keep the release off the command path.
-  wire stage4_released = release_valid & (update_index == stage4_wait_on);
+  wire stage4_released = release_valid & (stage4_match_ahead ? (update_index == stage4_index_ahead)
+                                                             : |(stage4_live_match & update_onehot));
 
   wire stage4_alloc = stage4_valid;
   reg [3:0] stage4_phase;
@@ -308,7 +321,8 @@ module msc_tracker #(
   assign s4_read_request = stage4_valid & stage4_ordered & ~stage4_blocked;
   assign s4_unit = {stage4_address[20:0], stage4_predicted_way};
   assign s4_index = stage4_index;
-  assign s4_new_reader = stage4_valid & (~stage4_ordered | (stage4_blocked ? stage4_released : ~s4_read_issued));
+  // A first read that finds no slot makes a reader too, which the sequencer counts itself
+  assign s4_starts_reader = stage4_valid & (~stage4_ordered | (stage4_blocked & stage4_released));
 
   // Payload macro, two entries a row
   wire [31:0] payload_word = {1'b0, stage4_opcode, stage4_id, stage4_address[34:21], stage4_address[20:16]};
@@ -325,12 +339,7 @@ module msc_tracker #(
   );
 
   // Wake-up
-
-  generate
-    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_release
-      assign release_onehot[entry] = release_valid & (update_index == entry);
-    end
-  endgenerate
+  assign release_onehot = update_onehot & {ENTRIES{release_valid}};
 
   // Epoch tick for the wait age, every 16 cycles. A reader that has seen twelve ticks has waited
   // 177 to 192 cycles, so the hold starts no later than 192 cycles. A reader normally waits one
@@ -360,9 +369,14 @@ module msc_tracker #(
 
   // Reader classes
   wire [ENTRIES-1:0] entry_reader;
+  wire [ENTRIES-1:0] entry_pickable;
+  wire [ENTRIES-1:0] entry_needs_east;
+  wire [ENTRIES-1:0] entry_needs_miss;
+  wire [ENTRIES-1:0] entry_needs_line;
   wire [ENTRIES-1:0] entry_eligible;
   wire [ENTRIES-1:0] entry_old;
   wire [ENTRIES-1:0] entry_wake;
+  wire [ENTRIES-1:0] entry_waited;
 
   generate
     for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_entry
@@ -370,6 +384,7 @@ module msc_tracker #(
       reg        live;
       reg        tail;
       reg        busy;
+      reg        waited;
       reg [3:0]  age;
       reg [15:0] hash;
       reg [7:0]  wait_on;
@@ -386,12 +401,13 @@ module msc_tracker #(
                      | (phase == PH_INSTALL) | (phase == PH_WRITE) | (phase == PH_COMPLETE);
       // A write that sent a victim east installs only once the east register is empty again,
       // which means that the victim has been accepted
-      wire resource_ready = ((phase == PH_VICTIM_SEND) & east_available)
-                          | ((phase == PH_MISS) & east_available & return_available)
-                          | ((phase == PH_REISSUE) & write_line_available)
-                          | ((phase == PH_WRITE) & (~first_dirty | east_available))
-                          | ((phase != PH_VICTIM_SEND) & (phase != PH_MISS) & (phase != PH_REISSUE)
-                             & (phase != PH_WRITE));
+      wire needs_east = (phase == PH_VICTIM_SEND) | ((phase == PH_WRITE) & first_dirty);
+      wire needs_miss = (phase == PH_MISS);
+      wire needs_line = (phase == PH_REISSUE);
+      wire resource_ready = (needs_east & east_available)
+                          | (needs_miss & east_available & return_available)
+                          | (needs_line & write_line_available)
+                          | (~needs_east & ~needs_miss & ~needs_line);
 
       assign entry_valid[entry] = valid;
       assign entry_live[entry] = live;
@@ -407,15 +423,22 @@ module msc_tracker #(
 
       assign entry_reader[entry] = valid & is_reader;
       // The entry in the first grant stage is not yet busy
-      assign entry_eligible[entry] = entry_reader[entry] & ~busy & ~first_grant_onehot[entry] & resource_ready;
+      assign entry_pickable[entry] = entry_reader[entry] & ~busy & ~first_grant_onehot[entry];
+      assign entry_needs_east[entry] = needs_east;
+      assign entry_needs_miss[entry] = needs_miss;
+      assign entry_needs_line[entry] = needs_line;
+      assign entry_eligible[entry] = entry_pickable[entry] & resource_ready;
       assign entry_old[entry] = (age == OLD_AGE);
       assign entry_wake[entry] = release_valid & valid & (phase == PH_BLOCKED) & (wait_on == update_index);
+      assign entry_waited[entry] = waited;
 
-      wire alloc_here = stage4_alloc & (stage4_index == entry);
-      wire update_here = update_valid & (update_index == entry);
+      wire alloc_here = stage4_alloc & stage4_entry[entry];
+      wire update_here = update_valid & update_onehot[entry];
       wire fill_here = fill_update_valid & fill_onehot[entry];
       wire successor_here = stage4_alloc & stage4_ordered
                           & (stage4_live_match[entry] | (stage4_match_ahead & (stage4_index_ahead == entry)));
+      wire waiter_here = stage4_alloc & (stage4_phase == PH_BLOCKED)
+                       & (stage4_match_ahead ? (stage4_index_ahead == entry) : stage4_live_match[entry]);
 
       // Control bits
       always @(posedge clk) begin
@@ -424,6 +447,7 @@ module msc_tracker #(
           live <= 1'b0;
           tail <= 1'b0;
           busy <= 1'b0;
+          waited <= 1'b0;
           age <= 4'd0;
         end else begin
           if (alloc_here) begin
@@ -448,6 +472,13 @@ module msc_tracker #(
             busy <= 1'b1;
           end else if (update_here) begin
             busy <= 1'b0;
+          end
+
+          // Set while a blocked entry waits on this one, so that the wake is known from flops
+          if (release_onehot[entry]) begin
+            waited <= 1'b0;
+          end else if (waiter_here) begin
+            waited <= 1'b1;
           end
 
           if (alloc_here | update_here | fill_here | entry_wake[entry]) begin
@@ -513,7 +544,7 @@ module msc_tracker #(
     end
   endgenerate
 
-  assign wake_valid = |entry_wake;
+  assign wake_valid = release_valid & (|(update_onehot & entry_waited));
 
   // Free entry count
   always @(posedge clk) begin
@@ -527,8 +558,17 @@ module msc_tracker #(
   // Reader pick. The candidates are registered, so that the pick starts from flops, and a pick
   // passes two grant stages. The first reads the picked entry's phase and line, and the second
   // holds the grant until a cycle without a read unit, which the pin tells one cycle ahead.
-  wire [ENTRIES-1:0] old_eligible = entry_eligible & entry_old;
-  wire               any_old = |old_eligible;
+  // The old entries are gathered by the resource they need before the resource terms come in,
+  // to keep those terms off the long OR
+  wire [ENTRIES-1:0] old_pickable = entry_pickable & entry_old;
+  wire               old_plain = |(old_pickable & ~entry_needs_east & ~entry_needs_miss & ~entry_needs_line);
+  wire               old_east = |(old_pickable & entry_needs_east);
+  wire               old_miss = |(old_pickable & entry_needs_miss);
+  wire               old_line = |(old_pickable & entry_needs_line);
+  wire               any_old = old_plain
+                             | (old_east & east_available)
+                             | (old_miss & east_available & return_available)
+                             | (old_line & write_line_available);
   reg  [ENTRIES-1:0] candidates;
   reg  [ENTRIES-1:0] above_pointer;
   reg                first_grant_valid;
@@ -585,7 +625,7 @@ module msc_tracker #(
       hold_reads <= 1'b0;
       above_pointer <= {ENTRIES{1'b0}};
     end else begin
-      candidates <= any_old ? old_eligible : entry_eligible;
+      candidates <= entry_eligible & (entry_old | {ENTRIES{~any_old}});
       hold_reads <= any_old;
       above_pointer <= first_grant_above;
     end
@@ -665,6 +705,43 @@ module msc_tracker #(
     select_onehot <= unit_valid ? unit_onehot : grant_onehot;
   end
 
+  reg  select_valid;
+  reg  compare_valid;
+  wire compare_gated_clk;
+  wire update_gated_clk;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      select_valid <= 1'b0;
+      compare_valid <= 1'b0;
+    end else begin
+      select_valid <= unit_valid | action_go;
+      compare_valid <= select_valid;
+    end
+  end
+
+  msc_clock_gate u_compare_gate (
+    .clk       (clk),
+    .enable    (select_valid | reset),
+    .scan_en   (scan_en),
+    .gated_clk (compare_gated_clk)
+  );
+
+  always @(posedge compare_gated_clk) begin
+    compare_onehot <= select_onehot;
+  end
+
+  msc_clock_gate u_update_gate (
+    .clk       (clk),
+    .enable    (compare_valid | reset),
+    .scan_en   (scan_en),
+    .gated_clk (update_gated_clk)
+  );
+
+  always @(posedge update_gated_clk) begin
+    update_onehot <= compare_onehot;
+  end
+
   // Field reads in P2, as AND-OR selects on the registered one-hot
   reg [3:0]  read_phase;
   reg [15:0] read_hash;
@@ -714,6 +791,13 @@ module msc_tracker #(
   always @(posedge clk) begin
     if (!reset && stage3_valid) begin
       assert (free_found);
+    end
+  end
+
+  // The waited flags give the same wake as the entries' own compare
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (wake_valid == |entry_wake);
     end
   end
 
