@@ -16,6 +16,8 @@ documents describe it.
   protocol and what they found.
 * `Bus plan <bus_plan.rst>`_, the long buses, their layers, stations and
   repeaters.
+* `Verification <verification.rst>`_, the testbench runs, coverage, mutants
+  and our own checks.
 * `Design review <design_review.rst>`_, the review findings and what covers
   each.
 * `Integration notes <integration.rst>`_, for the chip team.
