@@ -2,9 +2,9 @@ include = "signoff/msc_slice.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/msc_slice/synth/msc_slice.v"
-odb = "build/msc_slice/final/msc_slice.odb"
-gds = "build/msc_slice/final/msc_slice.gds"
+synth = "build/msc_slice/1_synth.v"
+odb = "build/msc_slice/6_final.odb"
+gds = "build/msc_slice/6_final.gds"
 
 # modes
 [[mode]]
@@ -30,3 +30,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after global placement"
+
+# Scan data ports carry nothing in functional mode, where scan_en = 0 by case analysis.
+# The specification gives them no functional budget, so they keep half a core period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]

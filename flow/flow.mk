@@ -1,0 +1,77 @@
+# msc_slice flow stages, each redone only when the content of its inputs changes
+
+THREADS ?= 8
+BLOCK_BUILD ?= build/msc_slice
+RTL_FILES ?=
+OPENROAD ?= openroad
+YOSYS ?= yosys
+KLAYOUT ?= klayout
+export THREADS BLOCK_BUILD RTL_FILES
+
+SETUP := flow/msc_slice/setup.tcl flow/lib/kit.tcl
+SYNTH_SOURCES := $(if $(RTL_FILES),$(RTL_FILES),design.json $(sort $(wildcard rtl/*.v rtl/*.sv)))
+
+.PHONY: synth floorplan place check_floorplan check_floorplan_bad place_ir place_image FORCE
+.DELETE_ON_ERROR:
+
+synth: $(BLOCK_BUILD)/1_synth.v
+floorplan: $(BLOCK_BUILD)/2_floorplan.odb
+place: $(BLOCK_BUILD)/3_place.odb
+
+# A stage's stamp holds the checksums of its inputs and is rewritten only when
+# they differ, so the stage runs again on a change of content, never of date.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ md5sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one stage with its log, shows its figures, and the log's end on failure.
+define run_stage
+	@echo "$(1): $(notdir $(2))"
+	@$(2) > $(BLOCK_BUILD)/$(1).log 2>&1 || { tail -40 $(BLOCK_BUILD)/$(1).log; exit 1; }
+	@grep '^metric' $(BLOCK_BUILD)/$(1).log || true
+endef
+
+$(BLOCK_BUILD)/1_synth.stamp: FORCE
+	$(call stamp,$(SYNTH_SOURCES) flow/msc_slice/synth.tcl $(SETUP),$(RTL_FILES))
+
+$(BLOCK_BUILD)/1_synth.v: $(BLOCK_BUILD)/1_synth.stamp
+	$(call run_stage,1_synth,$(YOSYS) -c flow/msc_slice/synth.tcl)
+	@grep -A3 'Number of cells\|cells$$' $(BLOCK_BUILD)/1_synth.stat.txt | tail -4
+
+$(BLOCK_BUILD)/2_floorplan.stamp: $(BLOCK_BUILD)/1_synth.v FORCE
+	$(call stamp,$(BLOCK_BUILD)/1_synth.v flow/msc_slice/floorplan.tcl flow/msc_slice/pdn.tcl $(SETUP) \
+	    flow/lib/session.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/power.tcl)
+
+$(BLOCK_BUILD)/2_floorplan.odb: $(BLOCK_BUILD)/2_floorplan.stamp
+	$(call run_stage,2_floorplan,$(OPENROAD) -exit -no_init flow/msc_slice/floorplan.tcl)
+
+$(BLOCK_BUILD)/3_place.stamp: $(BLOCK_BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(BLOCK_BUILD)/2_floorplan.odb flow/msc_slice/place.tcl flow/msc_slice/func.sdc $(SETUP) \
+	    flow/lib/session.tcl flow/lib/scan.tcl)
+
+$(BLOCK_BUILD)/3_place.odb: $(BLOCK_BUILD)/3_place.stamp
+	$(call run_stage,3_place,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/place.tcl)
+
+# floorplan and scan targets on the placed design
+check_floorplan: $(BLOCK_BUILD)/3_place.odb
+	$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# The same check against settings with a wrong aspect ratio must fail, on the aspect.
+check_floorplan_bad: $(BLOCK_BUILD)/3_place.odb
+	@if CHECK_SETTINGS=tests/cases/floorplan_wrong_aspect.tcl $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	    > $(BLOCK_BUILD)/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed on a wrong aspect ratio"; exit 1; \
+	fi
+	@grep '^MISS aspect' $(BLOCK_BUILD)/check_floorplan_bad.log || { echo "check_floorplan failed, but not on the aspect"; tail -20 $(BLOCK_BUILD)/check_floorplan_bad.log; exit 1; }
+	@echo "check_floorplan failed on the wrong aspect ratio, as it must"
+
+# static IR estimate on the placed design
+place_ir: $(BLOCK_BUILD)/3_place.odb
+	$(call run_stage,3_place_ir,$(OPENROAD) -exit -no_init flow/msc_slice/ir.tcl)
+
+# picture of the placed design for the run records
+place_image: $(BLOCK_BUILD)/3_place.odb
+	$(KLAYOUT) -zz -rd shapes=$(BLOCK_BUILD)/3_place.shapes -rd png=$(BLOCK_BUILD)/3_place.png -rd width=400 \
+	    -r flow/lib/layout_image.py

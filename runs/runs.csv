@@ -1,0 +1,8 @@
+run,record,synth_cells,placed_cells,die_um,start_util_pct,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,slvt_pct,ir_vdd_cell_pct,ir_vss_cell_pct,note
+place_01,place_01_abc_buffers.rst,70540,77080,108.000x270.000,49.95,detail placement (setup repair stopped),-1473.3,-714578.4,12.6,not run,not run,11757.2,0.00,not run,not run,ABC buffer chains on the worst paths
+place_02,place_02_rtl_depth.rst,67444,73019,106.596x266.490,49.98,detail placement (setup repair stopped),-1460.3,-1227827.5,12.8,not run,not run,11692.5,0.00,26.24,8.52,ABC buffers removed; RTL paths deeper than a cycle; first grid (M8 every 5.4 um) and per-rail bump grids (ir_01)
+place_03a,place_03_bounded_repair.rst,67104,72805,106.920x267.300,49.97,placement,-152.1,-11734.2,13.0,not run,not run,11833.0,2.00,not run,not run,bounded setup repair
+place_03b,place_03_bounded_repair.rst,66428,71656,106.704x266.760,49.97,placement,-102.2,-2196.9,12.2,not run,not run,11705.2,1.72,4.83,4.55,M8 on every third rail; M9 every 6.4 um; per-rail bump grids (ir_01)
+place_04,place_03_bounded_repair.rst,65055,70319,106.056x265.140,49.94,placement,-196.4,-17081.5,12.7,global route stopped,not run,11503.9,1.68,3.26,3.47,M9 every 4.8 um and 35 um checkerboard bumps; scan_en left unbuffered
+place_05,place_05_scan_enable_buffered.rst,69073,74805,107.676x269.190,49.95,placement,-41.9,-1956.9,12.6,not run,not run,12124.8,1.49,not run,not run,scan_en buffered; TRACKER_ENTRIES 139
+place_06,place_05_scan_enable_buffered.rst,69073,74877,107.676x269.190,49.95,placement,-58.2,-1436.3,12.7,see note,not run,12134.9,1.39,3.49,1.67,odd-lane macros rounded into their columns
