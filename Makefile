@@ -53,7 +53,7 @@ ci-function:
 ci-flow:
 	$(MAKE) place
 	$(MAKE) early
-	$(MAKE) check_floorplan check_floorplan_bad
+	$(MAKE) check_floorplan check_floorplan_bad place_checks
 
 clean:
 	rm -rf $(BLOCK_BUILD) $(BUILD)/signoff $(BUILD)/xcheck

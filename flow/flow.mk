@@ -11,7 +11,7 @@ export THREADS BLOCK_BUILD RTL_FILES
 SETUP := flow/msc_slice/setup.tcl flow/lib/kit.tcl
 SYNTH_SOURCES := $(if $(RTL_FILES),$(RTL_FILES),design.json $(sort $(wildcard rtl/*.v rtl/*.sv)))
 
-.PHONY: synth floorplan place check_floorplan check_floorplan_bad place_ir place_image FORCE
+.PHONY: place_checks synth floorplan place check_floorplan check_floorplan_bad place_ir place_image FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BLOCK_BUILD)/1_synth.v
@@ -75,3 +75,9 @@ place_ir: $(BLOCK_BUILD)/3_place.odb
 place_image: $(BLOCK_BUILD)/3_place.odb
 	$(KLAYOUT) -zz -rd shapes=$(BLOCK_BUILD)/3_place.shapes -rd png=$(BLOCK_BUILD)/3_place.png -rd width=400 \
 	    -r flow/lib/layout_image.py
+
+# stage checks on the placed design: illegal macros and unconnected supplies
+place_checks: $(BLOCK_BUILD)/3_place.odb
+	$(OPENROAD) -exit -no_init flow/msc_slice/check_place.tcl > $(BLOCK_BUILD)/3_place_checks.log 2>&1 \
+	    || { tail -20 $(BLOCK_BUILD)/3_place_checks.log; exit 1; }
+	@grep '^check_place' $(BLOCK_BUILD)/3_place_checks.log

@@ -35,4 +35,4 @@ the north edge through a buffer tree and two long wires (about 750 ps of the pat
 select next to the response register, or computing it a cycle earlier, would remove this group; the
 next group, u_tracker.entry_phase to the tracker's candidates register, stands at -31 ps.
 
-A global route of place_06 (recorded in runs.csv) gives the congestion figure for this floorplan.
+A global route of place_06 for congestion, and the floorplan change that it led to, are in place_07.

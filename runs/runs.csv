@@ -5,4 +5,5 @@ place_03a,place_03_bounded_repair.rst,67104,72805,106.920x267.300,49.97,placemen
 place_03b,place_03_bounded_repair.rst,66428,71656,106.704x266.760,49.97,placement,-102.2,-2196.9,12.2,not run,not run,11705.2,1.72,4.83,4.55,M8 on every third rail; M9 every 6.4 um; per-rail bump grids (ir_01)
 place_04,place_03_bounded_repair.rst,65055,70319,106.056x265.140,49.94,placement,-196.4,-17081.5,12.7,global route stopped,not run,11503.9,1.68,3.26,3.47,M9 every 4.8 um and 35 um checkerboard bumps; scan_en left unbuffered
 place_05,place_05_scan_enable_buffered.rst,69073,74805,107.676x269.190,49.95,placement,-41.9,-1956.9,12.6,not run,not run,12124.8,1.49,not run,not run,scan_en buffered; TRACKER_ENTRIES 139
-place_06,place_05_scan_enable_buffered.rst,69073,74877,107.676x269.190,49.95,placement,-58.2,-1436.3,12.7,see note,not run,12134.9,1.39,3.49,1.67,odd-lane macros rounded into their columns
+place_06,place_05_scan_enable_buffered.rst,69073,74877,107.676x269.190,49.95,placement,-58.2,-1436.3,12.7,1790 (global route check),not run,12134.9,1.39,3.49,1.67,odd-lane macros rounded into their columns
+place_07,place_07_east_pins.rst,69073,74889,107.676x269.190,49.95,placement,-17.3,-69.0,13.0,512 (global route check),not run,12146.0,1.55,not run,not run,east pin groups over 50 um; lane 7 macros 3.24 um clear of the east edge

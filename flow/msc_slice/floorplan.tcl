@@ -97,7 +97,7 @@ foreach row [$block getRows] {
 # Lane i of the line buffers sits in column i, counted from the west, on the site
 # grid and inside the column. Columns pair up, and each pair's macros face a shared
 # channel: the west one mirrored (MY) so that its pins, on the macro's left edge
-# in R0, turn east.
+# in R0, turn east. The last lane leaves a strip for the east pins.
 set column_width [expr {$core_width / $lane_count}]
 proc snap {value grid} {
     return [expr {round($value / $grid) * $grid}]
@@ -113,7 +113,8 @@ foreach inst [$block getInsts] {
         set sites [expr {int(ceil($lane * $column_width / $site_width - 1e-6))}]
         set orientation MY
     } else {
-        set sites [expr {int(floor((($lane + 1) * $column_width - $width) / $site_width + 1e-6))}]
+        set east_end [expr {($lane + 1) * $column_width - ($lane == $lane_count - 1 ? $east_pin_escape : 0.0)}]
+        set sites [expr {int(floor(($east_end - $width) / $site_width + 1e-6))}]
         set orientation R0
     }
     set x [expr {$core_x0 + $sites * $site_width}]
@@ -159,9 +160,38 @@ foreach inst [$block getInsts] {
 }
 metric macro_count $macro_count
 
-# taps, with rows cut round the macros and the keep-out
+# Taps, with rows cut round the macros. Row pieces under 4 um are dropped: the
+# strip east of the last lane is for pins, and its rails would reach no strap.
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 4.0
+
+# The east-edge lane macros leave a strip for the east pins' escape. Its row
+# segments are cut off by the macro from every via stack of the grid, so cells
+# there would have no supply: the strip gets a blockage and loses its rows and taps.
+set east_edge [expr {round($core_x1 * $dbu)}]
+set halo_dbu [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![regexp {^u_(write|return)_lines\.g_lane\\?\[7\\?\]\.u_sram\.u_macro$} [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x0 [$box xMax]
+    set y0 [expr {[$box yMin] - $halo_dbu}]
+    set y1 [expr {[$box yMax] + $halo_dbu}]
+    odb::dbBlockage_create $block $x0 $y0 $east_edge $y1
+    set strip_x0 [expr {$x0 - $halo_dbu}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] >= $strip_x0 && [$row_box yMax] > $y0 && [$row_box yMin] < $y1} {
+            odb::dbRow_destroy $row
+        }
+    }
+    foreach cell [$block getInsts] {
+        if {[[$cell getMaster] isBlock]} continue
+        set cell_box [$cell getBBox]
+        if {[$cell_box xMin] >= $strip_x0 && [$cell_box yMax] > $y0 && [$cell_box yMin] < $y1} {
+            odb::dbInst_destroy $cell
+        }
+    }
+}
 
 # North edge: lane i's request data and response data interleaved over column i,
 # request and response control over the four central columns.

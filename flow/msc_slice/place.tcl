@@ -50,6 +50,10 @@ if {$share > $slvt_share_limit} {
     puts "warning: SLVT share [format %.1f [expr {100 * $share}]]% is over the limit of [expr {100 * $slvt_share_limit}]%"
 }
 
+# Buffers and resized cells join the supply nets by the floorplan's global
+# connection rules, which the database keeps.
+global_connect
+
 # reports
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
     > $build/3_place.setup.rpt

@@ -28,7 +28,12 @@ set macro_halo 1.0
 set tap_distance 25
 set pin_layers_north_south {M5 M7}
 set pin_layers_east_west {M4 M6}
-set pin_group_span_east 35.0
+# The east pin groups spread over 50 um rather than 35, and the last lane's macros
+# keep clear of the east edge, so that the pins can leave on M4 and M6 around and
+# over the macro row (global route overflow 1,790 with 35 um and the macros flush
+# with the edge, 512 with these settings).
+set pin_group_span_east 50.0
+set east_pin_escape 3.24
 set scan_chains_clk 16
 set scan_chains_pclk 1
 
