@@ -7,7 +7,7 @@ way predictor and region-steered installs, after "ACCORD: Associativity for DRAM
 and Way-Prediction" (ISCA 2018, sections on probabilistic and ganged way-steering) with an 85% preferred-way bias,
 let a predicted hit cost one channel access. The block is built flat in ASAP7 at 1.0 GHz with 19 SRAM macros.
 
-<img src="runs/msc_slice_place.png" width="160" alt="placed msc_slice: write-line macros at the south edge, return-line macros at the north edge, the three 128x64 macros on the east side of the middle band, and the keep-out in red">
+<img src="runs/msc_slice_place.png" width="160" alt="placed msc_slice: write-line macros at the south edge, return-line macros at the north edge, the three 128x64 macros on the east side of the middle band, the keep-out and the blocked strips east of the last lane in red">
 
 **Not signed off.** The design is placed, not yet routed: the flow stops after placement, and the sign-off
 checks that need a clock tree, routing or a GDS stand in `signoff/pending`. The RTL is not frozen.
@@ -27,12 +27,13 @@ activity are estimates.
 | read unit in to hit line out | at most 7 cycles | 4 | bench `latency` |
 | fill in to line out | at most 6 cycles | 3 | bench `latency` |
 | tracker entries | 96 to 160 | 139, the measured occupancy | bench `workload` at 136 to 144 entries |
-| setup at SS, placed, func | WNS no worse than -50 ps at this stage | -58.2 ps, TNS -1.44 ns (place_05: -41.9 ps) | place_06 |
-| hold at SS, placed, ideal clocks | not negative | +12.7 ps | place_06 |
-| outline | 1 : 2.5 at 50% starting utilization | 107.676 x 269.190 um, 49.95% | place_06 |
-| SLVT share | at most 28% of cells | 1.4% | place_06 |
-| static IR drop (estimate) | at most 3% per rail | VDD 3.49%, VSS 1.67% at the cells | place_06, `make place_ir` |
-| placed cells | about 50,000 (estimate) | 74,877 | place_06 |
+| setup at SS, placed, func | WNS no worse than -50 ps at this stage | -47.3 ps, TNS -3.62 ns | place_08 |
+| hold at SS, placed, ideal clocks | not negative | +12.6 ps | place_08 |
+| outline | 1 : 2.5 at 50% starting utilization | 107.676 x 269.190 um, 49.95% | place_08 |
+| SLVT share | at most 28% of cells | 1.1% | place_08 |
+| static IR drop (estimate) | at most 3% per rail | VDD 3.49%, VSS 1.67% at the cells | place_06, `make place_ir` (not rerun on place_08) |
+| placed cells | about 50,000 (estimate) | 74,891 | place_08 |
+| global-route overflow (floorplan check) | none before detailed routing | 512 | place_07 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `make mutants` |
 | coverage | 90% of lines and branches | 100% and 100% | `make coverage` |
 
@@ -41,8 +42,9 @@ synthesizes to 69,073. Every legal tracker size places above 50,000 cells, so th
 
 ## What is open
 
-- The placed WNS of -58.2 ps misses the placement target by 8 ps. The worst group is the 512-bit response mux
-  select, decoded in the middle band and driven to the north edge.
+- The placed WNS of -47.3 ps is inside the placement target by 3 ps only. The worst group is the 512-bit response
+  mux select, decoded in the middle band and driven to the north edge.
+- A global route of the placed design still overflows by 512 (place_07), around the east pin groups.
 - The static IR estimate on VDD is 3.49% at the cells, over the 3% limit, with assumed activity. The macro
   terminals read 7 to 9% in the solver's model, which draws each macro's current at one point.
 - Clock trees, routing, GDS, the hand-off views and the full sign-off run are not built yet.
