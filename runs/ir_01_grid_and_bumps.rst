@@ -65,7 +65,10 @@ VSS   11.7 mV, 1.67%               50.4 mV, 7.20%
 ====  ===========================  ===================================
 
 VDD misses the 3% limit at the cells; the cell power rose from 77 mW (place_04) to 99.7 mW with this
-RTL revision, most of it combinational switching (37 mW) under the assumed activity.
+RTL revision, most of it combinational switching (37 mW) under the assumed activity. On place_08
+(98.3 mW in the cells) the cells read 26.4 mV (3.77%) on VDD and 16.9 mV (2.41%) on VSS, the macro
+terminals 8.74% and 7.10%. The worst VDD cells sit at the east edge beside the 128x64 macros, where
+the solver also draws those macros' current, so part of that figure is the solver's model.
 
 What remains open
 -----------------

@@ -52,15 +52,5 @@ The worst endpoints left are u_tracker.candidates[128..137], from u_tracker.entr
 five endpoints). Given the 16 ps that place_05 and place_06 differed by, the stage meets its -50 ps
 target with little margin. Hold +13.0 ps with ideal clocks.
 
-Two faults of this database came out of the stage check on supplies (flow/msc_slice/check_place.tcl):
-
-.. code-block:: text
-
-    check_place: input17/VDD is not on a POWER net
-    check_place: 20006 supply pins off their nets
-    [WARNING PSM-0038] Unconnected shape on net VSS at (104.382um, 23.211um) - (106.596um, 23.229um), layer: M1.
-
-The buffers and resized cells of the place stage had never been joined to VDD and VSS, so the stage
-now runs global_connect before it writes the database. And the 2.2 um row pieces left in the strip
-east of the lane 7 macros had rails that no M9 strap crossed; tapcell now drops row pieces under
-4 um, so the strip holds no cells. place_08 is the run with both changes.
+The supply faults that a later stage check found in this floorplan, and the run that fixed them,
+are in place_08.

@@ -30,5 +30,16 @@ place_08   74,891        -47.3      -3.62       0                            con
 
 place_07 (-17.3 ps) had the wider east pin groups and was not checked for supplies; place_08 adds
 the blockage and global_connect. With the strip closed to cells, some east port logic moves west
-of the macros, and WNS came back to -47.3 ps, inside the stage's -50 ps target. The IR estimate was
-not run again on place_08.
+of the macros, and WNS came back to -47.3 ps, inside the stage's -50 ps target. The 30 ps between
+place_07 and place_08 is of the size of the placement's own noise, so the target is met without
+margin. The worst groups of place_08 are u_tracker.entry_phase to candidates (-47 ps), fill_index
+to the lane 7 return line (-44 ps), command_metadata to u_chan_port.credit_count (-44 ps) and
+s4_valid to stage4_entry (-42 ps).
+
+On place_08 the global-route check of place_07 gives an overflow of 569 (M5 199, M7 122, M3 114),
+and the IR estimate reads 3.77% (VDD) and 2.41% (VSS) at the cells, 8.74% and 7.10% at the macro
+terminals (ir_01 says how the solver models the macros).
+
+The picture runs/msc_slice_place.png is place_08, drawn by flow/lib/layout_image.py from the shape
+list of the place stage (make place_image, at 320 pixels wide): flops dark blue, other logic light
+blue, buffers green, macros orange, blockages red.

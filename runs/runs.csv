@@ -7,4 +7,4 @@ place_04,place_03_bounded_repair.rst,65055,70319,106.056x265.140,49.94,placement
 place_05,place_05_scan_enable_buffered.rst,69073,74805,107.676x269.190,49.95,placement,-41.9,-1956.9,12.6,not run,not run,12124.8,1.49,not run,not run,scan_en buffered; TRACKER_ENTRIES 139
 place_06,place_05_scan_enable_buffered.rst,69073,74877,107.676x269.190,49.95,placement,-58.2,-1436.3,12.7,1790 (global route check),not run,12134.9,1.39,3.49,1.67,odd-lane macros rounded into their columns
 place_07,place_07_east_pins.rst,69073,74889,107.676x269.190,49.95,placement,-17.3,-69.0,13.0,512 (global route check),not run,12146.0,1.55,not run,not run,east pin groups over 50 um; lane 7 macros 3.24 um clear of the east edge
-place_08,place_08_supplies.rst,69073,74891,107.676x269.190,49.95,placement,-47.3,-3622.7,12.6,not run,not run,12137.7,1.11,not run,not run,strip east of lane 7 blocked and without rows; global_connect after repair
+place_08,place_08_supplies.rst,69073,74891,107.676x269.190,49.95,placement,-47.3,-3622.7,12.6,569 (global route check),not run,12137.7,1.11,3.77,2.41,strip east of lane 7 blocked and without rows; global_connect after repair

@@ -11,10 +11,10 @@ colours = {
     "buffer": 0x7fbf7f,
     "tap": 0xd0d0d0,
     "macro": 0xe0a040,
-    "keepout": 0xd03030,
+    "blockage": 0xd03030,
     "pin": 0x303030,
 }
-order = ["die", "tap", "logic", "buffer", "flop", "macro", "keepout", "pin"]
+order = ["die", "tap", "logic", "buffer", "flop", "macro", "blockage", "pin"]
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -36,7 +36,7 @@ for kind in order:
     properties = pya.LayerPropertiesNode()
     properties.source = "%d/0@1" % (order.index(kind) + 1)
     properties.fill_color = colours[kind]
-    properties.frame_color = 0x000000 if kind in ("die", "macro", "keepout") else colours[kind]
+    properties.frame_color = 0x000000 if kind in ("die", "macro", "blockage") else colours[kind]
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()

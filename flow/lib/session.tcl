@@ -84,7 +84,7 @@ proc report_stage {stage} {
     metric ${stage}_hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-# Boxes for the layout picture: die, macros, keep-out, cells by kind, pins.
+# Boxes for the layout picture: die, macros, blockages, cells by kind, pins.
 proc write_layout_shapes {file} {
     set block [ord::get_db_block]
     set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -93,7 +93,7 @@ proc write_layout_shapes {file} {
     puts $handle [format "die %.3f %.3f %.3f %.3f" 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
-        puts $handle [format "keepout %.3f %.3f %.3f %.3f" [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+        puts $handle [format "blockage %.3f %.3f %.3f %.3f" [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
             [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
     }
     foreach inst [$block getInsts] {

@@ -31,9 +31,9 @@ activity are estimates.
 | hold at SS, placed, ideal clocks | not negative | +12.6 ps | place_08 |
 | outline | 1 : 2.5 at 50% starting utilization | 107.676 x 269.190 um, 49.95% | place_08 |
 | SLVT share | at most 28% of cells | 1.1% | place_08 |
-| static IR drop (estimate) | at most 3% per rail | VDD 3.49%, VSS 1.67% at the cells | place_06, `make place_ir` (not rerun on place_08) |
+| static IR drop (estimate) | at most 3% per rail | VDD 3.77%, VSS 2.41% at the cells | place_08, `make place_ir` |
 | placed cells | about 50,000 (estimate) | 74,891 | place_08 |
-| global-route overflow (floorplan check) | none before detailed routing | 512 | place_07 |
+| global-route overflow (a two-iteration check) | none before detailed routing | 569 | place_08 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `make mutants` |
 | coverage | 90% of lines and branches | 100% and 100% | `make coverage` |
 
@@ -44,9 +44,10 @@ synthesizes to 69,073. Every legal tracker size places above 50,000 cells, so th
 
 - The placed WNS of -47.3 ps is inside the placement target by 3 ps only. The worst group is the 512-bit response
   mux select, decoded in the middle band and driven to the north edge.
-- A global route of the placed design still overflows by 512 (place_07), around the east pin groups.
-- The static IR estimate on VDD is 3.49% at the cells, over the 3% limit, with assumed activity. The macro
-  terminals read 7 to 9% in the solver's model, which draws each macro's current at one point.
+- A check global route of the placed design still overflows by 569 (place_08), mostly on M5, M7 and M3.
+- The static IR estimate on VDD is 3.77% at the cells, over the 3% limit, with an assumed 20% activity and an
+  assumed bump array (35 um checkerboard). The macro terminals read 7 to 9% in the solver's model, which draws each
+  macro's current at one point.
 - Clock trees, routing, GDS, the hand-off views and the full sign-off run are not built yet.
 - The scan shift simulation waits for the stitched final netlist.
 
