@@ -70,8 +70,8 @@ hand-off.
 
    north, "M5, M7", "about 60 um, centred", "``mesh_req_wdata`` and ``mesh_rsp_data`` interleaved within each lane, lanes 0 to 7 west to east. Request and response control between lanes 3 and 4."
    south, "M5, M7", "about 66 um, centred", "``chan_cmd_wdata`` and ``chan_rd_data`` bits 0 to 511 interleaved within each lane, lanes 0 to 7 west to east. Bits 512 to 575, the command fields and the credit between lanes 3 and 4."
-   east, "M4, M6", "about 35 um, centred on the return-line row (y 218)", "``mem_fill_*``, data in bit order from south to north, valid, ready and tag at the south end"
-   east, "M4, M6", "about 35 um, centred on the write-line row (y 25)", "``mem_req_*``, data in bit order from south to north, valid, ready, victim, address and tag at the north end"
+   east, "M4, M6", "about 50 um, centred on the return-line row", "``mem_fill_*``, data in bit order from south to north, valid, ready and tag at the south end"
+   east, "M4, M6", "about 50 um, centred on the write-line row", "``mem_req_*``, data in bit order from south to north, valid, ready, victim, address and tag at the north end"
    west, "M4, M6", "about 7 um at mid-height", "``clk``, ``rst_n``, ``apb_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``"
 
 The channel controller and the mesh stop should take their pins in the same

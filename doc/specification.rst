@@ -480,14 +480,18 @@ layers gives 1 / 0.096 + 1 / 0.128 = 18.2 pins per um of edge.
 
    north, "request 561, response 524", "1,085", 59.5, "centred, lanes in order"
    south, "command 609, read 585", "1,194", 65.5, "centred, lanes in order"
-   east, fill (``mem_fill_*``), 532, 29.2, "about 35 um centred on the return-line row"
-   east, miss and victim (``mem_req_*``), 568, 31.2, "about 35 um centred on the write-line row"
+   east, fill (``mem_fill_*``), 532, 29.2, "about 50 um centred on the return-line row"
+   east, miss and victim (``mem_req_*``), 568, 31.2, "about 50 um centred on the write-line row"
    west, "APB 83, clock, reset and scan 38", 121, 6.6, "mid-height"
 
 The power grid's via stacks take 32 pin sites out of the 1,771 that the two
 layers give across the south edge (see the bus plan), leaving 1,739 for 1,194
-pins. Each east group needs a little more than its 28 um macro row, so it is
-spread over about 35 um centred on the row.
+pins. Each east group needs a little more than its 28 um macro row. The plan
+spread it over about 35 um, but a global route then overflowed by 1,790 at the
+east pins, whose wires had to cross the macro row on M6 alone. Each group is
+therefore spread over 50 um centred on its row, so that part of it lies above
+and below the row where M4 is open, and the last lane's macros stand 3.24 um
+clear of the east edge (run record of the seventh placement).
 
 Power
 -----
