@@ -14,8 +14,9 @@ checks that need a clock tree, routing or a GDS stand in `signoff/pending`. The 
 
 ## Targets and results
 
-Figures come from the runs named; bench figures from `make bench` on commit `4b6bdf3` and later, placement
-figures from the run records in `runs/`. Figures that rest on the macros' typical-only views or on assumed
+Figures come from the runs named. Bench, mutant and coverage figures are from `make test` and `make coverage` on
+the RTL of commit `303d595`, which later commits leave unchanged; placement figures are from the run records in
+`runs/`, and place_08 is what `make place` gives on commit `ccce722` and later. Figures that rest on the macros' typical-only views or on assumed
 activity are estimates.
 
 | target | specification | measured | run |
@@ -42,8 +43,9 @@ synthesizes to 69,073. Every legal tracker size places above 50,000 cells, so th
 
 ## What is open
 
-- The placed WNS of -47.3 ps is inside the placement target by 3 ps only. The worst group is the 512-bit response
-  mux select, decoded in the middle band and driven to the north edge.
+- The placed WNS of -47.3 ps is inside the placement target by 3 ps only, and runs of one RTL spread by about
+  40 ps. The worst groups are the tracker's entry phase into the reader candidates, the fill index into the last
+  lane's return line, the credit counter and the free-entry loop.
 - A check global route of the placed design still overflows by 569 (place_08), mostly on M5, M7 and M3.
 - The static IR estimate on VDD is 3.77% at the cells, over the 3% limit, with an assumed 20% activity and an
   assumed bump array (35 um checkerboard). The macro terminals read 7 to 9% in the solver's model, which draws each
