@@ -63,7 +63,7 @@ Mutants
 -------
 
 ``make mutants`` draws 30 mutants over all modules and 20 more in control
-logic. On the RTL that placed at -41.9 ps, the bench catches 27 of 30 (the bar
+logic. On the current RTL (commit 303d595), the bench catches 27 of 30 (the bar
 is 26) and 16 of 20 (the bar is 14). The survivors and what we know of each:
 
 .. csv-table::
