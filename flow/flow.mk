@@ -6,17 +6,24 @@ RTL_FILES ?=
 OPENROAD ?= openroad
 YOSYS ?= yosys
 KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
 export THREADS BLOCK_BUILD RTL_FILES
 
 SETUP := flow/msc_slice/setup.tcl flow/lib/kit.tcl
 SYNTH_SOURCES := $(if $(RTL_FILES),$(RTL_FILES),design.json $(sort $(wildcard rtl/*.v rtl/*.sv)))
 
-.PHONY: place_checks synth floorplan place check_floorplan check_floorplan_bad place_ir place_image FORCE
+.PHONY: place_checks synth floorplan place cts grt route final gds image check_floorplan check_floorplan_bad place_ir place_image FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BLOCK_BUILD)/1_synth.v
 floorplan: $(BLOCK_BUILD)/2_floorplan.odb
 place: $(BLOCK_BUILD)/3_place.odb
+cts: $(BLOCK_BUILD)/4_cts.odb
+grt: $(BLOCK_BUILD)/5_1_grt.odb
+route: $(BLOCK_BUILD)/5_2_route.odb
+final: $(BLOCK_BUILD)/6_final.odb
+gds: $(BLOCK_BUILD)/6_final.gds
 
 # A stage's stamp holds the checksums of its inputs and is rewritten only when
 # they differ, so the stage runs again on a change of content, never of date.
@@ -71,9 +78,13 @@ check_floorplan_bad: $(BLOCK_BUILD)/3_place.odb
 place_ir: $(BLOCK_BUILD)/3_place.odb
 	$(call run_stage,3_place_ir,$(OPENROAD) -exit -no_init flow/msc_slice/ir.tcl)
 
-# picture of the placed design for the run records
+# picture of a stage's design for the run records
+IMAGE_STAGE ?= 3_place
 place_image: $(BLOCK_BUILD)/3_place.odb
-	$(KLAYOUT) -zz -rd shapes=$(BLOCK_BUILD)/3_place.shapes -rd png=$(BLOCK_BUILD)/3_place.png -rd width=400 \
+	$(MAKE) image IMAGE_STAGE=3_place
+
+image:
+	$(KLAYOUT) -zz -rd shapes=$(BLOCK_BUILD)/$(IMAGE_STAGE).shapes -rd png=$(BLOCK_BUILD)/$(IMAGE_STAGE).png -rd width=400 \
 	    -r flow/lib/layout_image.py
 
 # stage checks on the placed design: illegal macros and unconnected supplies
@@ -81,3 +92,45 @@ place_checks: $(BLOCK_BUILD)/3_place.odb
 	$(OPENROAD) -exit -no_init flow/msc_slice/check_place.tcl > $(BLOCK_BUILD)/3_place_checks.log 2>&1 \
 	    || { tail -20 $(BLOCK_BUILD)/3_place_checks.log; exit 1; }
 	@grep '^check_place' $(BLOCK_BUILD)/3_place_checks.log
+
+$(BLOCK_BUILD)/4_cts.stamp: $(BLOCK_BUILD)/3_place.odb FORCE
+	$(call stamp,$(BLOCK_BUILD)/3_place.odb flow/msc_slice/cts.tcl flow/msc_slice/func.sdc $(SETUP) \
+	    flow/lib/session.tcl flow/lib/scan.tcl flow/lib/clock.tcl)
+
+$(BLOCK_BUILD)/4_cts.odb: $(BLOCK_BUILD)/4_cts.stamp
+	$(call run_stage,4_cts,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/cts.tcl)
+
+$(BLOCK_BUILD)/5_1_grt.stamp: $(BLOCK_BUILD)/4_cts.odb FORCE
+	$(call stamp,$(BLOCK_BUILD)/4_cts.odb flow/msc_slice/grt.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl)
+
+$(BLOCK_BUILD)/5_1_grt.odb: $(BLOCK_BUILD)/5_1_grt.stamp
+	$(call run_stage,5_1_grt,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/grt.tcl)
+
+$(BLOCK_BUILD)/5_2_route.stamp: $(BLOCK_BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$(BLOCK_BUILD)/5_1_grt.odb flow/msc_slice/drt.tcl $(SETUP) flow/lib/session.tcl)
+
+$(BLOCK_BUILD)/5_2_route.odb: $(BLOCK_BUILD)/5_2_route.stamp
+	$(call run_stage,5_2_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/drt.tcl)
+
+$(BLOCK_BUILD)/6_final.stamp: $(BLOCK_BUILD)/5_2_route.odb FORCE
+	$(call stamp,$(BLOCK_BUILD)/5_2_route.odb flow/msc_slice/final.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl)
+
+$(BLOCK_BUILD)/6_final.odb: $(BLOCK_BUILD)/6_final.stamp
+	$(call run_stage,6_final,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/final.tcl)
+
+# GDS streamed from the final DEF with the kit's layer map, cells kept as
+# instances; the register-file macros have no layout and stay empty.
+GDS_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELLS = $(foreach vt,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BLOCK_BUILD)/6_final.gds: $(BLOCK_BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	    --output $(BLOCK_BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BLOCK_BUILD) \
+	    > $(BLOCK_BUILD)/6_gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -zz -rd design_name=msc_slice -rd in_def=$(BLOCK_BUILD)/6_final.def \
+	    -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BLOCK_BUILD)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(BLOCK_BUILD)/6_gds.log 2>&1 \
+	    || { tail -30 $(BLOCK_BUILD)/6_gds.log; exit 1; }
+	@grep -i 'error\|missing' $(BLOCK_BUILD)/6_gds.log | head -5 || true
+	@ls -l $@

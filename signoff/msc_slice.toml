@@ -1,9 +1,13 @@
-include = "signoff/msc_slice.limits.toml"
+include = ["signoff/msc_slice.limits.toml", "signoff/msc_slice.sources.toml"]
 design = "design.json"
+
+# An earlier stage's database can stand in while working (-D stage=4_cts).
+[vars]
+stage = "6_final"
 
 [files]
 synth = "build/msc_slice/1_synth.v"
-odb = "build/msc_slice/6_final.odb"
+odb = "build/msc_slice/$stage.odb"
 gds = "build/msc_slice/6_final.gds"
 
 # modes

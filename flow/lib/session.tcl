@@ -125,3 +125,27 @@ proc write_layout_shapes {file} {
     }
     close $handle
 }
+
+# After the clock tree: the slow and the fast corner, so that hold is repaired at
+# both, and ports budgeted from the built tree.
+proc read_views_two_corners {} {
+    suppress_message STA 1212
+    define_corners SS FF
+    foreach corner {SS FF} {
+        foreach file [concat [kit_liberty $corner {L SL}] [kit_macro_liberty]] {
+            read_liberty -corner $corner $file
+        }
+        read_liberty -corner $corner $::kit/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+    }
+}
+
+proc read_stage_built {odb sdc} {
+    read_views_two_corners
+    read_db $odb
+    set_cell_use
+    source $::kit/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_thread_count $::threads
+}

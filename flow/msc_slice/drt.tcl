@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/lib/kit.tcl
+source $root/flow/lib/session.tcl
+
+# The detailed router starts only from a global route without overflow. The
+# figure is the last overflow total in the global-route log.
+set handle [open $build/5_1_grt.log]
+set overflow ""
+foreach line [split [read $handle] \n] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+        set overflow $total
+    }
+}
+close $handle
+if {$overflow eq ""} {
+    error "no overflow total in the global-route log"
+}
+metric grt_overflow $overflow
+if {$overflow > 0} {
+    error "global route left an overflow of $overflow"
+}
+
+read_db $build/5_1_grt.odb
+read_guides $build/5_1_grt.guide
+set_thread_count $threads
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -save_guide_updates -verbose 1 \
+    -output_drc $build/5_2_route.drc.rpt
+metric route_violations [llength [lsearch -all -inline [split [exec cat $build/5_2_route.drc.rpt] \n] {violation type*}]]
+write_db $build/5_2_route.odb

@@ -1,0 +1,45 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/lib/kit.tcl
+source $root/flow/lib/session.tcl
+
+# global routing settings
+set grt_adjustment 0.25
+set grt_congestion_iterations 50
+set hold_margin_ps 10
+set grt_repair_iterations 500
+
+read_stage_built $build/4_cts.odb $root/flow/msc_slice/func.sdc
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 $grt_adjustment
+global_route -congestion_iterations $grt_congestion_iterations -allow_congestion -verbose \
+    -congestion_report_file $build/5_1_grt.congestion.rpt
+estimate_parasitics -global_routing
+report_stage grt_first
+
+# Repair against global-route parasitics, rerouting only what changed.
+global_route -start_incremental
+repair_design
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -setup -max_iterations $grt_repair_iterations
+set_dont_use $slvt_cells
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
+unset_dont_use $slvt_cells
+set_dont_use [get_lib_cells $dont_use_cells]
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_grt.congestion_final.rpt
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+report_stage grt
+
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+    > $build/5_1_grt.setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $build/5_1_grt.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_1_grt.electrical.rpt
+write_guides $build/5_1_grt.guide
+write_layout_shapes $build/5_1_grt.shapes
+write_metrics $build/5_1_grt.metrics
+write_db $build/5_1_grt.odb
