@@ -93,12 +93,18 @@ place_checks: $(BLOCK_BUILD)/3_place.odb
 	    || { tail -20 $(BLOCK_BUILD)/3_place_checks.log; exit 1; }
 	@grep '^check_place' $(BLOCK_BUILD)/3_place_checks.log
 
-$(BLOCK_BUILD)/4_cts.stamp: $(BLOCK_BUILD)/3_place.odb FORCE
+$(BLOCK_BUILD)/4_1_cts.stamp: $(BLOCK_BUILD)/3_place.odb FORCE
 	$(call stamp,$(BLOCK_BUILD)/3_place.odb flow/msc_slice/cts.tcl flow/msc_slice/func.sdc $(SETUP) \
 	    flow/lib/session.tcl flow/lib/scan.tcl flow/lib/clock.tcl)
 
+$(BLOCK_BUILD)/4_1_cts.odb: $(BLOCK_BUILD)/4_1_cts.stamp
+	$(call run_stage,4_1_cts,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/cts.tcl)
+
+$(BLOCK_BUILD)/4_cts.stamp: $(BLOCK_BUILD)/4_1_cts.odb FORCE
+	$(call stamp,$(BLOCK_BUILD)/4_1_cts.odb flow/msc_slice/hold.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl)
+
 $(BLOCK_BUILD)/4_cts.odb: $(BLOCK_BUILD)/4_cts.stamp
-	$(call run_stage,4_cts,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/cts.tcl)
+	$(call run_stage,4_2_hold,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/hold.tcl)
 
 $(BLOCK_BUILD)/5_1_grt.stamp: $(BLOCK_BUILD)/4_cts.odb FORCE
 	$(call stamp,$(BLOCK_BUILD)/4_cts.odb flow/msc_slice/grt.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl)

@@ -17,7 +17,6 @@ set gate_delay_ps 18.0
 set gate_delay_threshold_ps 15.0
 set macro_clock_max_um 50.0
 set cts_repair_iterations 1000
-set hold_margin_ps 10
 read_views_two_corners
 read_db $build/3_place.odb
 set_cell_use
@@ -90,22 +89,10 @@ repair_timing -setup -max_iterations $cts_repair_iterations
 detailed_placement
 estimate_parasitics -placement
 report_stage cts_setup
-# Hold at the slow and the fast corner, with margin for timing in the parent.
-set_dont_use $slvt_cells
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
-unset_dont_use $slvt_cells
-set_dont_use [get_lib_cells $dont_use_cells]
-detailed_placement
 check_placement -verbose
 global_connect
-estimate_parasitics -placement
-report_stage cts
-
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
-    > $build/4_cts.setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $build/4_cts.hold.rpt
-report_clock_skew > $build/4_cts.skew.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/4_cts.electrical.rpt
-write_layout_shapes $build/4_cts.shapes
-write_metrics $build/4_cts.metrics
-write_db $build/4_cts.odb
+    > $build/4_1_cts.setup.rpt
+report_clock_skew > $build/4_1_cts.skew.rpt
+write_metrics $build/4_1_cts.metrics
+write_db $build/4_1_cts.odb

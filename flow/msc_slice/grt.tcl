@@ -5,7 +5,7 @@ source $root/flow/lib/session.tcl
 # global routing settings
 set grt_adjustment 0.25
 set grt_congestion_iterations 50
-set hold_margin_ps 10
+set hold_margin_ps 8
 set grt_repair_iterations 500
 
 read_stage_built $build/4_cts.odb $root/flow/msc_slice/func.sdc
@@ -25,6 +25,7 @@ repair_design
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -max_iterations $grt_repair_iterations
 set_dont_use $slvt_cells
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
 unset_dont_use $slvt_cells
 set_dont_use [get_lib_cells $dont_use_cells]

@@ -1,0 +1,35 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/lib/kit.tcl
+source $root/flow/lib/session.tcl
+
+# hold repair settings
+set hold_margin_ps 8
+set hold_buffer_percent 30
+
+read_stage_built $build/4_1_cts.odb $root/flow/msc_slice/func.sdc
+unset_case_analysis [get_ports scan_en]
+
+# Hold at the slow and the fast corner, with margin for timing in the parent. The
+# scan chains need most of it at the fast corner, so the delay cells, which the
+# kit's dont-use list bars, are freed here.
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+estimate_parasitics -placement
+report_stage hold_start
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $dont_use_cells]
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_stage cts
+
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+    > $build/4_cts.setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $build/4_cts.hold.rpt
+report_clock_skew > $build/4_cts.skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/4_cts.electrical.rpt
+write_layout_shapes $build/4_cts.shapes
+write_metrics $build/4_cts.metrics
+write_db $build/4_cts.odb
