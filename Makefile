@@ -13,6 +13,7 @@ JOBS    ?= 4
 all: place
 
 include flow/flow.mk
+include flow/views.mk
 
 # function checks on the sources
 bench:
@@ -64,6 +65,7 @@ power_sources: $(BLOCK_BUILD)/3_place.odb
 
 # full pass: the flow to GDS, the hand-off views, the own checks and sign-off
 signoff: gds
+	$(MAKE) views
 	$(MAKE) -k own-checks
 	$(MAKE) signoff-run
 

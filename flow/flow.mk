@@ -11,7 +11,8 @@ KIT_DIR = $(FLOW_HOME)/platforms/asap7
 export THREADS BLOCK_BUILD RTL_FILES
 
 SETUP := flow/msc_slice/setup.tcl flow/lib/kit.tcl
-SYNTH_SOURCES := $(if $(RTL_FILES),$(RTL_FILES),design.json $(sort $(wildcard rtl/*.v rtl/*.sv)))
+# design.json also holds the bench runs, so synthesis follows the RTL files alone.
+SYNTH_SOURCES := $(if $(RTL_FILES),$(RTL_FILES),$(sort $(wildcard rtl/*.v rtl/*.sv)))
 
 .PHONY: place_checks synth floorplan place cts grt route final gds image check_floorplan check_floorplan_bad place_ir place_image FORCE
 .DELETE_ON_ERROR:

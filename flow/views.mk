@@ -1,0 +1,98 @@
+# msc_slice hand-off views
+
+VIEWS_ODB ?= $(BLOCK_BUILD)/6_final.odb
+VIEWS_GDS ?= $(BLOCK_BUILD)/6_final.gds
+VIEWS_DIR ?= $(BLOCK_BUILD)/views
+VIEWS_THREADS ?= 2
+
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
+VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/msc_slice,.lef .v .pg.v $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef))
+VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/msc_slice_$(corner).lib)
+VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/msc_slice_$(mode).sdc)
+VIEWS_FILES := $(VIEWS_DIR)/msc_slice.gds $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(VIEWS_SDC)
+VIEWS_ENV := VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS)
+VIEWS_OPENROAD := $(OPENROAD) -exit -no_init -threads $(VIEWS_THREADS)
+VIEWS_TIMING_SOURCES := flow/msc_slice/views_timing.tcl flow/msc_slice/setup.tcl flow/lib/kit.tcl flow/lib/session.tcl
+
+.PHONY: views
+
+views: $(VIEWS_DIR)/manifest.txt
+
+# Runs one openroad session with its log and its time in seconds.
+define run_view
+	@mkdir -p $(VIEWS_DIR)
+	@echo "views: $(1)"
+	@start=$$SECONDS; \
+	$(VIEWS_ENV) $(2) $(VIEWS_OPENROAD) $(3) > $(VIEWS_DIR)/$(1).log 2>&1 || { tail -30 $(VIEWS_DIR)/$(1).log; exit 1; }; \
+	echo "$(1) $$((SECONDS - start)) s" | tee $(VIEWS_DIR)/$(1).time
+endef
+
+$(VIEWS_DIR)/msc_slice.gds: $(VIEWS_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# abstract, netlists and parasitics
+$(VIEWS_LAYOUT) &: $(VIEWS_ODB) flow/msc_slice/views.tcl flow/msc_slice/setup.tcl
+	$(call run_view,layout,,flow/msc_slice/views.tcl)
+
+# write_timing_model counts the driving cell of the clock port into every arc, so
+# the model is written from the functional constraints without the port drivers.
+$(VIEWS_DIR)/func_model.sdc: flow/msc_slice/func.sdc
+	@mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell ' $< > $@
+	@test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 1 \
+	    || { echo "views: func.sdc should have exactly one set_driving_cell line"; rm -f $@; exit 1; }
+
+# Liberty, one corner a session
+$(VIEWS_DIR)/msc_slice_%.lib: $(VIEWS_DIR)/msc_slice_%.spef $(VIEWS_DIR)/func_model.sdc $(VIEWS_ODB) $(VIEWS_TIMING_SOURCES)
+	$(call run_view,liberty_$*,VIEW_CORNER=$* VIEW_SDC=$(VIEWS_DIR)/func_model.sdc VIEW_SPEF=$< VIEW_OUTPUT=$@,flow/msc_slice/views_timing.tcl)
+
+# constraints of each mode after the tree, read at the slow corner
+$(VIEWS_DIR)/msc_slice_%.sdc: flow/msc_slice/%.sdc $(VIEWS_DIR)/msc_slice_SS.spef $(VIEWS_ODB) $(VIEWS_TIMING_SOURCES)
+	$(call run_view,sdc_$*,VIEW_CORNER=SS VIEW_SDC=$< VIEW_SPEF=$(VIEWS_DIR)/msc_slice_SS.spef VIEW_OUTPUT=$@,flow/msc_slice/views_timing.tcl)
+
+# A view that is missing, empty or without its main statement fails the target.
+$(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES)
+	@for file in $^; do \
+	    case $$file in \
+	        *.gds) pattern='' ;; \
+	        *.lef) pattern='^MACRO msc_slice$$' ;; \
+	        *.v) pattern='^module msc_slice ' ;; \
+	        *.spef) pattern='^\*D_NET ' ;; \
+	        *.lib) pattern='^ *cell *\( *"?msc_slice"? *\)' ;; \
+	        *.sdc) pattern='^create_clock ' ;; \
+	    esac; \
+	    if [ ! -s $$file ]; then echo "views: $$file is missing or empty"; exit 1; fi; \
+	    if [ -z "$$pattern" ] && [ "$$(head -c 4 $$file | od -A n -t x1 | tr -d ' ')" != 00060002 ]; then \
+	        echo "views: $$file does not begin with a GDSII header record"; exit 1; \
+	    fi; \
+	    if [ -n "$$pattern" ] && ! grep -q -m1 -E "$$pattern" $$file; then \
+	        echo "views: $$file has no line matching '$$pattern'"; exit 1; \
+	    fi; \
+	done
+	@{ \
+	    echo "msc_slice hand-off views from $(VIEWS_ODB), written by make views"; \
+	    echo "func_model.sdc is flow/msc_slice/func.sdc without its set_driving_cell line."; \
+	    for file in $^; do \
+	        name=$$(basename $$file); \
+	        case $$name in \
+	            *.gds) command="cp $(VIEWS_GDS) $$file" ;; \
+	            *.lef|*.v|*_SS.spef) command="$(VIEWS_ENV) $(VIEWS_OPENROAD) flow/msc_slice/views.tcl" ;; \
+	            *.spef) command="copy of msc_slice_SS.spef by the same session (the kit has one set of extraction rules)" ;; \
+	            *.lib) corner=$${name#msc_slice_}; corner=$${corner%.lib}; \
+	                command="$(VIEWS_ENV) VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/func_model.sdc"; \
+	                command="$$command VIEW_SPEF=$(VIEWS_DIR)/msc_slice_$$corner.spef VIEW_OUTPUT=$$file"; \
+	                command="$$command $(VIEWS_OPENROAD) flow/msc_slice/views_timing.tcl" ;; \
+	            *.sdc) mode=$${name#msc_slice_}; mode=$${mode%.sdc}; \
+	                command="$(VIEWS_ENV) VIEW_CORNER=SS VIEW_SDC=flow/msc_slice/$$mode.sdc"; \
+	                command="$$command VIEW_SPEF=$(VIEWS_DIR)/msc_slice_SS.spef VIEW_OUTPUT=$$file"; \
+	                command="$$command $(VIEWS_OPENROAD) flow/msc_slice/views_timing.tcl" ;; \
+	        esac; \
+	        echo; \
+	        echo "$$(md5sum < $$file | cut -d' ' -f1)  $$name"; \
+	        echo "    $$command"; \
+	    done; \
+	} > $@.new
+	@mv $@.new $@
+	@cat $@
