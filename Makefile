@@ -8,7 +8,7 @@ BUILD   := build
 SIGNOFF := signoff
 JOBS    ?= 4
 
-.PHONY: all test ci-function ci-flow bench mutants coverage model xcheck xcheck-bad early clean power_sources signoff signoff-run
+.PHONY: all test ci-function ci-flow bench mutants coverage model xcheck xcheck-bad early clean known-misses power_sources signoff signoff-run
 
 all: place
 
@@ -33,6 +33,26 @@ xcheck:
 xcheck-bad:
 	@if scripts/reset_xcheck.sh +no_reset > /dev/null; then echo "xcheck-bad: a run without reset passed"; exit 1; fi
 	@echo "xcheck-bad: a run without reset fails, as it must"
+
+# Tests that fail on the current RTL and are listed as misses in the verification
+# document. Each must still fail here; one that passes is reported.
+KNOWN_MISSES := east_hold_write
+known-misses:
+	@mkdir -p $(BUILD)/known_misses
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    > $(BUILD)/known_misses/seq_cells_lvt.v
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module msc_slice_tb \
+	    -Itb -Imodel -Mdir $(BUILD)/known_misses -o bench \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	    rtl/models/*.v $(BUILD)/known_misses/seq_cells_lvt.v tb/msc_slice_tb.sv > $(BUILD)/known_misses/build.log 2>&1 \
+	    || { tail -20 $(BUILD)/known_misses/build.log; exit 1; }
+	@for test in $(KNOWN_MISSES); do \
+	    if $(BUILD)/known_misses/bench +test=$$test > $(BUILD)/known_misses/$$test.log 2>&1 \
+	        && ! grep -q 'FAIL' $(BUILD)/known_misses/$$test.log; then \
+	        echo "known-misses: $$test now passes; take it off the list and into the bench runs"; exit 1; \
+	    fi; \
+	    echo "known-misses: $$test fails, as listed:"; grep -m2 'FAIL\|fatal\|error' $(BUILD)/known_misses/$$test.log; \
+	done
 
 # protocol models, outside CI
 model:

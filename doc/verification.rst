@@ -22,9 +22,9 @@ Testbench runs
    ``latency``, "One request at a time: a predicted hit, a mispredict, double misses with an empty, clean and dirty victim, write hit, write mispredict and write miss. Prints the four latency figures and fails above 7, 5, 7 and 6 cycles."
    "``mixed`` (seeds 1 and 2)", "Random traffic with reserved opcodes, slow credits, ``mem_req_ready`` low for 2,000 cycles, channel pauses, hot sets and a full tracker. Seed 2 is write-heavy."
    ``ordering``, "Back-to-back requests to one set and one line, writes meeting dirty-victim read units, victims followed by a refetch of the same line."
-   ``stress``, "A write-miss stream to a fresh region, ``mem_req_ready`` low for long stretches with dirty victims, all return lines in use, credits at zero, 3,000 mixed requests with every wait checked, and two passes that reuse every tracker entry."
+   ``stress``, "A write-miss stream to a fresh region, ``mem_req_ready`` low for long stretches with dirty victims, all return lines in use, credits at zero, 3,000 mixed requests with every wait checked, two passes that reuse every tracker entry, and woken reads and reserved completions filling the tracker while a miss holds the east port for 2,500 cycles, with every wait checked."
    ``hitstream``, "Isolated misses and writes in a hit stream (prints ``mixed_requests_per_cycle``), fills and completions waiting behind hits, and a channel that pauses with a queue and then streams while installs wait."
-   ``steering``, "The install way of every line of a streamed new region, the BIAS = 0 way with and without region steering, the preferred-way share over 1,100 choices, and ``PREDICT_EN`` = 0."
+   ``steering``, "The install way of every line of a streamed new region, the BIAS = 0 way with and without region steering, a burst of second lines in regions with a known install way, installs found in the recent-install buffer's two oldest slots, the preferred-way share over 1,100 choices, and ``PREDICT_EN`` = 0."
    ``core_reset``, "``rst_n`` alone in mid-traffic, a 3-cycle reset between two ``pclk`` edges with the reload seen in STATUS, a reset just after a dirty victim was accepted east, counter reads during and across a reset, the first-cycle access after it and the ``test_mode`` reset bypass."
    ``apb``, "Every register and reset value, unmapped addresses, counters against the bench's own count, ENABLE cleared in mid-traffic, and ``apb_presetn`` alone in mid-traffic with an access in the first ``pclk`` cycle after it."
    ``findings``, "Each counterexample of the protocol models as a directed case."
@@ -63,23 +63,53 @@ Mutants
 -------
 
 ``make mutants`` draws 30 mutants over all modules and 20 more in control
-logic. On the current RTL (commit 303d595), the bench catches 27 of 30 (the bar
-is 26) and 16 of 20 (the bar is 14). The survivors and what we know of each:
+logic. On the current RTL (commit 303d595, unchanged since), the bench catches
+28 of 30 (the bar is 26) and 17 of 20 (the bar is 14). Mutant 28 is caught by
+the ``stress`` run's phase with a miss held at the east port, and mutant 108 by
+the ``steering`` run's phase on the recent-install buffer's oldest slots. Before
+those two phases were added the bench caught 27 of 30 and 16 of 20. The
+survivors and what we know of each:
 
 .. csv-table::
    :header: "Mutant", "Change", "Why it survives"
    :widths: 8, 40, 45
 
-   15, "bit 20 of the hit counter's increment stuck at 0", "The counter would need about a million hits, far beyond the bench's time budget."
-   17, "entry 68's ``live`` bit resets to 1", "We believe it equivalent. ``live`` matters only together with ``tail``, which resets to 0, and both are written when the entry is first allocated. The tool's proof did not finish."
-   28, "an entry's ``needs_east`` term true in the victim-send phase", "Not yet analysed. It changes only which entries compete for the east port while a victim waits there."
-   91, "``~p1_unit`` stuck at 0 in the sequencer's ``p2_east`` flag", "Not yet analysed. It changes when a second-stage step is flagged as an east step."
-   92, "``successor_here`` fires in a cycle with no allocation", "We believe it equivalent. Without an allocation the request in the allocate stage can only clear tail bits that it already cleared."
-   95, "the APB-side send register not reset by ``apb_presetn``", "It changes only whether the default configuration reaches the core during the APB reset or just after it, which depends on the toggle's parity. The interface leaves both outcomes open."
-   108, "the recent-install buffer's match of slot 5 stuck at 1", "The ``steering`` run's BIAS = 0 phase was added for it, yet it still survives. Not yet explained."
+   15, "bit 20 of the hit counter's increment stuck at 0", "The counter would need 2^20 (about a million) hits, far beyond the bench's time budget."
+   17, "entry 68's ``live`` bit resets to 1", "We believe it equivalent. ``live`` is read only together with ``tail`` in the conflict match, ``tail`` resets to 0, and both are written when the entry is allocated. The tool's proof did not finish."
+   91, "``~p1_unit`` stuck at 0 in the sequencer's ``p2_east`` flag", "We believe it changes timing only. Without this term an east step can be granted behind another one, finds the east register busy in P3 and waits again, which the compare stage already handles. The interface bounds no east step."
+   92, "``successor_here`` fires in a cycle with no allocation", "We believe it equivalent. Without an allocation the allocate stage still holds the last allocated request, whose tail clears were applied when it was allocated."
+   95, "the APB-side send register not reset by ``apb_presetn``", "During an APB reset the core may load the old configuration instead of the default, depending on the toggle's parity. The interface leaves that open, and the default still arrives in time."
 
-A second draw (``--seed 1``) on an earlier revision caught 26 of 30 and 18
-of 20.
+A second draw (``--seed 1``) on the same RTL catches 27 of 30 and 17 of 20. It
+first caught 26 of 30: survivor 27 (``select_onehot[37]`` stuck at 1 in
+``read_install_known``) showed that the BIAS = 0 phase only ever put requests
+with an unknown install way into the tracker, and the burst of second lines in
+known regions now kills it. Its remaining survivors are a clock-gate enable that
+we believe saves power only (1), bit 25 of the mispredict snapshot (10), the wait
+age of one entry (20 and 105), a field of one entry that is read only after an
+update has written it (98), and the hold-back for long-waiting readers that need
+no east port, write line or return line (104). No test needs that hold-back
+today, which is a gap in the bench. The equivalence arguments above are ours
+and unproved.
+
+Known misses
+------------
+
+A probe outside the bench found one case where the RTL exceeds the interface's
+install wait bound. A write miss whose dirty victim has already been accepted
+east still waits for the east register to empty before its install. With
+another request loaded east and ``mem_req_ready`` held low, the install waited
+1,539 cycles, against the interface's 316 at a 40-cycle round trip. The cause is
+the ``needs_east`` term for a write with a dirty first unit and the ``east_busy``
+check in the sequencer's third stage. The case is not a bench run yet, because
+a failing run would stop the bench, mutant and coverage checks. Either the RTL
+or the interface's bound must change, and the RTL is frozen for this pass, so
+the case stays open.
+
+The bench's own bound on installs and woken requests (224 + R + 12 cycles) is
+tighter than the interface's (192 + 2R + 32 + 12), so it could fail a design
+that meets the interface. The kill of mutant 28 rests on the tracker filling,
+and three entries (0, 29 and 89) got no woken read in the run we looked at.
 
 Own checks
 ----------

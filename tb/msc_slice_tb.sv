@@ -204,6 +204,7 @@ module msc_slice_tb;
       "core_reset": test_core_reset();
       "apb": test_apb();
       "findings": test_findings();
+      "east_hold_write": test_east_hold_write();
       default: env.fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

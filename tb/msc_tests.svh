@@ -542,6 +542,31 @@ task automatic test_stress();
     end
   end
   wait_quiet();
+
+  // Readers that need no east port keep their bounds while a miss waits in the
+  // east register. Chains of three reads to one line and reserved requests fill
+  // the tracker, so that woken reads and completions reach its high entries too.
+  env.channel_latency_min = 150;
+  env.channel_latency_max = 200;
+  env.hit_stream(120, stream);
+  begin
+    address_t line;
+    line = env.random_address();
+    env.clear_set(set_of(line));
+    env.memory_ready_low = 1;
+    env.send(OPCODE_READ, line, 0);
+  end
+  foreach (stream[index]) begin
+    repeat (3)
+      env.send(OPCODE_READ, stream[index], 0);
+    if (index % 2 == 0)
+      env.send(index % 4 == 0 ? 2'd2 : 2'd3, stream[index], 0);
+  end
+  wait_cycles(2500);
+  if (!env.memory_request_waiting)
+    env.report_error("no miss waits at the east port after the reader phase");
+  env.memory_ready_low = 0;
+  wait_quiet();
   env.check_bounds = 0;
 endtask
 
@@ -682,9 +707,58 @@ task automatic test_steering();
   // STEER_EN = 1 and BIAS = 0: the first install of every new region in the other way
   register_write(REG_BIAS, 0);
   repeat (20) @(posedge apb_pclk);
-  for (int index = 0; index < 100; index++)
-    env.send(OPCODE_READ, env.random_address(), 0);
+  regions.delete();
+  for (int index = 0; index < 100; index++) begin
+    regions.push_back(env.random_address());
+    env.send(OPCODE_READ, regions[index], 0);
+  end
   wait_quiet();
+
+  // A burst of second lines in 60 of these regions, each installed by the
+  // install table's way, leaves requests with a known region in many tracker
+  // entries ahead of the new regions below
+  foreach (regions[index])
+    if (index < 60) begin
+      address_t line;
+      line = make_address(tag_of(regions[index]), {set_of(regions[index])[20:6], set_of(regions[index])[5:0] + 6'd1});
+      env.clear_set(set_of(line));
+      env.send(OPCODE_READ, line, 0);
+    end
+  wait_quiet();
+
+  // Recent-install buffer hits in its two oldest slots. Eight new regions take
+  // alternating ways at BIAS = 0, then a second line of each of the two oldest
+  // is installed. Every younger slot holds the other way in one of the two
+  // cases, so a way taken from the wrong slot shows.
+  begin
+    address_t recent [$];
+    env.channel_latency_min = 12;
+    env.channel_latency_max = 12;
+    env.memory_latency_min = 12;
+    env.memory_latency_max = 12;
+    for (int region = 0; region < 8; region++) begin
+      address_t line;
+      line = env.random_address();
+      if (preferred_way(line) != 1'(region % 2))
+        line = make_address(tag_of(line) ^ 14'd1, set_of(line));
+      env.clear_set(set_of(line));
+      single(OPCODE_READ, line);
+      recent.push_back(line);
+    end
+    for (int region = 0; region < 2; region++) begin
+      address_t line;
+      line = make_address(tag_of(recent[region]), {set_of(recent[region])[20:6], set_of(recent[region])[5:0] + 6'd1});
+      env.clear_set(set_of(line));
+      single(OPCODE_READ, line);
+      if (env.region_install_way[region_of(line)] != 1 - region % 2)
+        env.report_error($sformatf("second line of region %h, in buffer slot %0d, not installed in way %0d",
+                                   region_of(line), 7 - region, 1 - region % 2));
+    end
+    env.channel_latency_min = 40;
+    env.channel_latency_max = 40;
+    env.memory_latency_min = 60;
+    env.memory_latency_max = 60;
+  end
 
   // STEER_EN = 0 and BIAS = 0: every install in the other way
   register_write(REG_CTRL, 32'h3);
@@ -1216,4 +1290,35 @@ task automatic test_findings();
   for (int index = 0; index < 60; index++)
     env.send(OPCODE_READ, env.random_address(), 0);
   wait_quiet();
+endtask
+
+// Known miss: a write miss whose dirty victim was accepted east waits for the
+// east register before its install, beyond the interface's install bound, while
+// mem_req_ready is held low. Not a bench run; make known-misses runs it.
+task automatic test_east_hold_write();
+  address_t group [$];
+  env.channel_latency_min = 20;
+  env.channel_latency_max = 40;
+  env.memory_latency_min = 30;
+  env.memory_latency_max = 60;
+  env.check_bounds = 1;
+  for (int index = 0; index < 40; index++) begin
+    address_t line;
+    line = env.random_address();
+    if (index % 2 == 0) begin
+      env.preload(env.other_tag(line, 1), 0, 1);
+      env.preload(env.other_tag(line, 2), 1, 1);
+    end else begin
+      env.clear_set(set_of(line));
+    end
+    group.push_back(line);
+  end
+  foreach (group[index])
+    env.send(index % 2 == 0 ? OPCODE_WRITE : OPCODE_READ, group[index], 3);
+  wait_cycles(120);
+  env.memory_ready_low = 1;
+  wait_cycles(1500);
+  env.memory_ready_low = 0;
+  wait_quiet();
+  env.check_bounds = 0;
 endtask
