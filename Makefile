@@ -8,7 +8,7 @@ BUILD   := build
 SIGNOFF := signoff
 JOBS    ?= 4
 
-.PHONY: all test ci-function ci-flow bench mutants coverage model xcheck xcheck-bad early clean known-misses power_sources signoff signoff-run
+.PHONY: all test ci-function ci-flow bench mutants coverage model xcheck xcheck-bad early clean known-misses power_sources signoff signoff-run scan_shift scan_shift_bad
 
 all: place
 
@@ -53,6 +53,20 @@ known-misses:
 	    fi; \
 	    echo "known-misses: $$test fails, as listed:"; grep -m2 'FAIL\|fatal\|error' $(BUILD)/known_misses/$$test.log; \
 	done
+
+# scan shift through every chain of a netlist, and a broken chain that must fail
+SCAN_NETLIST ?= $(BLOCK_BUILD)/6_final.v
+scan_shift:
+	scripts/scan_shift.sh $(SCAN_NETLIST)
+
+scan_shift_bad:
+	@mkdir -p $(BUILD)/scan/broken
+	tests/cases/scan_broken_chain.sh $(SCAN_NETLIST) $(BUILD)/scan/broken/broken.v
+	@if METRICS=$(BLOCK_BUILD)/3_place.metrics scripts/scan_shift.sh $(BUILD)/scan/broken/broken.v \
+	    > $(BUILD)/scan/broken/broken.log 2>&1; then echo "scan_shift_bad: a broken chain passed"; exit 1; fi
+	@grep -q "the netlist trace found a broken chain" $(BUILD)/scan/broken/broken.log
+	@grep -q "the simulation found a miss" $(BUILD)/scan/broken/broken.log
+	@echo "scan_shift_bad: the broken chain fails, as it must"
 
 # protocol models, outside CI
 model:

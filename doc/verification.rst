@@ -115,8 +115,8 @@ Own checks
 ----------
 
 The sign-off command does not trace scan chains, simulate in four states or
-measure the floorplan's own targets, so three short checks of our own stand
-beside it. Each is seen to fail on a bad input.
+measure the floorplan's own targets, so short checks of our own stand beside
+it. Each is seen to fail on a bad input.
 
 .. csv-table::
    :header: "Check", "Command", "What it holds", "Bad input"
@@ -124,7 +124,39 @@ beside it. Each is seen to fail on a bad input.
 
    "four-state reset", ``make xcheck``, "Icarus with unknown data on every idle input. No control output is unknown once reset has acted, through both resets alone, and the slice accepts requests after ENABLE.", "``make xcheck-bad`` runs without reset and must fail"
    "floorplan and scan", ``make check_floorplan``, "Utilization, outline aspect, the keep-out, pin sides and layers, macro orientation, the 17 scan chains and the routing layers of the placed database.", "``make check_floorplan_bad`` uses settings with a wrong aspect and must fail"
+   "scan shift", ``make scan_shift``, "Traces the 17 chains in a netlist (by default the final one) and shifts a pseudo-random stream through all of them in Icarus with ``scan_en`` and ``test_mode`` at 1, checking every bit at each ``scan_out``.", "``make scan_shift_bad`` moves one flop's scan input to another flop and must fail"
    "protocol models", ``make model``, "The Murphi models of the ordering protocol (outside CI, about ten minutes).", "``make -C model/murphi counterexamples`` takes each rule out and must find its error"
+
+Scan shift
+----------
+
+The flow stitches every flop into 17 chains by placement, chains 0 to 15 on
+``clk`` and chain 16 on ``apb_pclk``. The SDFH cell has only a QN output, so
+each stage inverts the data. ``scripts/scan_shift.sh`` first traces each chain
+in the netlist, from ``scan_out[i]`` back through buffers and each flop's SI to
+the QN of the flop before it, until it reaches ``scan_in[i]``. Each flop must be
+clocked from its chain's clock port and have its SE on ``scan_en``, every scan
+flop must be on exactly one chain, and the traced lengths must equal the
+``scan_chain_lengths`` that the flow reports at placement.
+
+The testbench then holds ``scan_en`` and ``test_mode`` at 1 and shifts its own
+pseudo-random stream into all 17 chains at once. After the flush each bit at
+``scan_out[i]`` must equal the bit that entered ``scan_in[i]`` exactly L cycles
+earlier, inverted when the length L is odd, and an unknown value counts as a
+miss. The kit's cell models are renamed for the LVT and SLVT cells in the build
+folder, and their flops get a 50 ps clock-to-output delay, because in a
+zero-delay simulation a flop behind clock buffers can otherwise take its
+neighbour's new value. ``apb_pclk`` runs at 14 ns rather than 10 ns, so that a
+flop on the wrong clock would drop or repeat bits. The simulation has no
+timing. Shift timing is left to the sign-off timing in the ``shift`` mode.
+
+On the netlist of the clock-tree database after hold repair (93,158 instances)
+all 16,450 scan flops were on exactly one chain, chains 0 to 15 of 1,023 or
+1,024 flops and chain 16 of 75, and 256 bits on every chain came out with no
+miss and no unknown, in 4 min 45 s on one thread. The broken copy fails in both
+parts: the trace finds chain 14 starting at ``scan_in[13]`` with 474 flops on
+no chain, and the simulation counts 139 misses in 256 bits on that chain. The
+check covers shift only: no capture cycle and no ``scan_en`` = 0 case.
 
 Not yet run
 -----------
