@@ -8,12 +8,13 @@ BUILD   := build
 SIGNOFF := signoff
 JOBS    ?= 4
 
-.PHONY: all test ci-function ci-flow bench mutants coverage model xcheck xcheck-bad early clean known-misses power_sources signoff signoff-run scan_shift scan_shift_bad
+.PHONY: all test ci-function ci-flow bench mutants coverage model xcheck xcheck-bad early clean known-misses power_sources signoff signoff-run scan_shift scan_shift_bad own-checks
 
 all: place
 
 include flow/flow.mk
 include flow/views.mk
+include flow/measure.mk
 
 # function checks on the sources
 bench:
@@ -102,6 +103,17 @@ signoff: gds
 	$(MAKE) views
 	$(MAKE) -k own-checks
 	$(MAKE) signoff-run
+
+# Own checks on the final database and netlist; each bad case must fail.
+FINAL_SPEF = $(BLOCK_BUILD)/6_final.spef
+own-checks:
+	$(MAKE) scan_shift scan_shift_bad
+	$(MAKE) clock_report SPEF_SS=$(FINAL_SPEF) SPEF_TT=$(FINAL_SPEF) SPEF_FF=$(FINAL_SPEF)
+	$(MAKE) clock_report_bad SPEF_SS=$(FINAL_SPEF)
+	$(MAKE) bus_plan SPEF_SS=$(FINAL_SPEF)
+	$(MAKE) pin_order
+	CHECK_ODB=$(BLOCK_BUILD)/6_final.odb $(MAKE) check_floorplan check_floorplan_bad
+	$(MAKE) xcheck xcheck-bad known-misses
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/full
