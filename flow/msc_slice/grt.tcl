@@ -3,7 +3,7 @@ source $root/flow/lib/kit.tcl
 source $root/flow/lib/session.tcl
 
 # global routing settings
-set grt_adjustment 0.25
+set grt_adjustment 0.10
 set grt_congestion_iterations 50
 set hold_margin_ps 8
 set grt_repair_iterations 500

@@ -10,27 +10,14 @@ read_stage_built $build/4_1_cts.odb $root/flow/msc_slice/func.sdc
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 
-# The tree builder leaves the clock gates at ICGx1, and a gate that drives its
-# registers without a buffer gave clock-pin slews up to 107 ps at TT. Each gate
-# is sized by the number of pins that it drives.
-set gate_sizes {4 ICGx1_ASAP7_75t_L 8 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L 1000000 ICGx4_ASAP7_75t_L}
-set resized 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^ICGx} $master]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    set loads [expr {[llength [$net getITerms]] - 1}]
-    foreach {limit size} $gate_sizes {
-        if {$loads <= $limit} break
-    }
-    if {$size ne $master} {
-        replace_cell [$inst getName] $size
-        incr resized
-    }
-}
-metric clock_gates_resized $resized
+# Some gated subtrees span their registers across a lane or more, and their long
+# wires gave clock-pin slews up to 107 ps at TT, against the limit of 60.
+# Buffers every 40 um brought the worst to 46 ps on the same database.
+repair_clock_nets -max_wire_length 40
 detailed_placement
+estimate_parasitics -placement
+report_stage clock_nets
+repair_timing -setup -max_iterations 300
 
 # Hold at the slow and the fast corner, with margin for timing in the parent. The
 # scan chains need most of it at the fast corner, so the delay cells, which the
