@@ -5,24 +5,47 @@ Integration notes
 times on the die, once beside each stacked-DRAM channel controller. It abuts
 the channel controller on its south edge and the mesh stop on its north edge,
 and its east edge faces the backing-memory path. Its outline is a rectangle of
-97.2 x 243.0 um in the current plan. That figure rests on the plan's cell
-estimate, and the outline is fixed at RTL freeze.
+107.676 x 269.190 um (28,985 um2), fixed at RTL freeze. It is the outline at
+which the synthesized RTL fills 50% of the core with cells and macros, as the
+floorplan of run place_08 measured (49.95%).
 
 Views
 -----
 
-Each view is built by make from a clean checkout of the repository.
+``make views`` writes the hand-off views into ``build/msc_slice/views/`` from
+the final database and its GDS, so that every view describes the same layout.
+The target fails when a view is missing, empty or lacks its leading statement,
+and ``manifest.txt`` lists each file with its MD5 sum and the command that
+wrote it.
 
 .. csv-table::
-   :header: "View", "Content", "Notes"
-   :widths: 14, 40, 46
+   :header: "View", "File", "Source"
+   :widths: 14, 30, 56
 
-   GDS, "the routed block with its 19 macros", "macro layouts from the installed ASAP7 kit"
-   LEF, "abstract with the outline, the pins and their layers, and obstructions on M1 to M7", "M8 and M9 are the block's power grid, with the supply pins on them"
-   Liberty, "timing model at SS, TT and FF", "one per corner, each written with that corner alone loaded"
-   netlist, "Verilog after scan insertion and routing", "17 scan chains stitched, macros as instances"
-   SPEF, "parasitics of the routed block, one per corner", "for flat timing at the chip level"
-   SDC, "``func`` and ``shift`` modes", "clocks, port budgets, crossings and case analysis"
+   GDS, ``msc_slice.gds``, "the final GDS, streamed with the kit's layer map; the register-file macros have no layout in the kit and stay empty cells"
+   LEF, ``msc_slice.lef``, "``write_abstract_lef -bloat_occupied_layers``: the outline, signal pins on M4 to M7, supply pins on M9, and every layer in use obstructed over the outline"
+   netlist, ``msc_slice.v``, "``write_verilog`` without tap and fill cells, 17 scan chains stitched, macros as instances"
+   netlist with supplies, ``msc_slice.pg.v``, "``write_verilog -include_pwr_gnd``, every cell"
+   SPEF, "``msc_slice_SS.spef``, ``_TT``, ``_FF``", "one ``extract_parasitics`` run with the kit's rule file"
+   Liberty, "``msc_slice_SS.lib``, ``_TT``, ``_FF``", "``write_timing_model``, functional mode, one session a corner with that corner's SPEF"
+   SDC, "``msc_slice_func.sdc``, ``msc_slice_shift.sdc``", "``write_sdc`` of each mode after the tree, read at SS"
+
+Each Liberty model is written in a session of its own, with only that
+corner's libraries loaded, because with several corners loaded every model
+takes the slow corner's clock-to-output. The models come from the functional
+constraints without their ``set_driving_cell`` line, since
+``write_timing_model`` would otherwise add the port driver's delay to every
+arc. The kit has one set of extraction rules, which sign-off also uses at
+every corner, so the three SPEF files are the same and the corners differ only
+in their cell libraries. The SRAM macros have a typical view only, which every
+corner uses, so figures that involve them are estimates.
+
+The timing model covers the functional mode alone. Ports that no register
+reads, tied ports, ``scan_en`` and ``test_mode`` carry no arc, and the resets
+have a setup arc only. The arcs are nominal at their corner, because
+``write_timing_model`` leaves out derates and clock uncertainty, so the chip
+applies its own. The model has no power data, lists VDD and VSS as plain
+inputs, and gives the cells' area rather than the outline's.
 
 Clocks and resets
 -----------------

@@ -408,12 +408,17 @@ scan netlist exists.
 Floorplan
 ---------
 
-The floorplan figures in this section are the plan's estimates. The first
-synthesis replaces the cell-area estimate, and the outline is fixed at RTL
-freeze.
+The RTL is frozen at the state of the first full pass, and the outline with
+it. Later RTL changes need a reason from a report, a review or a failing test.
+The frozen outline is 107.676 x 269.190 um, an area of 28,985 um2. At that size
+the synthesized RTL (9,486 um2 of cells with scan flops and 4,588 um2 of
+macros) fills 49.95% of the 28,176 um2 core, as the floorplan of run place_08 measured,
+and the ratio is 1 : 2.500. The die is 1,994 placement sites wide and 997 rows
+high. The estimate below, from the plan's cell count, gave a smaller
+outline, and its band and lane figures scale with the width.
 
-Outline
-~~~~~~~
+Outline estimate
+~~~~~~~~~~~~~~~~
 
 The cell area estimate is 7,100 um2, about 0.14 um2 a cell for 50,000 cells.
 The scan flop ``SDFHx1`` takes 1.35 x 0.27 = 0.36 um2, so the estimated
