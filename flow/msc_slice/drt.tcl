@@ -29,7 +29,8 @@ set_thread_count 12
 # The router's iterations are bounded so that the stage keeps its time; what is
 # left is reported in the violation file and by sign-off's routing check.
 set route_end_iteration 24
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -save_guide_updates -verbose 1 \
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -save_guide_updates -verbose 1 \
     -droute_end_iter $route_end_iteration \
     -output_drc $build/5_2_route.drc.rpt
 metric route_violations [llength [lsearch -all -inline [split [exec cat $build/5_2_route.drc.rpt] \n] {violation type*}]]
