@@ -1,0 +1,65 @@
+First full pass: clock nets, global and detailed routing
+========================================================
+
+This run takes cts_01's tree through hold repair, global and detailed routing,
+fill and the GDS (``make gds``), and is the database of the first full sign-off
+run. It changes three things against cts_01.
+
+Clock-pin slew
+--------------
+
+Our clock report on the cts_01 database found 679 register clock pins over the
+60 ps slew limit at TT, the worst at 107 ps. All of them sat at the end of long
+wires in gated subtrees, whose registers (one tracker entry's fields, for
+example) are spread over a lane or more. Resizing the clock gates would not
+have helped: every gate already drives a BUFx12f. The hold stage now starts
+with ``repair_clock_nets -max_wire_length 40``, which put 529 buffers into 233
+clock nets and brought the worst slew at TT to 46 ps on the same database (80
+um left 332 pins over).
+
+That repair picks the smallest buffers, BUFx2 to BUFx4f in SLVT, also on the
+upper levels of the tree, and it does not balance. Setup went to -69.6 ps and
+hold to -177 ps, and a bounded setup repair brought setup back to -1.5 ps. Hold
+repair then stopped after 161 buffers at -105 ps (RSZ-0064), against 6,103
+buffers and -27 ps in cts_01. What remained at the end of the stage, by end
+pin: 594 scan inputs (worst -105 ps, mostly at FF) and 403 data inputs (worst
+-41 ps). The next pass should give the clock-net repair strong LVT buffers only
+and run it before the delays of the gated branches are chosen.
+
+Global routing
+--------------
+
+At the stock 25% layer adjustment the global router was still removing
+overflow after ten extra iterations of about two minutes each, with M3, M5 and
+M7 over 64% used in the two-iteration check of place_08. A test at 15% on the
+vertical layers was no quicker. At 10% on M2 to M7 it finished in 3.6 minutes
+with no overflow:
+
+.. code-block:: text
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              663894        297033           44.74%             0 /  0 /  0
+    M3             1004755        663654           66.05%             0 /  0 /  0
+    M4              712530        228928           32.13%             0 /  0 /  0
+    M5              782097        455928           58.30%             0 /  0 /  0
+    M6              678412         91635           13.51%             0 /  0 /  0
+    M7              681598        356590           52.32%             0 /  0 /  0
+    Total          4523286       2093768           46.21%             0 /  0 /  0
+
+The vertical layers carry most of the wiring: the die is 2.5 times as tall as
+it is wide, and the buses run north to south. M6 stays nearly empty.
+
+With global-route parasitics, setup repair took 729 failing endpoints to
+-30.7 ps, and hold repair fixed the rest within its margin with 125 buffers.
+After the incremental reroute and legalization the stage reads:
+
+.. code-block:: text
+
+    metric grt_cells                    90818
+    metric grt_cell_area_um2            14048.2
+    metric grt_wns_ps                   -44.6
+    metric grt_tns_ps                   -1594.2
+    metric grt_hold_wns_ps              -5.8
+
+Eight pins are over the 320 ps slew limit of their library, the worst by 35 ps,
+on three gate clones and a wire buffer.
