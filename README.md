@@ -9,15 +9,22 @@ let a predicted hit cost one channel access. The block is built flat in ASAP7 at
 
 <img src="runs/msc_slice_place.png" width="160" alt="placed msc_slice: write-line macros at the south edge, return-line macros at the north edge, the three 128x64 macros on the east side of the middle band, the keep-out and the blocked strips east of the last lane in red">
 
-**Not signed off.** The design is placed, not yet routed: the flow stops after placement, and the sign-off
-checks that need a clock tree, routing or a GDS stand in `signoff/pending`. The RTL is not frozen.
+**Not signed off.** The RTL is frozen. The flow now runs from the RTL to a GDS (`make gds`): clock trees, hold
+repair, global and detailed routing, fill and streaming. The first full pass is in `runs/route_01_first_pass.rst`,
+and `signoff/pending` lists every check that has not passed yet, with its reason.
+
+## RTL freeze
+
+The RTL is frozen at commit `303d595`, unchanged since, with the outline 107.676 x 269.190 um (28,985 um2). At that
+outline the synthesized RTL, 9,486 um2 of cells with scan flops and 4,588 um2 of macros, fills 49.95% of the
+28,176 um2 core (floorplan of run place_08). Later RTL changes need a reason from a report, a review or a failing
+test. One such reason is already open: the install case in `make known-misses` (see below).
 
 ## Targets and results
 
-Figures come from the runs named. Bench, mutant and coverage figures are from `make test` and `make coverage` on
-the RTL of commit `303d595`, which later commits leave unchanged; placement figures are from the run records in
-`runs/`, and place_08 is what `make place` gives on commit `ccce722` and later. Figures that rest on the macros' typical-only views or on assumed
-activity are estimates.
+Figures come from the runs named. Bench, mutant and coverage figures are from the RTL of commit `303d595`;
+placement figures are from the run records in `runs/`. Figures that rest on the macros' typical-only views or on
+assumed activity are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -28,44 +35,41 @@ activity are estimates.
 | read unit in to hit line out | at most 7 cycles | 4 | bench `latency` |
 | fill in to line out | at most 6 cycles | 3 | bench `latency` |
 | tracker entries | 96 to 160 | 139, the measured occupancy | bench `workload` at 136 to 144 entries |
-| setup at SS, placed, func | WNS no worse than -50 ps at this stage | -47.3 ps, TNS -3.62 ns | place_08 |
-| hold at SS, placed, ideal clocks | not negative | +12.6 ps | place_08 |
 | outline | 1 : 2.5 at 50% starting utilization | 107.676 x 269.190 um, 49.95% | place_08 |
-| SLVT share | at most 28% of cells | 1.1% | place_08 |
-| static IR drop (estimate) | at most 3% per rail | VDD 3.77%, VSS 2.41% at the cells | place_08, `make place_ir` |
-| placed cells | about 50,000 (estimate) | 74,891 | place_08 |
-| global-route overflow (a two-iteration check) | none before detailed routing | 569 | place_08 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `make mutants` |
-| coverage | 90% of lines and branches | 100% and 100% | `make coverage` |
+| setup at SS, func, global-route parasitics | met at sign-off | WNS -44.6 ps, TNS -1.59 ns | route_01, global route stage |
+| hold, SS and FF, global-route parasitics | met at sign-off | -5.8 ps | route_01, global route stage |
+| clock-pin slew at TT | at most 60 ps | 46 ps after the clock-net repair (placement parasitics) | route_01 |
+| SLVT share | at most 28% of cells | 2.8% | route_01, global route stage |
+| global-route overflow | none before detailed routing | 0 | route_01 |
+| cells after global routing | about 50,000 (estimate) | 90,818 | route_01, global route stage |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (second draw 27 and 17) | `make mutants` |
+| coverage | 90% of lines and branches | 100% and 100% | `make coverage`, in CI |
 
-The first synthesis of the full RTL gave 76,517 cells with 17,595 flops (144 tracker entries); the current RTL
-synthesizes to 69,073. Every legal tracker size places above 50,000 cells, so the size rule gives the occupancy.
+ROUTED_RESULTS
 
 ## What is open
 
-- The placed WNS of -47.3 ps is inside the placement target by 3 ps only, and runs of one RTL spread by about
-  40 ps. The worst groups are the tracker's entry phase into the reader candidates, the fill index into the last
-  lane's return line, the credit counter and the free-entry loop.
-- A check global route of the placed design still overflows by 569 (place_08), mostly on M5, M7 and M3.
-- The static IR estimate on VDD is 3.77% at the cells, over the 3% limit, with an assumed 20% activity and an
-  assumed bump array (35 um checkerboard). The macro terminals read 7 to 9% in the solver's model, which draws each
-  macro's current at one point.
-- Clock trees, routing, GDS, the hand-off views and the full sign-off run are not built yet.
-- The scan shift simulation waits for the stitched final netlist.
+OPEN_ITEMS
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: lock, design, bench and mutants by `signoff`, the four-state reset check, and the flow through placement with `signoff --early`, the floorplan check and its bad-input case |
+| `make test` | what CI runs: lock, design, bench, mutants and coverage by `signoff`, the four-state reset check, and the flow through placement with `signoff --early`, the floorplan check and its bad-input case |
 | `make bench`, `make mutants`, `make coverage` | the function checks alone |
-| `make synth`, `make floorplan`, `make place` | the flow stages; each is redone only when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow stages; each is redone only when the content of its inputs changes |
+| `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, our own checks and the full `signoff run` |
+| `make views` | GDS, LEF abstract, netlists, SPEF and Liberty per corner, SDC per mode, with a manifest |
 | `make early` | constraints and taps on the placed database |
-| `make check_floorplan` | our own floorplan and scan check |
+| `make check_floorplan` | our own floorplan and scan check (`CHECK_ODB` names another database) |
+| `make scan_shift`, `make scan_shift_bad` | our own scan shift through all 17 chains of the final netlist, and a broken chain that must fail |
+| `make clock_report`, `make clock_report_bad` | our own clock figures per corner: insertion, skew, clock-pin slew, macro lead, port-register spread |
+| `make bus_plan`, `make pin_order` | the bus plan's measured figures and the pin order of each edge |
 | `make place_checks` | macros legal and every supply pin on its net, on the placed database |
 | `make xcheck` | our own four-state reset check in Icarus |
-| `make place_ir` | the static IR estimate on the placed database |
-| `make place_image` | the layout picture |
+| `make known-misses` | tests that fail on the frozen RTL and are listed as misses; each must still fail |
+| `make place_ir`, `make power_sources` | the static IR estimate on the placed database, and the feed points that sign-off reads |
+| `make image IMAGE_STAGE=...` | the layout picture of a stage |
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
 
 The project needs these installed tools: `signoff` (the project's sign-off), Yosys with read_slang, OpenROAD,
