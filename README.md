@@ -45,11 +45,27 @@ assumed activity are estimates.
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (second draw 27 and 17) | `make mutants` |
 | coverage | 90% of lines and branches | 100% and 100% | `make coverage`, in CI |
 
-ROUTED_RESULTS
+Checks of `signoff` that passed on the stage databases with `-D stage=...`: equivalence with the synthesized
+netlist, the RTL comparison and gate-level runs of every bench run on the clock-tree netlist; placement, macros,
+grid, structure and crossings on the globally routed database. Our own scan shift passes through all 17 chains of
+the clock-tree netlist, and fails on a broken chain.
 
 ## What is open
 
-OPEN_ITEMS
+- Detailed routing of route_01 was running at the last commit; no final database, GDS or hand-off view exists yet,
+  and the full sign-off run has not been made. `signoff/pending` lists each check that waits for it.
+- Hold after the clock-net repair: the clock-tree stage left 594 scan links (worst -105 ps, mostly at FF) and 403
+  data inputs (worst -41 ps); the global route stage repaired them to -5.8 ps, which detailed routing will move.
+  The clock-net repair uses weak SLVT buffers high in the tree and does not balance.
+- Setup at global route: WNS -44.6 ps, TNS -1.59 ns; the tightest paths end at macro inputs, which lose the macros'
+  clock lead, and at clock-gate enables, whose gates are clocked 80 to 190 ps before the registers.
+- The macro clock lead spreads from 17 to 68 ps against the plan's 50 ps.
+- A write miss whose dirty victim was already accepted east waits for the east register before its install, so a
+  held `mem_req_ready` breaks the interface's install bound (`make known-misses`, 1,539 cycles against 316). The RTL
+  or the interface must change.
+- The placer does not follow the bus plan's stations (bus plan, Measured figures).
+- The static IR estimate on VDD is 3.77% at the cells on the placed design (place_08), over the 3% limit, with an
+  assumed activity and an assumed bump array.
 
 ## Using the repository
 
