@@ -7,8 +7,12 @@ set block [ord::get_db_block]
 
 # fill
 # Decap cells carry metal that can break spacing to wires after routing, so the
-# gaps get plain fill only.
-filler_placement [list FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L]
+# gaps get plain fill only, of each threshold voltage in use.
+set fill_cells {}
+foreach vt {L SL R} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_cells
 check_placement
 global_connect
 
