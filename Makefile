@@ -8,7 +8,7 @@ BUILD   := build
 SIGNOFF := signoff
 JOBS    ?= 4
 
-.PHONY: all test ci-function ci-flow bench mutants coverage model xcheck xcheck-bad early clean known-misses power_sources signoff signoff-run scan_shift scan_shift_bad own-checks
+.PHONY: all test ci-function ci-flow bench mutants coverage model xcheck xcheck-bad early clean known-misses power_sources signoff signoff-run scan_shift scan_shift_bad own-checks ir_rails ir_rails_bad
 
 all: place
 
@@ -99,10 +99,14 @@ power_sources: $(BLOCK_BUILD)/3_place.odb
 	  echo "[power]"; cat $(BLOCK_BUILD)/3_place_ir.sources.toml; } > signoff/$(DESIGN).sources.toml
 
 # full pass: the flow to GDS, the hand-off views, the own checks and sign-off
+# Every part runs even when an earlier one fails; the target fails if any did.
 signoff: gds
-	$(MAKE) views
-	$(MAKE) -k own-checks
-	$(MAKE) signoff-run
+	@status=0; \
+	$(MAKE) views || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) ir_rails || status=1; \
+	exit $$status
 
 # Own checks on the final database and netlist; each bad case must fail.
 FINAL_SPEF = $(BLOCK_BUILD)/6_final.spef
@@ -113,7 +117,16 @@ own-checks:
 	$(MAKE) bus_plan SPEF_SS=$(FINAL_SPEF)
 	$(MAKE) pin_order
 	CHECK_ODB=$(BLOCK_BUILD)/6_final.odb $(MAKE) check_floorplan check_floorplan_bad
-	$(MAKE) xcheck xcheck-bad known-misses
+	$(MAKE) xcheck xcheck-bad known-misses ir_rails_bad
+
+# Worst drop of each rail from sign-off's IR run, and a case over the limit that must fail
+IR_DIR ?= $(BUILD)/signoff/full/ir
+ir_rails:
+	tclsh scripts/ir_per_rail.tcl $(IR_DIR) 0.70
+
+ir_rails_bad:
+	@if tclsh scripts/ir_per_rail.tcl tests/cases/ir_over_limit 0.70; then echo "ir_rails_bad: a 4.3% drop passed"; exit 1; fi
+	@echo "ir_rails_bad: the drop over the limit fails, as it must"
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/full
