@@ -23,8 +23,22 @@ hold to -177 ps, and a bounded setup repair brought setup back to -1.5 ps. Hold
 repair then stopped after 161 buffers at -105 ps (RSZ-0064), against 6,103
 buffers and -27 ps in cts_01. What remained at the end of the stage, by end
 pin: 594 scan inputs (worst -105 ps, mostly at FF) and 403 data inputs (worst
--41 ps). The next pass should give the clock-net repair strong LVT buffers only
-and run it before the delays of the gated branches are chosen.
+-41 ps). Our clock report on the globally routed database (``make clock_report
+ODB=build/msc_slice/5_1_grt.odb``, placement parasitics) shows both sides of
+the trade:
+
+.. code-block:: text
+
+    INFO SS insertion_clk: 315.5 min, 411.7 mean, 527.2 max ps over 16375 registers
+    MISS TT clock_pin_slew_clk: worst 62.2 ps at u_tracker.g_entry\[97\].install_known$_DFF_P_/CLK, limit 60.0 ps, 7 pins over
+    MISS SS port_spread_clk: 3303 port registers, worst 115.5 ps from the mean 411.7 ps at fill_data\[239\]$_DFF_P_/CLK, bar 50.0 ps, 475 over
+    MISS SS macro_clock_lead: 38 pins 15.4 to 91.4 ps before the clk register mean, 50.2 on average
+
+The slew misses fell from 679 to 7, but the registers now spread over 212 ps
+at SS (110 ps in cts_01), and 475 port registers lie more than 50 ps from the
+mean. The next pass should give the clock-net repair strong LVT buffers only,
+run it before the delays of the gated branches are chosen, and keep the
+registers of one clock gate together in placement.
 
 Global routing
 --------------
