@@ -77,3 +77,9 @@ After the incremental reroute and legalization the stage reads:
 
 Eight pins are over the 320 ps slew limit of their library, the worst by 35 ps,
 on three gate clones and a wire buffer.
+
+The picture ``runs/msc_slice_grt.png`` is the globally routed database, drawn
+by ``make image IMAGE_STAGE=5_1_grt``: flops dark blue, other logic light blue,
+buffers green, macros orange, the keep-out and the blocked strips east of the
+last lane red. The flops fill the die, the two macro rows keep their channels,
+and the middle band west of the 128x64 macros is the least dense.

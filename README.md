@@ -7,7 +7,7 @@ way predictor and region-steered installs, after "ACCORD: Associativity for DRAM
 and Way-Prediction" (ISCA 2018, sections on probabilistic and ganged way-steering) with an 85% preferred-way bias,
 let a predicted hit cost one channel access. The block is built flat in ASAP7 at 1.0 GHz with 19 SRAM macros.
 
-<img src="runs/msc_slice_place.png" width="160" alt="placed msc_slice: write-line macros at the south edge, return-line macros at the north edge, the three 128x64 macros on the east side of the middle band, the keep-out and the blocked strips east of the last lane in red">
+<img src="runs/msc_slice_grt.png" width="160" alt="globally routed msc_slice (route_01): write-line macros at the south edge, return-line macros at the north edge, the three 128x64 macros on the east side of the middle band, the keep-out and the blocked strips east of the last lane in red">
 
 **Not signed off.** The RTL is frozen. The flow now runs from the RTL to a GDS (`make gds`): clock trees, hold
 repair, global and detailed routing, fill and streaming. The first full pass is in `runs/route_01_first_pass.rst`,
