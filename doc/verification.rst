@@ -158,9 +158,15 @@ parts: the trace finds chain 14 starting at ``scan_in[13]`` with 474 flops on
 no chain, and the simulation counts 139 misses in 256 bits on that chain. The
 check covers shift only: no capture cycle and no ``scan_en`` = 0 case.
 
-Not yet run
------------
+Netlist checks
+--------------
 
-Gate-level simulation, equivalence, clock-domain crossings and the scan
-shift simulation need the final netlist, and the flow stops at placement.
-They belong to the first full pass.
+The sign-off command ran its netlist checks on the stage databases of the
+first full pass, since the final database did not exist yet (``signoff run
+... -D stage=4_cts`` and ``-D stage=5_1_grt``). On the clock-tree netlist every
+bench run passes at gate level (796 s), the netlist is equivalent to the
+synthesized one (155 s), and it matches the RTL (1,154 s), all with
+``scan_en`` and ``test_mode`` at 0. On the globally routed netlist the
+structure and crossing checks pass, with the unused ports and the six crossing
+entries listed in the sign-off configuration. These checks run again in the
+full sign-off run on the final netlist, which has not been made yet.
