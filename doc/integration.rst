@@ -246,15 +246,15 @@ routes M6 and M7 across it, and its power straps on M8 and M9 pass over it.
 Not yet delivered
 -----------------
 
-None of the views above exists yet. These items also remain open:
+No view above has been built from a final database yet: the first full pass
+was in detailed routing at the last update. The pin order above is final,
+because the pins do not move after the floorplan. These items also remain
+open:
 
-* the measured latencies and throughput from the testbench,
-* the routed station positions and worst slack of each bus, which go into the
-  bus plan,
-* the final pin order of each edge,
-* the outline, which is fixed at RTL freeze,
-* the static IR estimate on the placed floorplan, and the chip's bump pitch
-  that it should use,
+* the bus plan's figures on the routed design (the current ones come from the
+  clock-tree database with placement parasitics),
+* the static IR drop on the final database, and the chip's bump pitch that it
+  should use,
 * the path by which the monitor in the keep-out is wired, which the chip team
   has to give, since the block leaves only M1 to M5 free inside it,
 * sign-off of the block.
