@@ -1,9 +1,10 @@
 First full pass: clock nets, global and detailed routing
 ========================================================
 
-This run takes cts_01's tree through hold repair, global and detailed routing,
-fill and the GDS (``make gds``), and is the database of the first full sign-off
-run. It changes three things against cts_01.
+This run takes cts_01's tree on through hold repair, global and detailed
+routing (``make route``), meant to go on to fill, the GDS and the first full
+sign-off run. It changes three things against cts_01, and it ended inside
+detailed routing.
 
 Clock-pin slew
 --------------
@@ -83,3 +84,39 @@ by ``make image IMAGE_STAGE=5_1_grt``: flops dark blue, other logic light blue,
 buffers green, macros orange, the keep-out and the blocked strips east of the
 last lane red. The flops fill the die, the two macro rows keep their channels,
 and the middle band west of the 128x64 macros is the least dense.
+
+Detailed routing
+----------------
+
+The detailed router (12 threads) took 1 h 40 min for its first iteration and
+ended it with 59,293 violations, at a peak of 32 GB:
+
+.. code-block:: text
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    903      0   1336      0     70      0     45      0
+    EOL                  0      0   2380      0   1440      0    580      0    228      0     11      0      6
+    Metal Spacing      303      0   1420      0   4430      0   1648      0   1268      0    218      0     26
+    Recheck             13      0   4115      0   3093      0   1550      0    394      0     52      0    109
+    Short                0      1   4944    373   3996     45   1867    163   1075     10    169      0     17
+    eolKeepOut           0      0  11949      0   4947      0   2867      0   1142      0     69      0     21
+    Total wire length = 1224208 um.
+    Total number of vias = 1148344.
+
+Half of the violations are on M2, where the pins are reached, and most of the
+rest on M3. The 10% layer adjustment that gave global routing no overflow
+left the detailed router too little room on the lower layers. The second
+iteration was running when this record was written, so this run has no final
+database, no GDS and no sign-off run. The next pass should derate M2 and M3
+far more than the upper layers (the kit's other flows use 0.5 to 0.65 on the
+lowest routing layer) and judge the setting by a detailed route of a window
+before a full run.
+
+=========================  ==========  ========  =========  ==========  ===========  ==========
+stage                      cells       WNS (ps)  TNS (ns)   hold (ps)   overflow     violations
+=========================  ==========  ========  =========  ==========  ===========  ==========
+cts_01 (placement RC)      88,345      -32.3     -0.05      -27.3       not run      not run
+hold stage (placement RC)  88,262      -4.2      -0.02      -105.3      not run      not run
+global route (GRT RC)      90,818      -44.6     -1.59      -5.8        0            not run
+detailed route, iter. 0    90,818      not run   not run    not run     -            59,293
+=========================  ==========  ========  =========  ==========  ===========  ==========

@@ -9,3 +9,4 @@ place_06,place_05_scan_enable_buffered.rst,69073,74877,107.676x269.190,49.95,pla
 place_07,place_07_east_pins.rst,69073,74889,107.676x269.190,49.95,placement,-17.3,-69.0,13.0,512 (global route check),not run,12146.0,1.55,not run,not run,east pin groups over 50 um; lane 7 macros 3.24 um clear of the east edge
 place_08,place_08_supplies.rst,69073,74891,107.676x269.190,49.95,placement,-47.3,-3622.7,12.6,569 (global route check),not run,12137.7,1.11,3.77,2.41,strip east of lane 7 blocked and without rows; global_connect after repair
 cts_01,cts_01_macro_clocks.rst,69073,88345,107.676x269.190,49.95,clock tree and hold repair (first version),-32.3,-46.6,-27.3,not run,not run,13793.3,1.32,not run,not run,macro clock buffers; early gated branches delayed; 6103 hold buffers
+route_01,route_01_first_pass.rst,69073,90818,107.676x269.190,49.95,detailed routing (second iteration running),-44.6,-1594.2,-5.8,0 (global route),59293 (router after its first iteration),14048.2,2.78,not run,not run,clock-net repair; global route at 10% adjustment; timing at global route

@@ -41,6 +41,7 @@ assumed activity are estimates.
 | clock-pin slew at TT | at most 60 ps | 46 ps after the clock-net repair (placement parasitics) | route_01 |
 | SLVT share | at most 28% of cells | 2.8% | route_01, global route stage |
 | global-route overflow | none before detailed routing | 0 | route_01 |
+| detailed-route violations | none | 59,293 after the router's first iteration | route_01 |
 | cells after global routing | about 50,000 (estimate) | 90,818 | route_01, global route stage |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (second draw 27 and 17) | `make mutants` |
 | coverage | 90% of lines and branches | 100% and 100% | `make coverage`, in CI |
@@ -52,8 +53,10 @@ the clock-tree netlist, and fails on a broken chain.
 
 ## What is open
 
-- Detailed routing of route_01 was running at the last commit; no final database, GDS or hand-off view exists yet,
-  and the full sign-off run has not been made. `signoff/pending` lists each check that waits for it.
+- Detailed routing of route_01 ended its first iteration after 1 h 40 min with 59,293 violations, half of them on
+  M2, and was still running at the last commit. No final database, GDS or hand-off view exists yet, and the full
+  sign-off run has not been made. `signoff/pending` lists each check that waits for it. The 10% global-route
+  adjustment that removed the overflow leaves the lower layers too full for the detailed router.
 - Hold after the clock-net repair: the clock-tree stage left 594 scan links (worst -105 ps, mostly at FF) and 403
   data inputs (worst -41 ps); the global route stage repaired them to -5.8 ps, which detailed routing will move.
   The clock-net repair uses weak SLVT buffers high in the tree and does not balance.
