@@ -38,7 +38,7 @@ assumed activity are estimates.
 | outline | 1 : 2.5 at 50% starting utilization | 107.676 x 269.190 um, 49.95% | place_08 |
 | setup at SS, func, global-route parasitics | met at sign-off | WNS -44.6 ps, TNS -1.59 ns | route_01, global route stage |
 | hold, SS and FF, global-route parasitics | met at sign-off | -5.8 ps | route_01, global route stage |
-| clock-pin slew at TT | at most 60 ps | 46 ps after the clock-net repair (placement parasitics) | route_01 |
+| clock-pin slew at TT | at most 60 ps | 62.2 ps, 7 pins over (679 before the clock-net repair), placement parasitics | route_01, `make clock_report` on the global route database |
 | SLVT share | at most 28% of cells | 2.8% | route_01, global route stage |
 | global-route overflow | none before detailed routing | 0 | route_01 |
 | detailed-route violations | none | 59,293 after the router's first iteration | route_01 |
@@ -62,7 +62,9 @@ the clock-tree netlist, and fails on a broken chain.
   The clock-net repair uses weak SLVT buffers high in the tree and does not balance.
 - Setup at global route: WNS -44.6 ps, TNS -1.59 ns; the tightest paths end at macro inputs, which lose the macros'
   clock lead, and at clock-gate enables, whose gates are clocked 80 to 190 ps before the registers.
-- The macro clock lead spreads from 17 to 68 ps against the plan's 50 ps.
+- The clock-net repair that fixed the slew spread the registers over 212 ps at SS (110 ps before): 475 of 3,303 port
+  registers lie more than 50 ps from the mean, against 5% of the period, and the macro clock lead spreads from 15 to
+  91 ps against the plan's 50 ps (`make clock_report` on the globally routed database, placement parasitics).
 - A write miss whose dirty victim was already accepted east waits for the east register before its install, so a
   held `mem_req_ready` breaks the interface's install bound (`make known-misses`, 1,539 cycles against 316). The RTL
   or the interface must change.
