@@ -14,7 +14,7 @@ SETUP := flow/msc_slice/setup.tcl flow/lib/kit.tcl
 # design.json also holds the bench runs, so synthesis follows the RTL files alone.
 SYNTH_SOURCES := $(if $(RTL_FILES),$(RTL_FILES),$(sort $(wildcard rtl/*.v rtl/*.sv)))
 
-.PHONY: place_checks synth floorplan place cts grt route final gds image check_floorplan check_floorplan_bad place_ir place_image FORCE
+.PHONY: place_checks synth floorplan place cts grt route eco final gds image check_floorplan check_floorplan_bad place_ir place_image FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BLOCK_BUILD)/1_synth.v
@@ -23,6 +23,7 @@ place: $(BLOCK_BUILD)/3_place.odb
 cts: $(BLOCK_BUILD)/4_cts.odb
 grt: $(BLOCK_BUILD)/5_1_grt.odb
 route: $(BLOCK_BUILD)/5_2_route.odb
+eco: $(BLOCK_BUILD)/5_3_eco.odb
 final: $(BLOCK_BUILD)/6_final.odb
 gds: $(BLOCK_BUILD)/6_final.gds
 
@@ -119,8 +120,15 @@ $(BLOCK_BUILD)/5_2_route.stamp: $(BLOCK_BUILD)/5_1_grt.odb FORCE
 $(BLOCK_BUILD)/5_2_route.odb: $(BLOCK_BUILD)/5_2_route.stamp
 	$(call run_stage,5_2_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/drt.tcl)
 
-$(BLOCK_BUILD)/6_final.stamp: $(BLOCK_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BLOCK_BUILD)/5_2_route.odb flow/msc_slice/final.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl)
+# ECO on the routed database: the last setup and hold misses, scripted.
+$(BLOCK_BUILD)/5_3_eco.stamp: $(BLOCK_BUILD)/5_2_route.odb FORCE
+	$(call stamp,$(BLOCK_BUILD)/5_2_route.odb flow/msc_slice/eco.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl)
+
+$(BLOCK_BUILD)/5_3_eco.odb: $(BLOCK_BUILD)/5_3_eco.stamp
+	$(call run_stage,5_3_eco,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/eco.tcl)
+
+$(BLOCK_BUILD)/6_final.stamp: $(BLOCK_BUILD)/5_3_eco.odb FORCE
+	$(call stamp,$(BLOCK_BUILD)/5_3_eco.odb flow/msc_slice/final.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl)
 
 $(BLOCK_BUILD)/6_final.odb: $(BLOCK_BUILD)/6_final.stamp
 	$(call run_stage,6_final,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/final.tcl)

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/kit.tcl
 source $root/flow/lib/session.tcl
 
-read_stage_built $build/5_2_route.odb $root/flow/msc_slice/func.sdc
+read_stage_built $build/5_3_eco.odb $root/flow/msc_slice/func.sdc
 set block [ord::get_db_block]
 
 # fill
@@ -28,7 +28,9 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $build/6_final.spef
+}
 report_stage final
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
     > $build/6_final.setup.rpt

@@ -2,8 +2,12 @@ source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/kit.tcl
 source $root/flow/lib/session.tcl
 
-# global routing settings
-set grt_adjustment 0.10
+# Global routing settings. The layer adjustments keep M2 and M3 lighter than
+# the layers above: at 0.10 on every layer the detailed router's first iteration
+# left 59,293 violations, 25,000 of them on M2 and 18,000 on M3 (run route_01),
+# where the cells' pins and the via stacks to the upper layers already crowd the
+# tracks. M4 to M7 carry what is taken off them.
+set grt_adjustments {M2 0.45 M3 0.30 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
 set grt_congestion_iterations 50
 set hold_margin_ps 8
 set grt_repair_iterations 500
@@ -13,7 +17,9 @@ unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 $grt_adjustment
+foreach {layer adjustment} $grt_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations $grt_congestion_iterations -allow_congestion -verbose \
     -congestion_report_file $build/5_1_grt.congestion.rpt
 estimate_parasitics -global_routing

@@ -1,0 +1,137 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/lib/kit.tcl
+source $root/flow/lib/session.tcl
+
+# ECO on the routed database: setup and hold repair against the kit's extraction,
+# new and resized cells legalised with every other cell locked, the nets whose
+# pins changed or moved rerouted, the rest of the wiring kept.
+
+# ECO settings
+set eco_hold_margin_ps 4
+set eco_hold_buffer_percent 2
+set eco_setup_iterations 200
+set eco_route_end_iteration 10
+# Detailed routing runs on twelve threads here as in the route stage, pinned.
+set eco_route_threads 12
+
+read_stage_built $build/5_2_route.odb $root/flow/msc_slice/func.sdc
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+
+# The platform gives M8 and M9 no resistance.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+define_process_corner -ext_model_index 0 X
+
+proc extract_and_read {spef} {
+    extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+}
+
+extract_and_read $build/5_3_eco.before.spef
+report_stage eco_start
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# A signature of each signal net: its instance pins with their masters and places.
+proc net_signatures {block} {
+    set signatures [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
+                [$inst getOrient] [[$iterm getMTerm] getName]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [list port [$bterm getName]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+if {$setup_before >= 0.0 && $hold_before >= 0.0} {
+    puts "eco: no setup or hold violation on the routed database; nothing changed"
+    metric eco_changed_nets 0
+} else {
+    set signatures_before [net_signatures $block]
+    set masters_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
+
+    # The global router takes up the routed guides and reroutes only what the
+    # repair touches. Buffer removal, pin swaps and cloning are left out: on a copy
+    # of the globally routed database, buffer removal left a merged net whose
+    # guides the incremental router could not read (GRT-0265), and without them
+    # the incremental route completed.
+    global_route -start_incremental
+    if {$setup_before < 0.0} {
+        repair_timing -setup -max_iterations $eco_setup_iterations \
+            -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+    }
+    set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use $slvt_cells
+    unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+    repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_hold_buffer_percent
+    set_cell_use
+
+    # Only new and resized cells move in legalisation.
+    set locked {}
+    set moved_cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        } else {
+            incr moved_cells
+        }
+    }
+    metric eco_new_or_resized_cells $moved_cells
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Reroute each net whose pins changed or moved.
+    set signatures_after [net_signatures $block]
+    set changed 0
+    dict for {name pins} $signatures_after {
+        if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} continue
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed
+    }
+    metric eco_changed_nets $changed
+    global_route -end_incremental
+    global_connect
+
+    set_thread_count $eco_route_threads
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    detailed_route -save_guide_updates -verbose 1 \
+        -droute_end_iter $eco_route_end_iteration \
+        -output_drc $build/5_3_eco.drc.rpt
+    set_thread_count $threads
+    metric eco_route_violations \
+        [llength [lsearch -all -inline [split [exec cat $build/5_3_eco.drc.rpt] \n] {violation type*}]]
+    extract_and_read $build/5_3_eco.after.spef
+}
+report_stage eco
+
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+    > $build/5_3_eco.setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $build/5_3_eco.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_3_eco.electrical.rpt
+write_metrics $build/5_3_eco.metrics
+write_db $build/5_3_eco.odb
