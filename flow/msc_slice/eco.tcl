@@ -55,8 +55,19 @@ proc net_signatures {block} {
     return $signatures
 }
 
-if {$setup_before >= 0.0 && $hold_before >= 0.0} {
-    puts "eco: no setup or hold violation on the routed database; nothing changed"
+# Violations that the route stage left, from its report.
+set route_violations [llength [lsearch -all -inline [split [exec cat $build/5_2_route.drc.rpt] \n] {violation type*}]]
+metric eco_route_violations_before $route_violations
+
+# Slew and capacitance misses at the start.
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+set electrical_before [electrical_misses]
+metric eco_start_electrical_misses $electrical_before
+
+if {$setup_before >= 0.0 && $hold_before >= 0.0 && $electrical_before == 0 && $route_violations == 0} {
+    puts "eco: no timing, electrical or routing miss on the routed database; nothing changed"
     metric eco_changed_nets 0
 } else {
     set signatures_before [net_signatures $block]
@@ -71,6 +82,7 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0} {
     # guides the incremental router could not read (GRT-0265), and without them
     # the incremental route completed.
     global_route -start_incremental
+    repair_design
     if {$setup_before < 0.0} {
         repair_timing -setup -max_iterations $eco_setup_iterations \
             -skip_buffer_removal -skip_pin_swap -skip_gate_cloning

@@ -78,7 +78,7 @@ the clock-tree netlist, and fails on a broken chain.
 |---|---|
 | `make test` | what CI runs: lock, design, bench, mutants and coverage by `signoff`, the four-state reset check, and the flow through placement with `signoff --early`, the floorplan check and its bad-input case |
 | `make bench`, `make mutants`, `make coverage` | the function checks alone |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow stages; each is redone only when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages; each is redone only when the content of its inputs changes; `make eco` repairs the last setup and hold misses on the routed database against the kit's extraction |
 | `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, our own checks and the full `signoff run` |
 | `make views` | GDS, LEF abstract, netlists, SPEF and Liberty per corner, SDC per mode, with a manifest |
 | `make early` | constraints and taps on the placed database |
