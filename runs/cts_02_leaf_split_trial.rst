@@ -70,6 +70,22 @@ leaf nets split (this trial)           0              137 ps        29
 The figures before the split and after the repair come from the route_01 record;
 the spread after the repair was read on the globally routed database.
 
+The hold stage of the flow, run on the split database without its clock-net
+repair (``flow/msc_slice/hold.tcl`` with that line taken out, 3 threads), ended
+as follows, next to route_01's hold stage:
+
+.. code-block:: text
+
+    metric cts_cells                    89133      (route_01: 88262)
+    metric cts_wns_ps                   -7.2       (route_01: -4.2)
+    metric cts_hold_wns_ps              -34.1      (route_01: -105.3)
+    [INFO RSZ-0032] Inserted 6327 hold buffers.
+
+Hold repair again stopped short of its margin (RSZ-0064), at -34 ps rather
+than -105 ps. Most hold buffers still go to scan links at FF, between
+neighbouring registers on different leaf buffers; ordering each chain by clock
+leaf as well as by place would remove most of them.
+
 What it leaves
 --------------
 

@@ -23,12 +23,16 @@ if {$overflow > 0} {
 read_db $build/5_1_grt.odb
 read_guides $build/5_1_grt.guide
 # Detailed routing is most of the flow's time and is the only stage that runs on
-# twelve threads, pinned so that it repeats exactly.
-set_thread_count 12
+# fourteen threads, pinned so that it repeats exactly.
+set_thread_count 14
 
 # The router's iterations are bounded so that the stage keeps its time; what is
-# left is reported in the violation file and by sign-off's routing check.
-set route_end_iteration 24
+# left is reported in the violation file and by sign-off's routing check. The
+# bound is 24 unless ROUTE_END_ITERATION gives another (make route
+# ROUTE_END_ITERATION=1 stops after the first iteration, which took 1 h 36 min in
+# route_02; the second had done a tenth of the die after 21 minutes).
+set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 24}]
+metric route_end_iteration $route_end_iteration
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -save_guide_updates -verbose 1 \
     -droute_end_iter $route_end_iteration \

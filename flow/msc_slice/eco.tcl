@@ -11,6 +11,10 @@ set eco_hold_margin_ps 4
 set eco_hold_buffer_percent 2
 set eco_setup_iterations 200
 set eco_route_end_iteration 10
+# An ECO is for a route that has converged: above this many routing violations
+# the stage changes nothing, since its own detailed route would have to repair
+# the whole die.
+set eco_max_route_violations 1000
 # Detailed routing runs on twelve threads here as in the route stage, pinned.
 set eco_route_threads 12
 
@@ -66,7 +70,10 @@ proc electrical_misses {} {
 set electrical_before [electrical_misses]
 metric eco_start_electrical_misses $electrical_before
 
-if {$setup_before >= 0.0 && $hold_before >= 0.0 && $electrical_before == 0 && $route_violations == 0} {
+if {$route_violations > $eco_max_route_violations} {
+    puts "eco: $route_violations routing violations, over $eco_max_route_violations; the route has not converged, nothing changed"
+    metric eco_changed_nets 0
+} elseif {$setup_before >= 0.0 && $hold_before >= 0.0 && $electrical_before == 0 && $route_violations == 0} {
     puts "eco: no timing, electrical or routing miss on the routed database; nothing changed"
     metric eco_changed_nets 0
 } else {
