@@ -246,8 +246,8 @@ routes M6 and M7 across it, and its power straps on M8 and M9 pass over it.
 Not yet delivered
 -----------------
 
-No view above has been built from a final database yet: the first full pass
-was in detailed routing at the last update. The pin order above is final,
+No view above has been built from a final database yet: detailed routing has
+not finished in either full pass (runs route_01 and route_02). The pin order above is final,
 because the pins do not move after the floorplan. These items also remain
 open:
 

@@ -79,12 +79,16 @@ as follows, next to route_01's hold stage:
     metric cts_cells                    89133      (route_01: 88262)
     metric cts_wns_ps                   -7.2       (route_01: -4.2)
     metric cts_hold_wns_ps              -34.1      (route_01: -105.3)
-    [INFO RSZ-0032] Inserted 6327 hold buffers.
 
 Hold repair again stopped short of its margin (RSZ-0064), at -34 ps rather
-than -105 ps. Most hold buffers still go to scan links at FF, between
-neighbouring registers on different leaf buffers; ordering each chain by clock
-leaf as well as by place would remove most of them.
+than -105 ps. It added 10,925 cells (10,329 in route_01); its closing message
+(RSZ-0032) counts 6,327 here and 161 in route_01, so that message does not
+count the cells. ``scripts/hold_buffer_ends.tcl``, which follows each chain of hold buffers to
+its end pin, found 8,486 of the trial's 10,926 hold buffers, and 7,718 of
+route_01's 10,330, in chains that end at a scan input. The split does not
+reduce them: scan links join neighbouring registers that sit on different
+leaf buffers. Ordering each chain by clock leaf as well as by place is the
+step that should.
 
 What it leaves
 --------------

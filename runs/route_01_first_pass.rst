@@ -22,7 +22,9 @@ That repair picks the smallest buffers, BUFx2 to BUFx4f in SLVT, also on the
 upper levels of the tree, and it does not balance. Setup went to -69.6 ps and
 hold to -177 ps, and a bounded setup repair brought setup back to -1.5 ps. Hold
 repair then stopped after 161 buffers at -105 ps (RSZ-0064), against 6,103
-buffers and -27 ps in cts_01. What remained at the end of the stage, by end
+buffers and -27 ps in cts_01. (Correction, from run cts_02: the closing message
+RSZ-0032 does not count the cells that hold repair adds. This stage added
+10,329 cells, from 77,933 to 88,262.) What remained at the end of the stage, by end
 pin: 594 scan inputs (worst -105 ps, mostly at FF) and 403 data inputs (worst
 -41 ps). Our clock report on the globally routed database (``make clock_report
 ODB=build/msc_slice/5_1_grt.odb``, placement parasitics) shows both sides of

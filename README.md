@@ -9,9 +9,11 @@ let a predicted hit cost one channel access. The block is built flat in ASAP7 at
 
 <img src="runs/msc_slice_grt.png" width="160" alt="globally routed msc_slice (route_01): write-line macros at the south edge, return-line macros at the north edge, the three 128x64 macros on the east side of the middle band, the keep-out and the blocked strips east of the last lane in red">
 
-**Not signed off.** The RTL is frozen. The flow now runs from the RTL to a GDS (`make gds`): clock trees, hold
-repair, global and detailed routing, fill and streaming. The first full pass is in `runs/route_01_first_pass.rst`,
-and `signoff/pending` lists every check that has not passed yet, with its reason.
+**Not signed off.** The RTL is frozen. The flow runs from the RTL to a GDS (`make gds`): clock trees, hold
+repair, global and detailed routing, an ECO stage, fill and streaming. No pass has finished detailed routing yet:
+the router's first iteration takes about 1 h 30 min and leaves over 40,000 violations (`runs/route_01_first_pass.rst`,
+`runs/route_02_layer_adjustments.rst`), so no final database, GDS, hand-off view or full sign-off run exists.
+`signoff/pending` lists every check that has not passed yet, with its reason.
 
 ## RTL freeze
 
@@ -36,13 +38,13 @@ assumed activity are estimates.
 | fill in to line out | at most 6 cycles | 3 | bench `latency` |
 | tracker entries | 96 to 160 | 139, the measured occupancy | bench `workload` at 136 to 144 entries |
 | outline | 1 : 2.5 at 50% starting utilization | 107.676 x 269.190 um, 49.95% | place_08 |
-| setup at SS, func, global-route parasitics | met at sign-off | WNS -44.6 ps, TNS -1.59 ns | route_01, global route stage |
-| hold, SS and FF, global-route parasitics | met at sign-off | -5.8 ps | route_01, global route stage |
-| clock-pin slew at TT | at most 60 ps | 62.2 ps, 7 pins over (679 before the clock-net repair), placement parasitics | route_01, `make clock_report` on the global route database |
-| SLVT share | at most 28% of cells | 2.8% | route_01, global route stage |
-| global-route overflow | none before detailed routing | 0 | route_01 |
-| detailed-route violations | none | 59,293 after the router's first iteration | route_01 |
-| cells after global routing | about 50,000 (estimate) | 90,818 | route_01, global route stage |
+| setup at SS, func, global-route parasitics | met at sign-off | WNS -70.4 ps, TNS -1.74 ns | route_02, global route stage |
+| hold, SS and FF, global-route parasitics | met at sign-off | 0.7 ps | route_02, global route stage |
+| clock-pin slew at TT | at most 60 ps | 62.2 ps, 7 pins over (679 before the clock-net repair), placement parasitics; trial cts_02: none over | route_01 (same tree in route_02), `make clock_report` on the global route database; cts_02 on the clock-tree database |
+| SLVT share | at most 28% of cells | 2.8% | route_02, global route stage |
+| global-route overflow | none before detailed routing | 0 | route_02 |
+| detailed-route violations | none | 42,229 after the router's first iteration (59,293 in route_01) | route_02 |
+| cells after global routing | about 50,000 (estimate) | 90,923 | route_02, global route stage |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (second draw 27 and 17) | `make mutants` |
 | coverage | 90% of lines and branches | 100% and 100% | `make coverage`, in CI |
 
@@ -53,18 +55,26 @@ the clock-tree netlist, and fails on a broken chain.
 
 ## What is open
 
-- Detailed routing of route_01 ended its first iteration after 1 h 40 min with 59,293 violations, half of them on
-  M2, and was still running at the last commit. No final database, GDS or hand-off view exists yet, and the full
-  sign-off run has not been made. `signoff/pending` lists each check that waits for it. The 10% global-route
-  adjustment that removed the overflow leaves the lower layers too full for the detailed router.
-- Hold after the clock-net repair: the clock-tree stage left 594 scan links (worst -105 ps, mostly at FF) and 403
-  data inputs (worst -41 ps); the global route stage repaired them to -5.8 ps, which detailed routing will move.
-  The clock-net repair uses weak SLVT buffers high in the tree and does not balance.
-- Setup at global route: WNS -44.6 ps, TNS -1.59 ns; the tightest paths end at macro inputs, which lose the macros'
-  clock lead, and at clock-gate enables, whose gates are clocked 80 to 190 ps before the registers.
-- The clock-net repair that fixed the slew spread the registers over 212 ps at SS (110 ps before): 475 of 3,303 port
+- Detailed routing has not finished. In route_02 the global router derates M2 by 0.45 and M3 by 0.30 (0.10 on
+  every layer in route_01) and still ends without overflow; the router's first iteration then took 1 h 26 min at
+  14 threads and left 42,229 violations (59,293 in route_01), and its second iteration was slower. It was stopped
+  both times, and no routed database was written. `make route ROUTE_END_ITERATION=N` bounds the iterations; the
+  bound includes its own number, so 1 gave a second iteration. No final database, GDS or hand-off view exists, and
+  the full sign-off run has not been made; `signoff/pending` lists each check that waits for it.
+- The design has 90,923 cells after global routing against about 50,000 expected. Hold repair added 10,330 of
+  them, and 7,718 of those lie in chains that end at a scan input. Trial cts_02 splits long clock leaf nets in
+  place of the clock-net repair: no clock pin over 60 ps at TT, register spread at SS 137 ps (212 ps after the
+  repair), hold at the end of the hold stage -34 ps (-105 ps), but hold repair still added 10,925 cells. Ordering
+  the scan chains by clock leaf is the next step; neither is in the flow yet.
+- The ECO stage (`make eco`) has run only on a copy of the globally routed database with its guides, without its
+  detailed route. Above 1,000 routing violations it changes nothing.
+- Setup at global route: WNS -70.4 ps, TNS -1.74 ns. The worst path runs through a select of about 300 loads into
+  `response_data` and is captured on a clock gate's branch 115 ps earlier than it is launched; clock gates are
+  clocked 80 to 190 ps before their registers.
+- The clock-net repair of the hold stage spread the registers over 212 ps at SS (110 ps before): 475 of 3,303 port
   registers lie more than 50 ps from the mean, against 5% of the period, and the macro clock lead spreads from 15 to
-  91 ps against the plan's 50 ps (`make clock_report` on the globally routed database, placement parasitics).
+  91 ps against the plan's 50 ps (`make clock_report` on the globally routed database of route_01, placement
+  parasitics; route_02 kept that tree).
 - A write miss whose dirty victim was already accepted east waits for the east register before its install, so a
   held `mem_req_ready` breaks the interface's install bound (`make known-misses`, 1,539 cycles against 316). The RTL
   or the interface must change.
