@@ -2,7 +2,8 @@ Trial: clock leaf nets split by location instead of a clock-net repair
 =====================================================================
 
 This trial looks for a way to meet the 60 ps clock-pin slew limit at TT without
-the skew that the clock-net repair of route_01 brought (register spread at SS
+the skew that the clock-net repair of route_01 brought, and for fewer hold
+buffers (register spread at SS
 from 110 to 212 ps, hold at the clock-tree stage from -89 to -177 ps). It ran on
 the clock-tree database of route_01 and route_02 (``build/msc_slice/4_1_cts.odb``,
 before the hold stage), with placement parasitics. It is not part of the flow
@@ -72,7 +73,9 @@ the spread after the repair was read on the globally routed database.
 
 The hold stage of the flow, run on the split database without its clock-net
 repair (``flow/msc_slice/hold.tcl`` with that line taken out, 3 threads), ended
-as follows, next to route_01's hold stage:
+as follows, next to route_01's hold stage. ``flow/trials/hold_trial.tcl`` is
+that script with its paths taken from the environment; it was committed after
+these runs and has not been run again in that form.
 
 .. code-block:: text
 
@@ -89,6 +92,41 @@ route_01's 10,330, in chains that end at a scan input. The split does not
 reduce them: scan links join neighbouring registers that sit on different
 leaf buffers. Ordering each chain by clock leaf as well as by place is the
 step that should.
+
+Chains ordered by clock leaf
+----------------------------
+
+``flow/trials/scan_by_leaf.tcl`` then orders each chain again on the split
+database, before the hold stage: the chain keeps its flops, which are grouped
+by the clock net at their CLK pin; the groups follow each other in serpentine
+order of their centres, and the flops of a group in serpentine order. The
+chain still ends on no synchronizer's first stage; buffers left without loads
+are removed. The hold stage of the flow (without its clock-net repair, 8
+threads) then ran on that database:
+
+.. code-block:: text
+
+    scan_by_leaf: lengths 1023,1023,1023,1024,1023,1024,1023,1024,1023,1024,1023,1024,1023,1024,1023,1024,75, removed 61 buffers
+    metric restitch_wns_ps              -90.6
+    metric hold_start_wns_ps            -5.8
+    metric hold_start_hold_wns_ps       -100.9
+    [INFO RSZ-0032] Inserted 6092 hold buffers.
+    metric cts_cells                    84264      (route_01: 88262)
+    metric cts_wns_ps                   -6.0       (route_01: -4.2)
+    metric cts_hold_wns_ps              6.6        (route_01: -105.3)
+    hold_buffers 6093 ending_at_SI 1585            (route_01: 10330 and 7718)
+
+Hold repair now ends within its margin, with 6,093 hold buffers rather than
+10,330, and only 1,585 of them in chains that end at a scan input. The design
+leaves the hold stage with 84,264 cells, 4,000 fewer than route_01. Setup
+before repair fell from -56.6 to -90.6 ps (the paths were not read); the
+stage's setup repair brought it back to -6.0 ps.
+
+Our scan shift passes on that database's netlist (``write_verilog`` of the
+trial's ``4_cts.odb``, then ``METRICS=build/msc_slice/3_place.metrics
+scripts/scan_shift.sh``): the trace finds all 16,450 scan flops on exactly one
+of the 17 chains, and the Icarus shift of every chain passes, 4,352 bits
+checked with no miss (235 s).
 
 What it leaves
 --------------

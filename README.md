@@ -64,8 +64,9 @@ the clock-tree netlist, and fails on a broken chain.
 - The design has 90,923 cells after global routing against about 50,000 expected. Hold repair added 10,330 of
   them, and 7,718 of those lie in chains that end at a scan input. Trial cts_02 splits long clock leaf nets in
   place of the clock-net repair: no clock pin over 60 ps at TT, register spread at SS 137 ps (212 ps after the
-  repair), hold at the end of the hold stage -34 ps (-105 ps), but hold repair still added 10,925 cells. Ordering
-  the scan chains by clock leaf is the next step; neither is in the flow yet.
+  repair), hold at the end of the hold stage -34 ps (-105 ps), but hold repair still added 10,925 cells. With the
+  chains also ordered by clock leaf, hold repair ended within its margin (+6.6 ps) with 6,093 hold buffers, 1,585 of
+  them on scan links, and the hold stage ended at 84,264 cells. Neither step is in the flow yet.
 - The ECO stage (`make eco`) has run only on a copy of the globally routed database with its guides, without its
   detailed route. Above 1,000 routing violations it changes nothing.
 - Setup at global route: WNS -70.4 ps, TNS -1.74 ns. The worst path runs through a select of about 300 loads into
