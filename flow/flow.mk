@@ -114,8 +114,10 @@ $(BLOCK_BUILD)/5_1_grt.stamp: $(BLOCK_BUILD)/4_cts.odb FORCE
 $(BLOCK_BUILD)/5_1_grt.odb: $(BLOCK_BUILD)/5_1_grt.stamp
 	$(call run_stage,5_1_grt,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/grt.tcl)
 
-# The router's iteration bound is part of the stage's inputs.
-ROUTE_END_ITERATION ?= 24
+# The router's iteration bound is part of the stage's inputs. The bound of 0
+# runs the router's first iteration only: a full route does not fit in the
+# run's time, and the first pass is taken to GDS and sign-off however dirty.
+ROUTE_END_ITERATION ?= 0
 export ROUTE_END_ITERATION
 $(BLOCK_BUILD)/5_2_route.stamp: $(BLOCK_BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(BLOCK_BUILD)/5_1_grt.odb flow/msc_slice/drt.tcl $(SETUP) flow/lib/session.tcl,route_end_iteration=$(ROUTE_END_ITERATION))

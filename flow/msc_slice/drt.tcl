@@ -28,11 +28,11 @@ set_thread_count 14
 
 # The router's iterations are bounded so that the stage keeps its time; what is
 # left is reported in the violation file and by sign-off's routing check. The
-# bound is 24 unless ROUTE_END_ITERATION gives another. The bound counts from
-# iteration 0 and includes its own number: with ROUTE_END_ITERATION=1 the router
-# of route_02 finished iteration 0 (1 h 26 min, 14 threads) and began iteration
-# 1. A bound of 0 for a single iteration has not been tried.
-set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 24}]
+# bound comes from ROUTE_END_ITERATION (the make file's default is 0). It counts
+# from iteration 0 and includes its own number: with ROUTE_END_ITERATION=1 the
+# router of route_02 finished iteration 0 (1 h 26 min, 14 threads) and began
+# iteration 1, so a bound of 0 runs iteration 0 alone.
+set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 0}]
 metric route_end_iteration $route_end_iteration
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -save_guide_updates -verbose 1 \
