@@ -129,7 +129,7 @@ ir_rails_bad:
 	@echo "ir_rails_bad: the drop over the limit fails, as it must"
 
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/full
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record --out $(BUILD)/signoff/full
 
 clean:
 	rm -rf $(BLOCK_BUILD) $(BUILD)/signoff $(BUILD)/xcheck

@@ -1,6 +1,10 @@
 include = ["signoff/msc_slice.limits.toml", "signoff/msc_slice.sources.toml"]
 design = "design.json"
 
+# About 95,000 placed instances and a million vias: every tool gets three times
+# its usual time.
+patience = 3
+
 # An earlier stage's database can stand in while working (-D stage=4_cts).
 [vars]
 stage = "6_final"

@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+"""Map of the detailed router's violations.
+
+usage: route_violations.py REPORT DIE_WIDTH_UM DIE_HEIGHT_UM [BIN_UM]
+"""
+import collections
+import re
+import sys
+
+
+def parse(path):
+    violations = []
+    current = None
+    box_re = re.compile(r"^\s*bbox\s*=\s*\(\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\)\s*-\s*"
+                        r"\(\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\)\s*on Layer\s+(\S+)\s*$")
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip():
+                continue
+            match = re.match(r"^violation type:\s*(.+?)\s*$", line)
+            if match:
+                if current is not None and "box" not in current:
+                    sys.exit(f"{path}:{number}: violation without a box before this line")
+                current = {"type": match.group(1)}
+                violations.append(current)
+                continue
+            if current is None:
+                sys.exit(f"{path}:{number}: line before the first violation: {line.rstrip()}")
+            match = box_re.match(line)
+            if match:
+                x1, y1, x2, y2 = (float(v) for v in match.group(1, 2, 3, 4))
+                current["box"] = (x1, y1, x2, y2)
+                current["layer"] = match.group(5)
+                continue
+            if re.match(r"^\s*(srcs|congestion information|comment):", line):
+                continue
+            sys.exit(f"{path}:{number}: unknown line: {line.rstrip()}")
+    if not violations:
+        sys.exit(f"{path}: no violation in the file; a clean route needs no map")
+    if "box" not in violations[-1]:
+        sys.exit(f"{path}: the last violation has no box")
+    return violations
+
+
+def main():
+    if len(sys.argv) not in (4, 5):
+        sys.exit(__doc__)
+    path = sys.argv[1]
+    width, height = float(sys.argv[2]), float(sys.argv[3])
+    step = float(sys.argv[4]) if len(sys.argv) == 5 else 5.0
+    violations = parse(path)
+
+    by_type = collections.Counter((v["type"], v["layer"]) for v in violations)
+    layers = sorted({layer for _, layer in by_type}, key=lambda l: (len(l), l))
+    types = sorted({kind for kind, _ in by_type})
+    print(f"{len(violations)} violations in {path}")
+    print("type".ljust(16) + "".join(layer.rjust(7) for layer in layers) + "  total".rjust(8))
+    for kind in types:
+        row = [by_type[(kind, layer)] for layer in layers]
+        print(kind[:16].ljust(16) + "".join(str(n).rjust(7) for n in row) + str(sum(row)).rjust(8))
+
+    columns, rows = int(width // step) + 1, int(height // step) + 1
+    bins = collections.Counter()
+    for v in violations:
+        x1, y1, x2, y2 = v["box"]
+        column = min(columns - 1, max(0, int(((x1 + x2) / 2) // step)))
+        row = min(rows - 1, max(0, int(((y1 + y2) / 2) // step)))
+        bins[(column, row)] += 1
+    print()
+    print(f"map in {step:g} um bins, top of the die first: '.' none, 1-9 tens (1 = 1-10), '#' over 90")
+    for row in reversed(range(rows)):
+        line = ""
+        for column in range(columns):
+            n = bins[(column, row)]
+            line += "." if n == 0 else ("#" if n > 90 else str(min(9, (n + 9) // 10)))
+        print(f"{row * step:6.0f} {line}")
+    print()
+    print("densest bins (x, y of the lower left corner in um: violations)")
+    for (column, row), n in bins.most_common(10):
+        print(f"  {column * step:6.1f} {row * step:6.1f}: {n}")
+    share = sum(n for _, n in bins.most_common(max(1, len(bins) // 10))) / len(violations)
+    print(f"the densest tenth of the occupied bins holds {100 * share:.0f}% of the violations")
+
+
+if __name__ == "__main__":
+    main()
