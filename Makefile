@@ -37,7 +37,7 @@ xcheck-bad:
 
 # Tests that fail on the current RTL and are listed as misses in the verification
 # document. Each must still fail here; one that passes is reported.
-KNOWN_MISSES := east_hold_write
+KNOWN_MISSES := east_hold_write queue_lone_reader
 known-misses:
 	@mkdir -p $(BUILD)/known_misses
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \

@@ -23,7 +23,7 @@ Testbench runs
    "``mixed`` (seeds 1 and 2)", "Random traffic with reserved opcodes, slow credits, ``mem_req_ready`` low for 2,000 cycles, channel pauses, hot sets and a full tracker. Seed 2 is write-heavy."
    ``ordering``, "Back-to-back requests to one set and one line, writes meeting dirty-victim read units, victims followed by a refetch of the same line."
    ``stress``, "A write-miss stream to a fresh region, ``mem_req_ready`` low for long stretches with dirty victims, all return lines in use, credits at zero, 3,000 mixed requests with every wait checked, two passes that reuse every tracker entry, and woken reads and reserved completions filling the tracker while a miss holds the east port for 2,500 cycles, with every wait checked."
-   ``hitstream``, "Isolated misses and writes in a hit stream (prints ``mixed_requests_per_cycle``), fills and completions waiting behind hits, and a channel that pauses with a queue and then streams while installs wait."
+   ``hitstream``, "Three reserved completions and a woken read behind a channel queue, which forms when the channel latency drops from 128 to 8 cycles in a solid hit stream. Isolated misses and writes in a hit stream (prints ``mixed_requests_per_cycle``), fills and completions waiting behind hits, and a channel that pauses with a queue and then streams while installs wait."
    ``steering``, "The install way of every line of a streamed new region, the BIAS = 0 way with and without region steering, a burst of second lines in regions with a known install way, installs found in the recent-install buffer's two oldest slots, the preferred-way share over 1,100 choices, and ``PREDICT_EN`` = 0."
    ``core_reset``, "``rst_n`` alone in mid-traffic, a 3-cycle reset between two ``pclk`` edges with the reload seen in STATUS, a reset just after a dirty victim was accepted east, counter reads during and across a reset, the first-cycle access after it and the ``test_mode`` reset bypass."
    ``apb``, "Every register and reset value, unmapped addresses, counters against the bench's own count, ENABLE cleared in mid-traffic, and ``apb_presetn`` alone in mid-traffic with an access in the first ``pclk`` cycle after it."
@@ -40,8 +40,9 @@ while its domain is in reset. A watchdog ends a hung run with ``BENCH FAIL``.
 Results
 -------
 
-On the RTL of the trial netlist (``make bench``), all eleven runs pass in
-about 32 seconds of simulation. The figures are the following.
+On the RTL of the trial netlist (``make bench``), all eleven runs pass in 32
+to 36 seconds of simulation, depending on the machine's load, and 342,965
+cycles in all. The figures are the following.
 
 .. csv-table::
    :header: "Figure", "Measured", "Bound"
@@ -76,21 +77,38 @@ survivors and what we know of each:
 
    15, "bit 20 of the hit counter's increment stuck at 0", "The counter would need 2^20 (about a million) hits, far beyond the bench's time budget."
    17, "entry 68's ``live`` bit resets to 1", "We believe it equivalent. ``live`` is read only together with ``tail`` in the conflict match, ``tail`` resets to 0, and both are written when the entry is allocated. The tool's proof did not finish."
-   91, "``~p1_unit`` stuck at 0 in the sequencer's ``p2_east`` flag", "We believe it changes timing only. Without this term an east step can be granted behind another one, finds the east register busy in P3 and waits again, which the compare stage already handles. The interface bounds no east step."
+   91, "``~p1_unit`` stuck at 0 in the sequencer's ``p2_east`` flag", "We believe it changes timing only. Without this term an east step can be granted behind another one, finds the east register busy in P3 and waits again, which the compare stage already handles. The interface bounds no east step, and the install bound starts at the victim's acceptance, so the delay is not seen at the ports."
    92, "``successor_here`` fires in a cycle with no allocation", "We believe it equivalent. Without an allocation the allocate stage still holds the last allocated request, whose tail clears were applied when it was allocated."
    95, "the APB-side send register not reset by ``apb_presetn``", "During an APB reset the core may load the old configuration instead of the default, depending on the toggle's parity. The interface leaves that open, and the default still arrives in time."
 
-A second draw (``--seed 1``) on the same RTL catches 27 of 30 and 17 of 20. It
-first caught 26 of 30: survivor 27 (``select_onehot[37]`` stuck at 1 in
-``read_install_known``) showed that the BIAS = 0 phase only ever put requests
-with an unknown install way into the tracker, and the burst of second lines in
-known regions now kills it. Its remaining survivors are a clock-gate enable that
-we believe saves power only (1), bit 25 of the mispredict snapshot (10), the wait
-age of one entry (20 and 105), a field of one entry that is read only after an
-update has written it (98), and the hold-back for long-waiting readers that need
-no east port, write line or return line (104). No test needs that hold-back
-today, which is a gap in the bench. The equivalence arguments above are ours
-and unproved.
+A second draw (the same check with ``--seed 1``) on the same RTL catches 27 of
+30 and 18 of 20. It first caught 26 of 30. Survivor 27 (``select_onehot[37]``
+stuck at 1 in ``read_install_known``) showed that the BIAS = 0 phase only ever
+put requests with an unknown install way into the tracker, and the burst of
+second lines in known regions now kills it. Survivor 104 (``old_plain`` stuck
+at 0) drops the hold-back for long-waiting readers that need no east port,
+write line or return line, and showed that no test needed that hold-back. The
+first phase of the ``hitstream`` run now does. The channel latency drops from
+128 to 8 cycles in a solid hit stream, so about 120 read units queue up in the
+channel and an empty issue slot no longer reaches the payload port. Three
+reserved completions and a woken read then wait, and the hold-back serves the
+completions after 333 cycles, within the bench's bound of 224 + R + 8 (about
+360). With the mutant they wait until the stream ends, 587 cycles, and the
+woken read 447 cycles. The phase uses three readers because the RTL never
+starts the hold-back for one or two (see Known misses). It adds 1,248 cycles to
+the bench, 0.4%. The remaining survivors:
+
+.. csv-table::
+   :header: "Mutant", "Change", "Why it survives"
+   :widths: 8, 40, 45
+
+   1, "the data path's station clock-gate enable stuck at 1", "We believe it saves power only."
+   10, "bit 25 of the mispredict snapshot stuck at 0", "The counter would need 2^25 (about 34 million) mispredicts, far beyond the bench's time budget."
+   20, "entry 55's wait age held in reset", "The entry never counts as long-waiting. That shows only when a reader in this entry must start the hold-back itself, because a hold-back started by any other reader serves it too. Which entry a request takes is the tracker's own choice, which the interface leaves free. A waiting reader in each of the 139 entries, each behind its own channel queue, would take about 600 cycles an entry, some 80,000 cycles or a quarter of the bench. With the RTL as it is, that reader must also be the third of three that wait together (see Known misses)."
+   105, "bit 1 of entry 39's wait age increment stuck at 1", "The age skips 12, so the entry never counts as long-waiting. As for mutant 20."
+   98, "entry 124's ``first_dirty`` written at every allocation, fill and wake", "The field is read only after an update has written it."
+
+The equivalence arguments above are ours and unproved.
 
 Known misses
 ------------
@@ -105,6 +123,24 @@ check in the sequencer's third stage. The case is not a bench run yet, because
 a failing run would stop the bench, mutant and coverage checks. Either the RTL
 or the interface's bound must change, and the RTL is frozen for this pass, so
 the case stays open.
+
+A lone payload reader behind a channel queue is never held back. In the
+``queue_lone_reader`` test the channel latency drops from 128 to 8 cycles in a
+solid hit stream, so about 120 read units are due at once and one reaches the
+slice in every cycle. An empty issue slot then only shortens that queue. One
+reserved request arrives once the queue has formed, and its response left
+after 1,187 cycles, when the stream ended, against the interface's
+192 + R + 32 + 8 = 360 at R = 128. The tracker picks a ready reader at once and
+holds it in its grant stage until a cycle without a read unit comes. An entry
+held there is busy, so it is not counted among the long-waiting readers that
+start the hold-back (``old_pickable`` in the tracker). Only a third waiting
+reader, which stays pickable, starts it, so one or two readers wait as long as
+the stream lasts. An earlier form of the test, with a reserved request and a
+woken read, failed both (787 cycles for the response, and 635 cycles for the
+woken read against 192 + 2R + 32 + 12 = 492). That run used the mutant check's
+build of the RTL with no mutant on. The test runs under ``make known-misses``
+and is not a bench run. Either the RTL or the interface's bounds must change,
+so this case stays open too.
 
 The bench's own bound on installs and woken requests (224 + R + 12 cycles) is
 tighter than the interface's (192 + 2R + 32 + 12), so it could fail a design

@@ -392,6 +392,16 @@ package msc_bench;
              && !memory_request_waiting;
     endfunction
 
+    // Read units that are due but not yet sent
+    function int channel_reads_due();
+      int count;
+      count = 0;
+      foreach (channel_pending[index])
+        if (!channel_pending[index].write && channel_pending[index].due <= cycle)
+          count++;
+      return count;
+    endfunction
+
     function bit [9:0] allocate_id();
       bit [9:0] id;
       id = next_id;
@@ -685,6 +695,8 @@ package msc_bench;
         else if (check_bounds && cycle - record.written_cycle > wait_bound() + 8)
           report_error($sformatf("write response of %h waited %0d cycles", record.address, cycle - record.written_cycle));
       end else begin
+        if (trace)
+          $display("trace %0d: reserved-opcode response after %0d cycles", cycle, cycle - record.accept_cycle);
         if (check_bounds && cycle - record.accept_cycle > wait_bound() + 8)
           report_error($sformatf("reserved-opcode response waited %0d cycles", cycle - record.accept_cycle));
       end
@@ -836,6 +848,8 @@ package msc_bench;
         if (check_prediction && record.predicted >= 0 && unit[0] != record.predicted)
           report_error($sformatf("request for %h read way %0d first, predicted way %0d", record.address, unit[0],
                                  record.predicted));
+        if (trace && set_release.exists(set) && set_release[set] >= record.accept_cycle)
+          $display("trace %0d: request for %h woken after %0d cycles", cycle, record.address, cycle - set_release[set]);
         if (check_bounds && set_release.exists(set) && set_release[set] >= record.accept_cycle
             && cycle - set_release[set] > wait_bound() + 12)
           report_error($sformatf("request for %h woken %0d cycles after its set was released", record.address,

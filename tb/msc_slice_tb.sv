@@ -205,6 +205,7 @@ module msc_slice_tb;
       "apb": test_apb();
       "findings": test_findings();
       "east_hold_write": test_east_hold_write();
+      "queue_lone_reader": test_queue_lone_reader();
       default: env.fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -570,6 +570,41 @@ task automatic test_stress();
   env.check_bounds = 0;
 endtask
 
+// A solid hit stream whose channel latency drops from 128 to 8 cycles after 300
+// requests, so that about 120 read units are due at once and one leaves every
+// cycle. An empty issue slot then only shortens that queue, and readers that
+// arrive after it has formed are served through the hold-back alone.
+task automatic queued_hit_stream(int count, int reserved_count, bit woken_read);
+  address_t stream [$];
+  int accepted_before;
+  env.channel_latency_min = 128;
+  env.channel_latency_max = 128;
+  env.hit_stream(count, stream);
+  accepted_before = env.accepted_total;
+  foreach (stream[index]) begin
+    if (index >= 450 && index < 450 + reserved_count)
+      env.send(index % 2 == 0 ? 2'd2 : 2'd3, stream[index], 0);
+    env.send(OPCODE_READ, stream[index], 0);
+    if (woken_read && index == 460)
+      env.send(OPCODE_READ, stream[index], 0);
+  end
+
+  // latency step, then the readers
+  while (env.accepted_total - accepted_before < 300)
+    @(posedge clk);
+  env.channel_latency_min = 8;
+  env.channel_latency_max = 8;
+  while (env.accepted_total - accepted_before < 470)
+    @(posedge clk);
+  if (env.channel_reads_due() < 64)
+    env.report_error($sformatf("only %0d read units queued in the channel when the readers arrived",
+                               env.channel_reads_due()));
+  wait_quiet();
+  check_counters();
+  env.channel_latency_min = 128;
+  env.channel_latency_max = 128;
+endtask
+
 // R11: fills and writes in a solid hit stream, and a pausing channel
 
 task automatic test_hit_stream();
@@ -582,6 +617,10 @@ task automatic test_hit_stream();
   env.memory_latency_min = 60;
   env.memory_latency_max = 100;
   env.check_bounds = 1;
+
+  // Three reserved completions and a woken read behind a channel queue. This
+  // phase comes first, so that R is the stream's 128 cycles.
+  queued_hit_stream(900, 3, 1);
 
   // isolated misses and writes
   env.hit_stream(3000, stream);
@@ -1320,5 +1359,16 @@ task automatic test_east_hold_write();
   wait_cycles(1500);
   env.memory_ready_low = 0;
   wait_quiet();
+  env.check_bounds = 0;
+endtask
+
+// Known miss: a lone reserved completion behind a channel queue waits until the
+// hit stream ends, beyond the interface's response wait bound, because the
+// hold-back never starts for it. Not a bench run; make known-misses runs it.
+task automatic test_queue_lone_reader();
+  env.credit_delay_min = 2;
+  env.credit_delay_max = 2;
+  env.check_bounds = 1;
+  queued_hit_stream(1500, 1, 0);
   env.check_bounds = 0;
 endtask
