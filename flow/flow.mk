@@ -103,7 +103,8 @@ $(BLOCK_BUILD)/4_1_cts.odb: $(BLOCK_BUILD)/4_1_cts.stamp
 	$(call run_stage,4_1_cts,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/cts.tcl)
 
 $(BLOCK_BUILD)/4_cts.stamp: $(BLOCK_BUILD)/4_1_cts.odb FORCE
-	$(call stamp,$(BLOCK_BUILD)/4_1_cts.odb flow/msc_slice/hold.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl)
+	$(call stamp,$(BLOCK_BUILD)/4_1_cts.odb flow/msc_slice/hold.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl \
+	    flow/lib/clock_leaf.tcl flow/lib/scan.tcl flow/lib/scan_by_leaf.tcl)
 
 $(BLOCK_BUILD)/4_cts.odb: $(BLOCK_BUILD)/4_cts.stamp
 	$(call run_stage,4_2_hold,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/hold.tcl)

@@ -7,13 +7,32 @@ set hold_margin_ps 8
 set hold_buffer_percent 30
 
 read_stage_built $build/4_1_cts.odb $root/flow/msc_slice/func.sdc
-unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Some gated subtrees span their registers across a lane or more, and their long
-# wires gave clock-pin slews up to 107 ps at TT, against the limit of 60.
-# Buffers every 40 um brought the worst to 46 ps on the same database.
-repair_clock_nets -max_wire_length 40
+# Long clock leaf nets
+# One tracker entry's gated registers spread over up to 144 um of the die's
+# height on one leaf buffer. Each such net is split by location into groups of at
+# most 40 um with a buffer each, so that every register passes the same number of
+# buffers. A clock-net repair that buffers along the wire met the TT clock-pin
+# slew too, but spread the registers over 212 ps at SS.
+source $root/flow/lib/clock_leaf.tcl
+lassign [split_long_leaf_nets $block BUFx8_ASAP7_75t_L 40.0] split_nets split_buffers
+metric hold_leaf_nets_split $split_nets
+metric hold_leaf_buffers $split_buffers
+global_connect
+detailed_placement
+
+# Scan chains by clock leaf
+# Chains stitched by placement alone cross between leaf buffers at every link,
+# and hold repair then put most of its buffers on scan links.
+source $root/flow/lib/scan.tcl
+source $root/flow/lib/scan_by_leaf.tcl
+lassign [scan_restitch_by_leaf $block $scan_chains_clk [expr {5 * $dbu}]] chain_lengths removed_buffers
+puts "scan chains by clock leaf: lengths [join $chain_lengths ,], $removed_buffers scan buffers removed"
+metric hold_scan_buffers_removed $removed_buffers
+unset_case_analysis [get_ports scan_en]
+set_cell_use
 detailed_placement
 estimate_parasitics -placement
 report_stage clock_nets

@@ -16,7 +16,7 @@ set hold_buffer_percent 30
 read_stage_built $::env(IN_ODB) $root/flow/msc_slice/func.sdc
 if {[info exists ::env(SCAN_BY_LEAF)] && $::env(SCAN_BY_LEAF)} {
     source $root/flow/lib/scan.tcl
-    source $root/flow/trials/scan_by_leaf.tcl
+    source $root/flow/lib/scan_by_leaf.tcl
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     lassign [scan_restitch_by_leaf [ord::get_db_block] $scan_chains_clk [expr {5 * $dbu}]] lengths removed
     puts "scan_by_leaf: lengths [join $lengths ,], removed $removed buffers"

@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] .. msc_slice setup.tcl]
 source $root/flow/lib/kit.tcl
 source $root/flow/lib/session.tcl
-source $root/flow/trials/clock_leaf.tcl
+source $root/flow/lib/clock_leaf.tcl
 
 set limit_um [expr {[info exists ::env(LIMIT_UM)] ? $::env(LIMIT_UM) : 40.0}]
 read_views_two_corners

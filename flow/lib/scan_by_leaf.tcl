@@ -1,4 +1,4 @@
-# Trial: scan chains ordered by clock leaf after the tree (not yet a flow stage).
+# Scan chains ordered by clock leaf after the tree
 #
 # Each chain keeps its flops, as the placement stitch chose them, and is
 # ordered again: the flops are grouped by the clock net at their CLK pin, the

@@ -1,4 +1,4 @@
-# Clock leaf nets split by location (trial, not yet a flow stage).
+# Clock leaf nets split by location
 #
 # A leaf net of the clock tree whose registers and driver span more than
 # limit_um (half perimeter) is split: its registers are divided by recursive
