@@ -63,7 +63,7 @@ scan_shift:
 scan_shift_bad:
 	@mkdir -p $(BUILD)/scan/broken
 	tests/cases/scan_broken_chain.sh $(SCAN_NETLIST) $(BUILD)/scan/broken/broken.v
-	@if METRICS=$(BLOCK_BUILD)/3_place.metrics scripts/scan_shift.sh $(BUILD)/scan/broken/broken.v \
+	@if METRICS=$(BLOCK_BUILD)/3_place.metrics SCAN_WORK=$(BUILD)/scan/broken/run scripts/scan_shift.sh $(BUILD)/scan/broken/broken.v \
 	    > $(BUILD)/scan/broken/broken.log 2>&1; then echo "scan_shift_bad: a broken chain passed"; exit 1; fi
 	@grep -q "the netlist trace found a broken chain" $(BUILD)/scan/broken/broken.log
 	@grep -q "the simulation found a miss" $(BUILD)/scan/broken/broken.log
@@ -108,16 +108,21 @@ signoff: gds
 	$(MAKE) ir_rails || status=1; \
 	exit $$status
 
-# Own checks on the final database and netlist; each bad case must fail.
+# Own checks on the final database and netlist; each bad case must fail. Every
+# check runs even when an earlier one fails.
 FINAL_SPEF = $(BLOCK_BUILD)/6_final.spef
 own-checks:
-	$(MAKE) scan_shift scan_shift_bad
-	$(MAKE) clock_report SPEF_SS=$(FINAL_SPEF) SPEF_TT=$(FINAL_SPEF) SPEF_FF=$(FINAL_SPEF)
-	$(MAKE) clock_report_bad SPEF_SS=$(FINAL_SPEF)
-	$(MAKE) bus_plan SPEF_SS=$(FINAL_SPEF)
-	$(MAKE) pin_order
-	CHECK_ODB=$(BLOCK_BUILD)/6_final.odb $(MAKE) check_floorplan check_floorplan_bad
-	$(MAKE) xcheck xcheck-bad known-misses ir_rails_bad
+	@status=0; \
+	$(MAKE) scan_shift || status=1; \
+	$(MAKE) scan_shift_bad || status=1; \
+	$(MAKE) clock_report SPEF_SS=$(FINAL_SPEF) SPEF_TT=$(FINAL_SPEF) SPEF_FF=$(FINAL_SPEF) || status=1; \
+	$(MAKE) clock_report_bad SPEF_SS=$(FINAL_SPEF) || status=1; \
+	$(MAKE) bus_plan SPEF_SS=$(FINAL_SPEF) || status=1; \
+	$(MAKE) pin_order || status=1; \
+	CHECK_ODB=$(BLOCK_BUILD)/6_final.odb $(MAKE) check_floorplan || status=1; \
+	$(MAKE) check_floorplan_bad || status=1; \
+	for target in xcheck xcheck-bad known-misses ir_rails_bad; do $(MAKE) $$target || status=1; done; \
+	exit $$status
 
 # Worst drop of each rail from sign-off's IR run, and a case over the limit that must fail
 IR_DIR ?= $(BUILD)/signoff/full/ir

@@ -194,15 +194,26 @@ parts: the trace finds chain 14 starting at ``scan_in[13]`` with 474 flops on
 no chain, and the simulation counts 139 misses in 256 bits on that chain. The
 check covers shift only: no capture cycle and no ``scan_en`` = 0 case.
 
+On the final netlist of run route_03 (387,831 instances with fill), whose
+chains are still those of placement, all 16,450 scan flops were on exactly one
+chain and 256 bits on every chain came out with no miss (4 min 47 s of
+simulation). Its broken copy fails the same way as above. ``make
+scan_shift_bad`` had first failed there for a wrong reason: the broken
+netlist lay in the folder that the shift script empties before it starts, so
+the script removed its own input. The grep for the two expected messages
+caught it, and the bad case now runs in a folder of its own.
+
+The hold stage now orders the chains again by clock leaf (run route_04). On
+trial cts_02b's netlist, ordered the same way, the check passed. The flow's own
+database with that order has not been checked yet.
+
 Netlist checks
 --------------
 
-The sign-off command ran its netlist checks on the stage databases of the
-first full pass, since the final database did not exist yet (``signoff run
-... -D stage=4_cts`` and ``-D stage=5_1_grt``). On the clock-tree netlist every
-bench run passes at gate level (796 s), the netlist is equivalent to the
-synthesized one (155 s), and it matches the RTL (1,154 s), all with
-``scan_en`` and ``test_mode`` at 0. On the globally routed netlist the
-structure and crossing checks pass, with the unused ports and the six crossing
-entries listed in the sign-off configuration. These checks run again in the
-full sign-off run on the final netlist, which has not been made yet.
+The full sign-off run of route_03 ran the netlist checks on the final
+netlist, with ``scan_en`` and ``test_mode`` at 0. Every bench run passes at
+gate level (1,162 s), the equivalence check passes on it (six items,
+305 s), and it matches the RTL in the comparison run (2,065 s). The structure and crossing checks pass, with the unused ports and
+the six crossing entries listed in the sign-off configuration. The testbench
+was being edited when that run started (the ``hitstream`` phase above), so the
+gate-level runs may have read part of the edit.

@@ -13,3 +13,5 @@ route_01,route_01_first_pass.rst,69073,90818,107.676x269.190,49.95,detailed rout
 route_02,route_02_layer_adjustments.rst,69073,90923,107.676x269.190,49.95,detailed routing (stopped in its second iteration; no database written),-70.4,-1743.3,0.7,0 (global route),42229 (router after its first iteration),14057.6,2.78,not run,not run,global route adjustments M2 0.45 M3 0.30 M4 0.15 above 0.10; timing at global route
 cts_02,cts_02_leaf_split_trial.rst,69073,89133,107.676x269.190,49.95,hold stage (trial; leaf nets split in place of the clock-net repair),-7.2,-7.6,-34.1,not run,not run,13935.8,1.31,not run,not run,no clock pin over 60 ps at TT; register spread at SS 137 ps; hold repair added 10925 cells
 cts_02b,cts_02_leaf_split_trial.rst,69073,84264,107.676x269.190,49.95,hold stage (trial; leaf nets split and chains ordered by clock leaf),-6.0,-13.0,6.6,not run,not run,13437.4,1.43,not run,not run,6093 hold buffers (1585 on scan links) against 10330 (7718) in route_01
+route_03,route_03_first_full_pass.rst,69073,90923,107.676x269.190,49.95,final and GDS (router's first iteration only); full sign-off run,-123.9,-16825.3,-4.4,0 (global route),42229 (router after its first iteration),14057.6,2.78,9.16 (worst point at a macro),7.71 (worst point at a macro),route_02's global route; timing from the full sign-off run with extracted parasitics
+route_04,route_04_leaf_split_in_flow.rst,69073,85889,107.676x269.190,49.95,global route,-71.5,-2177.9,-6.4,0,not run,13609.8,2.35,not run,not run,leaf split and chains by clock leaf in the hold stage; 5918 hold buffers after the hold stage; timing at global route

@@ -324,6 +324,9 @@ proc run_checks {} {
     }
     if {[llength $plain] == 0} { pass scan_flops "[dict size $flops] flops, all scan flops" } else { miss scan_flops "[llength $plain] flops without scan, e.g. [lindex $plain 0]" }
     source $root/flow/lib/scan.tcl
+    # Behind a built clock tree the path to the clock port is longer than
+    # clock_source follows, so the chains are traced with the tree's own trace.
+    source $root/flow/lib/scan_by_leaf.tcl
     set chain_count [expr {$scan_chains_clk + $scan_chains_pclk}]
     set lengths {}
     set chain_misses {}
@@ -361,7 +364,7 @@ proc run_checks {} {
                 break
             }
             dict set flops $name 1
-            if {[clock_source [$inst findITerm CLK]] ne $wanted_clock} {
+            if {[scan_tree_source [$inst findITerm CLK]] ne $wanted_clock} {
                 lappend chain_misses "chain $index holds $name, which is not clocked by $wanted_clock"
             }
             incr length
@@ -376,7 +379,7 @@ proc run_checks {} {
         if {$last ne ""} {
             lassign [data_source $last] kind source
             if {$kind eq "port" && $source in {rst_n apb_presetn} ||
-                $kind eq "flop" && [clock_source [$source findITerm CLK]] ne [clock_source [$last findITerm CLK]]} {
+                $kind eq "flop" && [scan_tree_source [$source findITerm CLK]] ne [scan_tree_source [$last findITerm CLK]]} {
                 lappend chain_misses "chain $index ends on [$last getName], a synchronizer's first stage"
             }
         }

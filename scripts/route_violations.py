@@ -59,6 +59,11 @@ def main():
         row = [by_type[(kind, layer)] for layer in layers]
         print(kind[:16].ljust(16) + "".join(str(n).rjust(7) for n in row) + str(sum(row)).rjust(8))
 
+    capped = [kind for kind in types if sum(by_type[(kind, layer)] for layer in layers) == 10000]
+    if capped:
+        print(f"note: {', '.join(capped)} at exactly 10,000: the router writes at most 10,000 of a type, "
+              "so the file undercounts and the map shows a sample")
+
     columns, rows = int(width // step) + 1, int(height // step) + 1
     bins = collections.Counter()
     for v in violations:
