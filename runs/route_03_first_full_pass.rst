@@ -86,35 +86,43 @@ Sign-off
 --------
 
 ``make signoff-run JOBS=10`` ran ``signoff run signoff/msc_slice.toml`` in
-full on the final database and GDS (``--record``). The testbench files were
-edited while the run started, to add the ``hitstream`` phase of commit
-6b46217. The function checks of this run may have read them part way, and CI
-runs them again on the landed commit.
+full on the final database and GDS, with ``--record``, in 2 h 4 min (the
+routing check alone took 2 h 3 min from the run's start, and the SDC audit of
+each mode at SS 75 and 81 min on one thread). The testbench files were edited while
+the run started, to add the ``hitstream`` phase of commit 6b46217. The
+function checks of this run may have read them part way, and CI runs them
+again on the landed commit.
+
+.. code-block:: text
+
+    SIGNOFF FAIL msc_slice (not signed off): 15 passed; failed: antenna, power, corners, parasitics, sdc,
+    constrained, exceptions, record; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable:
+    frozen, rebuilt, levels, faults
+
+Every check under "failed" failed only because its row in signoff/pending had
+nothing left to hold: they pass, and the rows are gone. The run wrote its 21
+main figures to ``runs/signoff.csv``.
 
 .. csv-table::
    :header: "Check", "Result", "Figure"
    :widths: 14, 10, 60
 
-   "lock, size, structure, design, placement, coverage, bench, crossings, equiv, grid, gatesim, macros, mutants, rtl", "pass", "gate-level runs of every bench run on the final netlist pass, and so does the equivalence check on it"
-   antenna, "pass", "the kit has no antenna rules; the pending row is removed"
-   power, "pass", "figure in runs/signoff.csv; macro power only as Liberty states it, so an estimate"
-   parasitics, "pass", "the pending row is removed"
-   corners, "pass", "one set of RC rules serves the slow and the fast corner; the pending row is removed"
+   "lock, size, structure, design, placement, coverage, bench, crossings, equiv, grid, gatesim, macros, mutants, rtl, goals", "pass", "gate-level runs of every bench run on the final netlist pass, and so does the equivalence check on it"
+   "antenna, corners, parasitics, sdc, constrained, exceptions", "pass", "the kit has no antenna rules; one set of RC rules serves every corner; 14 exceptions cover 208 endpoints"
+   power, "pass", "170.9 mW over the workload, 145.7 mW of it in the SRAM macros as their Liberty states it (an estimate), leakage 2.6 mW"
+   routing, "open", "sign-off's checker finds 57,897 violations (the router counted 42,229); 4 of 52 items pass, among them opens and the top layers"
    lvs, "open", "1,621 shorts (one joins VDD and VSS), 42 wires or vias of the database missing from the GDS; the kit has no LVS deck, so only metal and vias are traced"
-   drc, "open", "2 of 27 items pass, on 60 of 297 windows; M3.S.6 1,403, M4.AUX.3 812, M4.S.1 534, M2.S.6 279 and others; 37,339 markers in 21 rules that stock blocks break too are not judged"
-   slack, "open", "func SS setup -123.9 ps, 595 of 34,883 endpoints, TNS -16.8 ns; func and shift FF hold -4.4 ps (one scan link); shift setup -5.10 ns at SS on rst_n into the APB side's synchronizer"
+   drc, "open", "26,295 markers, 2 of 27 items pass, on 60 of 297 windows; M3.S.6 1,403, M4.AUX.3 812, M4.S.1 534, M2.S.6 279 and others; 37,339 markers in 21 rules that stock blocks break too are not judged"
+   slack, "open", "func SS setup -123.9 ps, 595 of 34,883 endpoints, TNS -16.8 ns; func TT and FF setup +100.9 and +179.3 ps; func and shift FF hold -4.4 ps (one scan link); shift setup -5.10 ns at SS on rst_n into the APB side's synchronizer"
+   clocks, "open", "TT clock-pin slew 72.7 ps, 37 of 16,450 pins over 60; port registers over 50 ps from the mean: 722 of 3,303 at SS, 175 at TT, 126 at FF; insertion 412 ps at SS"
    electrical, "open", "func SS slew 291 pins over 320 ps (worst 489 ps), capacitance 12 pins over 23.04 fF (worst 30.6 fF); TT and FF 60 and 63 slew pins"
    ir, "open", "VDD 9.16% (64.1 mV) and VSS 7.71% (53.9 mV), both at SRAM macros, against 3%"
-
-The rows that the run had not reported when this record was written (routing,
-clocks, sdc, constrained, exceptions, levels, goals, faults and record) are in
-signoff/pending and the run table.
 
 The shift-mode setup miss is a constraint error of ours. In shift the tester
 launches ``rst_n`` 5 ns after the clk edge, and the 1 ns bound on the crossing
 into the APB side then counts from the clk edge. ``flow/msc_slice/shift.sdc``
-now bounds that path by 6 ns from the launch. It was not timed again in this
-run.
+now bounds that path by 6 ns from the launch. It was timed again by a run of
+the slack check alone (below).
 
 Own checks
 ----------
