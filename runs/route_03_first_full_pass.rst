@@ -113,16 +113,19 @@ main figures to ``runs/signoff.csv``.
    routing, "open", "sign-off's checker finds 57,897 violations (the router counted 42,229); 4 of 52 items pass, among them opens and the top layers"
    lvs, "open", "1,621 shorts (one joins VDD and VSS), 42 wires or vias of the database missing from the GDS; the kit has no LVS deck, so only metal and vias are traced"
    drc, "open", "26,295 markers, 2 of 27 items pass, on 60 of 297 windows; M3.S.6 1,403, M4.AUX.3 812, M4.S.1 534, M2.S.6 279 and others; 37,339 markers in 21 rules that stock blocks break too are not judged"
-   slack, "open", "func SS setup -123.9 ps, 595 of 34,883 endpoints, TNS -16.8 ns; func TT and FF setup +100.9 and +179.3 ps; func and shift FF hold -4.4 ps (one scan link); shift setup -5.10 ns at SS on rst_n into the APB side's synchronizer"
+   slack, "open", "func SS setup -123.9 ps, 595 of 34,883 endpoints, TNS -16.8 ns; func TT and FF setup +100.9 and +179.3 ps; func and shift FF hold -4.4 ps (one scan link); shift setup -5.10 ns at SS on rst_n into the APB side's synchronizer (below)"
    clocks, "open", "TT clock-pin slew 72.7 ps, 37 of 16,450 pins over 60; port registers over 50 ps from the mean: 722 of 3,303 at SS, 175 at TT, 126 at FF; insertion 412 ps at SS"
    electrical, "open", "func SS slew 291 pins over 320 ps (worst 489 ps), capacitance 12 pins over 23.04 fF (worst 30.6 fF); TT and FF 60 and 63 slew pins"
    ir, "open", "VDD 9.16% (64.1 mV) and VSS 7.71% (53.9 mV), both at SRAM macros, against 3%"
 
-The shift-mode setup miss is a constraint error of ours. In shift the tester
-launches ``rst_n`` 5 ns after the clk edge, and the 1 ns bound on the crossing
-into the APB side then counts from the clk edge. ``flow/msc_slice/shift.sdc``
-now bounds that path by 6 ns from the launch. It was timed again by a run of
-the slack check alone (below).
+The shift-mode setup miss comes from our constraints. In shift the tester
+launches ``rst_n`` 5 ns after the clk edge, like every clk input, and the 1 ns
+bound on the crossing into the APB side's synchronizer of the core reset level
+then counts those 5 ns too. A bound of 6 ns from the port was tried in
+``flow/msc_slice/shift.sdc``. The early sign-off run of a CI trial rejected it
+(``limits/shift: set_max_delay: 6 (at most 1)``), because the specification
+caps every maximum delay at 1 ns, so it was taken out again and the miss stays
+open.
 
 Own checks
 ----------
@@ -137,7 +140,7 @@ Own checks
    "``make clock_report_bad``", "pass", "fails on a 1 ps bound, as it must"
    "``make bus_plan``", "figures", "stations not where the bus plan puts them (integration notes); worst step slack 127.8 ps"
    "``make pin_order``", "figures", "unchanged from the placed design"
-   "``make check_floorplan``", "miss on this database", "every floorplan item passes; the chain check reports flops not clocked by clk, because its clock trace stops after 16 cells and the final clock path is longer"
+   "``make check_floorplan``", "pass after a fix", "every item passes on the final database, routing layers included (2,108 straps on M8 and M9, no signal wire above M7); the first attempt reported flops not clocked by clk, because the chain check's clock trace stopped after 16 cells and the final clock path is longer, so it now uses the tree's own trace; the check takes about 30 min on a routed database"
    "``make views``", "built", "GDS, LEF, netlists, SPEF per corner, Liberty SS, TT and FF in a session each (4 to 5 min), SDC per mode"
 
 ``make scan_shift_bad`` first failed in ``own-checks``: the broken netlist lay

@@ -90,5 +90,10 @@ two steps stay in the flow. The global route is not lighter, so detailed
 routing should not be expected to improve by much: its violations follow the
 crowding of the middle band (route_03), which these steps do not touch. Hold
 at global route misses by 6.4 ps, so the hold stage's margin of 8 ps is not
-enough for the parasitics after it. Detailed routing, the ECO and the
-sign-off run of this database have not been run.
+enough for the parasitics after it.
+
+Detailed routing was started on this database beside the sign-off runs of
+route_03 and a CI run. Pin access took 8 min, and the first tenth of the
+die took 5 min 9 s against 2 min 58 s in route_03. At that pace the iteration
+could not end within the session, so the stage was stopped there and wrote no
+database. The ECO and the sign-off run of this pass have not been run.

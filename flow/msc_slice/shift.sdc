@@ -62,8 +62,3 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-
-# rst_n also reaches the APB side's synchronizer of the core reset level. The
-# tester launches it 5 ns after the clk edge like every clk input, so the bound of
-# 1 ns of wire into that synchronizer is counted from that launch.
-set_max_delay 6000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]

@@ -77,8 +77,9 @@ and corners. Our own scan shift passes through all 17 chains of the final netlis
   was already accepted east waits for the east register (1,539 cycles against 316), and a lone reader behind a
   channel queue is never held back (1,187 cycles against 360). The RTL or the interface must change.
 - The placer does not follow the bus plan's stations (bus plan, Measured figures).
-- The shift-mode constraint on `rst_n` into the APB side was corrected after the full run and has been timed only by
-  a partial run (see `signoff/pending`).
+- In shift mode `rst_n` misses by 5.10 ns into the APB side's synchronizer of the core reset level: the tester's
+  5 ns input delay counts against the 1 ns bound of the crossing. A 6 ns bound from the port would break the
+  specification's 1 ns cap on maximum delays, so the miss stays open.
 
 ## Using the repository
 
