@@ -204,8 +204,9 @@ the script removed its own input. The grep for the two expected messages
 caught it, and the bad case now runs in a folder of its own.
 
 The hold stage now orders the chains again by clock leaf (run route_04). On
-trial cts_02b's netlist, ordered the same way, the check passed. The flow's own
-database with that order has not been checked yet.
+trial cts_02b's netlist, ordered the same way, the check passed, and so it
+did on the flow's own netlist of route_04 at global route (90,702 instances):
+every chain traced, and 256 bits on every chain came out with no miss.
 
 Netlist checks
 --------------

@@ -53,11 +53,18 @@ The placement picture of the final database is ``runs/msc_slice_final.png``
 
 Every bin of the die has some. Two bands hold the most, both in the western
 two thirds of the middle band: y 95 to 110 um, just north-west of the
-keep-out, and y 155 to 200 um, below the return-line macros. Those are the
-densest parts of the placement picture, and the tracker's entries fill them:
-of the flops west of x = 65 um, 645 of 671 in the first band and 1,244 of
-1,272 in the second belong to ``u_tracker``. The densest tenth of the bins holds 30% of the violations, so
-the crowding is broad and a local fix alone will not clear it.
+keep-out, and y 155 to 200 um, below the return-line macros. The tracker's entries fill both: of the flops west of x = 65 um, 645 of 671
+in the first band and 1,244 of 1,272 in the second belong to ``u_tracker``.
+The bands are not denser in cells than the rest. Binned the same way, cells
+cover 61% and 53% of the bins there and 55% of all occupied bins, with 494
+and 542 pins a bin against 478, while the violations run at 98 and 75 a bin
+against 38. So the cause lies in the wiring through the tracker rather than in
+cell density, and padding cells there would not remove it. Of the 398 signal
+nets with the most violations in the bands, 214 span 50 um or more (half
+perimeter) and 114 have ten loads or more. They are long nets that cross the
+tracker, such as return-line SRAM outputs that span 162 um and buffered
+selects of about 60 loads that span 190 um. The densest tenth of the bins holds 30% of the violations, so
+the crowding is broad.
 
 ECO, fill and GDS
 -----------------
@@ -124,8 +131,13 @@ bound on the crossing into the APB side's synchronizer of the core reset level
 then counts those 5 ns too. A bound of 6 ns from the port was tried in
 ``flow/msc_slice/shift.sdc``. The early sign-off run of a CI trial rejected it
 (``limits/shift: set_max_delay: 6 (at most 1)``), because the specification
-caps every maximum delay at 1 ns, so it was taken out again and the miss stays
-open.
+caps every maximum delay at 1 ns, so it was taken out again. Launching
+``rst_n`` at the clk edge with a 1 ns bound on every path from it, as the
+functional mode does, was timed by a run of the slack check alone on this
+database: shift setup then missed by 56 ps on 60 endpoints through the reset
+tree, and hold by 362 ps on about 900, because the port was then timed from
+the clock's edge ahead of its tree and this mode has no false hold path from
+it. Neither version went in, and the miss stays open.
 
 Own checks
 ----------

@@ -62,7 +62,7 @@ and corners. Our own scan shift passes through all 17 chains of the final netlis
 
 - Detailed routing does not converge within a run. Its first iteration leaves 42,229 violations, spread over the
   whole die and densest in the middle band's west, at y 95 to 110 um and 155 to 200 um, where nearly all flops are the
-  tracker's (route_03). The route stage therefore stops after that iteration (`ROUTE_END_ITERATION`,
+  tracker's and the cells are no denser than elsewhere (route_03). The route stage therefore stops after that iteration (`ROUTE_END_ITERATION`,
   default 0), and the ECO stage leaves a route with more than 1,000 violations alone. DRC, LVS, IR and slack
   figures all describe that dirty route.
 - The hold stage now splits long clock leaf nets and orders the chains by clock leaf (route_04). That met the TT
@@ -79,7 +79,8 @@ and corners. Our own scan shift passes through all 17 chains of the final netlis
 - The placer does not follow the bus plan's stations (bus plan, Measured figures).
 - In shift mode `rst_n` misses by 5.10 ns into the APB side's synchronizer of the core reset level: the tester's
   5 ns input delay counts against the 1 ns bound of the crossing. A 6 ns bound from the port would break the
-  specification's 1 ns cap on maximum delays, so the miss stays open.
+  specification's 1 ns cap on maximum delays, and launching `rst_n` at the clk edge with a 1 ns bound, as in
+  the functional mode, missed setup by 56 ps and hold by 362 ps in shift. The miss stays open.
 
 ## Using the repository
 
