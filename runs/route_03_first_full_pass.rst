@@ -5,7 +5,7 @@ This run takes route_02's globally routed database (``5_1_grt.odb``, unchanged)
 through the route stage with the iteration bound of 0, the ECO stage, fill,
 the GDS, the hand-off views, our own checks and the first full sign-off run.
 The route stage is that of commit 97d84fe. The other stages, the views and the
-checks are those of commit 6b46217, apart from two fixes to our own checks that
+checks are those of commit 6b46217, apart from the fixes to our own checks that
 followed the run (below). The design is routed but not clean, so the pass is
 dirty by intent: it gives every check a figure.
 
@@ -167,8 +167,15 @@ stage                      cells       WNS (ps)  TNS (ns)   hold (ps)   overflow
 =========================  ==========  ========  =========  ==========  ===========  ==========
 global route (GRT RC)      90,923      -70.4     -1.74      0.7         0            not run
 detailed route, iter. 0    90,923      not run   not run    not run     -            42,229
-final (extracted)          90,923      -123.9    -16.8      -14.8       -            42,229
+final (sign-off, extr.)    90,923      -123.9    -16.8      -4.4        -            42,229
 =========================  ==========  ========  =========  ==========  ===========  ==========
+
+The flow's own final report read hold -14.8 ps, on input ports such as
+``mem_fill_tag``, with both corners loaded in one session. Sign-off times one
+corner at a time and reads -4.4 ps, and its figure is the one in the table.
+The Liberty views differ by corner as they should: the clock-to-output of
+``mesh_rsp_valid`` reads 610, 444 and 350 ps at SS, TT and FF for its
+smallest input slew and load.
 
 What failed or went unchecked
 -----------------------------
