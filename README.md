@@ -55,8 +55,10 @@ assumed activity are estimates.
 
 Checks of `signoff` that passed in the full run of route_03: lock, size, structure, design, placement, macros,
 grid, coverage, bench, mutants, crossings, equivalence of the final netlist, the RTL comparison,
-gate-level runs of every bench run on the final netlist, power, antenna (the kit has no antenna rules), parasitics
-and corners. Our own scan shift passes through all 17 chains of the final netlist, and fails on a broken chain.
+gate-level runs of every bench run on the final netlist, power (170.9 mW over the workload, 145.7 mW of it in the
+macros, an estimate), antenna (the kit has no antenna rules), parasitics, corners, sdc, constrained, exceptions and
+goals. Our own scan shift passes through all 17 chains of the final netlist and of route_04's netlist, and fails on a
+broken chain.
 
 ## What is open
 
