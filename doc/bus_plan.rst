@@ -54,22 +54,23 @@ Tracks
 ------
 
 The grid's via stacks run from the M9 straps down to the cell rails and to
-each macro's M4 supply stripes. They are at most two cuts wide and stand in
-16 fixed columns, one VDD and one VSS column over each lane's macros. Each
-column takes 3 tracks of M3 and 2 tracks of M5 and of M7 over the full
-height. The via pads also cut the M4 and M6 tracks that they meet, about one
-track in four at each column, and long horizontal routes stay off those
+each macro's M4 supply stripes. They stand in 44 fixed columns, one under each
+M9 strap, 2.4 um apart, which is five columns to a lane. The plan had 16, but
+the static IR estimates of the placed design needed the closer strap pitch.
+Each column takes up to 3 tracks of M3 and 2 tracks of M5 and of M7 over the
+full height. The via pads also cut the M4 and M6 tracks that they meet, about
+one track in four at each column, and long horizontal routes stay off those
 tracks. Over the keep-out the columns are interrupted, because no via may
 reach M1 to M5 there.
 
-.. csv-table:: Vertical tracks across the 97.2 um width
+.. csv-table:: Vertical tracks across the 97.2 um width, 40 stack columns
    :header: "Layer", "Tracks", "Taken by stacks", "Left", "Left per lane column"
    :widths: 10, 12, 18, 12, 20
 
-   M3, "2,700", 48, "2,652", 331
-   M5, "2,025", 32, "1,993", 249
-   M7, "1,518", 32, "1,486", 185
-   "M5 and M7", "3,543", 64, "3,479", 434
+   M3, "2,700", 120, "2,580", 322
+   M5, "2,025", 80, "1,945", 243
+   M7, "1,518", 80, "1,438", 179
+   "M5 and M7", "3,543", 160, "3,383", 422
 
 A lane column carries 64 wires of each of the three vertical buses, 192 in
 all, and about 15 control wires, so it needs about 207 of its 434 tracks on M5
@@ -149,21 +150,21 @@ Keep-out feedthrough
 The keep-out spans x 51.1 to 66.1 um, which is 9.65 um of lane 4's column and
 5.35 um of lane 5's. If the lanes were spread evenly, 207 x (9.65 + 5.35) /
 12.15 = 255 wires would run through it. Over the keep-out only M7 runs
-vertically, and its 15 um hold 234 tracks. The two stack columns of lane 4
-pass above and below it and take 4 of them, which leaves 230. At a routable density of 70% that is about
-160 wires.
+vertically, and its 15 um hold 234 tracks. The six stack columns that run
+above and below it take 12 of them, which leaves 222. At a routable density
+of 70% that is about 155 wires.
 
 Lanes 4 and 5 therefore cross the keep-out partly on M7 and step the rest
-aside. About 160 wires cross on M7. They are the hit data of the two lanes
+aside. About 155 wires cross on M7. They are the hit data of the two lanes
 that lies over the keep-out (about 80 wires), the control, and request data up
 to that number. Each has a repeater within 5 um below and above, so that no
 wire runs more than about 25 um without one. The other wires of
 the two lanes leave M5 and M7 on M6 between y 64 and 73 and come back between
 y 89 and 98. They move into the parts of lanes 4 and 5 beside the keep-out
 (x 48.6 to 51.1 and 66.1 to 72.9) and into lanes 3 and 6. Those parts hold
-about 230 wires at 70% beside the 160 over the keep-out. The two lanes need
-414, so about 25 wires move into lanes 3 and 6, whose columns then run at
-about 51% of their M5 and M7 tracks. Each step takes about 6 um of M6 height
+about 230 wires at 70% beside the 155 over the keep-out. The two lanes need
+414, so about 30 wires move into lanes 3 and 6, whose columns then run at
+about 53% of their M5 and M7 tracks. Each step takes about 6 um of M6 height
 for 95 wires at the 0.064 um pitch, within the 9 um strips on either side.
 
 Measured figures

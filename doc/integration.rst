@@ -54,7 +54,9 @@ Clocks and resets
 asynchronous to it. Each reaches the block at its own pin on the west edge,
 and the block builds its own clock trees behind them. In the scan shift mode
 both run at 100 MHz from the same pins, with ``scan_en`` and ``test_mode``
-held at 1, and the block has no test clock mux.
+held at 1 and ``rst_n`` held high, and the block has no test clock mux. The
+shift constraints hold ``rst_n`` at 1, so the tester must not pulse it while
+shifting.
 
 ``rst_n`` and ``apb_presetn`` are asynchronous, active low, and synchronized
 inside the block. Each must be held for at least 3 cycles of its own clock.

@@ -489,9 +489,9 @@ layers gives 1 / 0.096 + 1 / 0.128 = 18.2 pins per um of edge.
    east, miss and victim (``mem_req_*``), 568, 31.2, "about 50 um centred on the write-line row"
    west, "APB 83, clock, reset and scan 38", 121, 6.6, "mid-height"
 
-The power grid's via stacks take 32 pin sites out of the 1,771 that the two
-layers give across the south edge (see the bus plan), leaving 1,739 for 1,194
-pins. Each east group needs a little more than its 28 um macro row. The plan
+The power grid's via stack columns take 176 pin sites out of the 1,771 that
+the two layers give across the south edge (44 columns, two tracks each of M5
+and M7, see the bus plan), leaving 1,595 for 1,194 pins. Each east group needs a little more than its 28 um macro row. The plan
 spread it over about 35 um, but a global route then overflowed by 1,790 at the
 east pins, whose wires had to cross the macro row on M6 alone. Each group is
 therefore spread over 50 um centred on its row, so that part of it lies above
@@ -509,21 +509,28 @@ line-buffer macros puts 16 mW into about 97 x 28 um, which is
 16 mW / 2,716 um2 = 5.9 W/mm2, so the rows are where the drop is largest.
 
 The grid is the cells' M1 and M2 rails and straps on M8 and M9 only. M3 to
-M7 belong to signals. The via stacks from the straps down to the rails and to
-each macro's M4 supply stripes are at most two cuts wide and sit in fixed
-columns, one VDD and one VSS column over each lane's macros, 16 in all.
-Each column takes three tracks of M3 and two of M5 and M7. A stack under the
-full width of a strap would block whole columns of vertical tracks, which the
-buses need.
+M7 belong to signals. The M9 straps are 1.6 um wide, with one VDD and one VSS
+strap in every 4.8 um, so that a strap of one net or the other stands every
+2.4 um across the die, 44 in all. The plan had 16, a VDD and a VSS strap over
+each lane's macros, but the static IR estimates of the placed design needed
+the closer pitch (runs place_03b and place_04). Under each M9 strap a
+single-cut via stack drops to every rail of its net that it crosses, 17,157
+stacks in all. Each stack takes one track of M7 and one or two of M3 and M5,
+and its pads cut the M4 and M6 tracks that they meet. The macros' M4 supply
+stripes get a stack of six cuts a level under each strap that crosses them
+(two cuts until run route_05). The M8 straps, 0.4 um wide, lie over every
+third rail of their net and carry the current sideways.
 
 Static IR drop must stay within 3% on each rail, 21 mV of the 0.7 V nominal
 supply. We share it out as 10 mV in the M9 and M8 straps from the feed points,
 5 mV in the stacks, macro stripes and rails, and 6 mV of margin. The cells
 draw about 39 mW / 0.7 V = 56 mA over the roughly 19,000 um2 outside the
 macros, about 3 uA/um2, which is 0.8 uA for each um of a rail. The M1 and M2
-rails together have about 28 ohm/um, so midway between two stack columns
-12.15 um apart a rail drops 0.8 uA x 28 ohm/um x 12.15^2 / 8 = 0.4 mV. The
-straps and feeds therefore take most of the budget. The supply is
+rails together have about 28 ohm/um, so midway between two stacks 4.8 um
+apart a rail drops 0.8 uA x 28 ohm/um x 4.8^2 / 8 = 0.06 mV. The stacks
+count for more than that suggests: keeping every other stack raised the
+placed design's estimated drop at the cells from 3.77% to 4.51% on VDD and
+from 2.41% to 4.62% on VSS (trial of run route_05). The supply is
 fed at points that model the chip's bumps, spread over each bump's landing pad
 and not along every strap, at the 50 um pitch that we assume until the chip
 team gives its bump map. A static IR estimate on the placed floorplan comes

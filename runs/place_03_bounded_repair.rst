@@ -1,7 +1,7 @@
 Third and fourth placements: bounded setup repair
 =================================================
 
-After the RTL owner restructured the tracker's grant loop and the line-buffer read enables, the place
+After the tracker's grant loop and the line-buffer read enables were restructured in the RTL, the place
 stage ran end to end with its bounded setup repair (1,000 iterations). Three RTL revisions were placed
 in turn, each by the same make target:
 

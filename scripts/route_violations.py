@@ -1,7 +1,12 @@
 #!/usr/bin/env python3
 """Map of the detailed router's violations.
 
-usage: route_violations.py REPORT DIE_WIDTH_UM DIE_HEIGHT_UM [BIN_UM]
+usage: route_violations.py REPORT DIE_WIDTH_UM DIE_HEIGHT_UM [BIN_UM] [--columns FIRST_UM,PITCH_UM[,ROW_Y_UM,ROW_UM]]
+
+--columns also counts the violations by their distance in x to the nearest of a
+set of columns, such as the supply straps' via stacks, and gives the layers of
+those within 0.15 um. With a row origin and height, it also gives how many of
+those lie within 0.03 um of a row edge, where the cell rails run.
 """
 import collections
 import re
@@ -43,11 +48,22 @@ def parse(path):
 
 
 def main():
-    if len(sys.argv) not in (4, 5):
+    args = sys.argv[1:]
+    columns_at = None
+    if "--columns" in args:
+        at = args.index("--columns")
+        try:
+            columns_at = tuple(float(v) for v in args[at + 1].split(","))
+        except (IndexError, ValueError):
+            sys.exit(__doc__)
+        if len(columns_at) not in (2, 4) or columns_at[1] <= 0 or (len(columns_at) == 4 and columns_at[3] <= 0):
+            sys.exit(__doc__)
+        del args[at:at + 2]
+    if len(args) not in (3, 4):
         sys.exit(__doc__)
-    path = sys.argv[1]
-    width, height = float(sys.argv[2]), float(sys.argv[3])
-    step = float(sys.argv[4]) if len(sys.argv) == 5 else 5.0
+    path = args[0]
+    width, height = float(args[1]), float(args[2])
+    step = float(args[3]) if len(args) == 4 else 5.0
     violations = parse(path)
 
     by_type = collections.Counter((v["type"], v["layer"]) for v in violations)
@@ -85,6 +101,35 @@ def main():
         print(f"  {column * step:6.1f} {row * step:6.1f}: {n}")
     share = sum(n for _, n in bins.most_common(max(1, len(bins) // 10))) / len(violations)
     print(f"the densest tenth of the occupied bins holds {100 * share:.0f}% of the violations")
+
+    if columns_at:
+        first, pitch = columns_at[:2]
+        half = pitch / 2
+        distances = collections.Counter()
+        near = 0
+        near_layers = collections.Counter()
+        on_row_edge = 0
+        for v in violations:
+            x = (v["box"][0] + v["box"][2]) / 2
+            distance = abs((x - first + half) % pitch - half)
+            distances[min(int(distance / 0.1), int(half / 0.1))] += 1
+            if distance < 0.15:
+                near += 1
+                near_layers[v["layer"]] += 1
+                if len(columns_at) == 4:
+                    row_y, row = columns_at[2:]
+                    y = (v["box"][1] + v["box"][3]) / 2
+                    on_row_edge += abs((y - row_y + row / 2) % row - row / 2) < 0.03
+        print()
+        print(f"by distance in x to the nearest column at {first:g} + k * {pitch:g} um")
+        for index in sorted(distances):
+            print(f"  {index * 0.1:4.1f} to {index * 0.1 + 0.1:4.1f} um: {distances[index]}")
+        print(f"within 0.15 um of a column: {near} of {len(violations)} ({100 * near / len(violations):.0f}%), "
+              f"on {100 * 0.3 / pitch:.0f}% of the width")
+        print("  by layer: " + ", ".join(f"{layer} {n}" for layer, n in near_layers.most_common()))
+        if len(columns_at) == 4:
+            print(f"  within 0.03 um of a row edge: {on_row_edge} ({100 * on_row_edge / max(1, near):.0f}%, "
+                  f"on {100 * 0.06 / columns_at[3]:.0f}% of the height)")
 
 
 if __name__ == "__main__":

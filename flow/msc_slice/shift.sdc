@@ -11,6 +11,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds rst_n deasserted through shift, as the scan shift testbench
+# does. Its path into the APB side's synchronizer of the core reset level would
+# otherwise be a crossing whose 1 ns bound also counts the tester's 5 ns.
+set_case_analysis 1 [get_ports rst_n]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

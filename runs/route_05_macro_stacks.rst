@@ -1,0 +1,99 @@
+Fourth pass: wider macro stacks, the shift-mode reset, and what the rail stacks cost the router
+===============================================================================================
+
+This pass changes the power grid's stacks into the macros and the shift-mode
+constraints, and measures how much the grid's rail stacks crowd the detailed
+router. It starts from the floorplan of commit 22dd554 with only the grid
+changed, so that placement and the clock tree come out as in route_04.
+
+Macro stacks
+------------
+
+Sign-off's IR check (route_03) read the worst drop at SRAM macros, 9.16% on
+VDD, while the worst cell had 4.06%. Its current file shows why. Each 64x64
+macro's M4 supply stripes are joined to the grid only by the stack under the
+one M9 strap of the net that crosses the macro, and the macro's current is
+drawn from the stripes, so every stripe carries its share through that one
+stack of two cuts a level. In ``u_return_lines.g_lane[0]`` the stripes carry
+0.30 to 1.27 mA each, and the cells beside the macro sit at 0.677 V against
+the macro's 0.636 V.
+
+``flow/trials/pdn_stacks.tcl`` changes the stacks of route_04's placed
+database, and ``flow/msc_slice/ir.tcl`` then gives the static IR estimate of
+the place stage (20% input activity, 98.3 mW of cells and 41 mW of macros):
+
+=====================================  ========  =========  ========  =========
+grid (trial on route_04's placement)   VDD cell  VDD macro  VSS cell  VSS macro
+=====================================  ========  =========  ========  =========
+as built (rail stacks, 1x2 macro)      3.77%     8.74%      2.41%     7.10%
+every other rail stack                 4.51%     8.76%      4.62%     7.02%
+three 1x2 macro stacks 0.456 um apart  3.51%     4.28%      2.64%     2.91%
+five 1x2 macro stacks                  3.44%     4.10%      2.56%     2.51%
+=====================================  ========  =========  ========  =========
+
+The flow now asks pdngen for stacks of six cuts in one row (``-max_columns
+6``) in place of two. On route_05's own placement that gave less than the
+trial's three separate stacks with the same number of cuts:
+
+.. code-block:: text
+
+    metric ir_vdd_cell_drop_pct         3.73
+    metric ir_vdd_macro_drop_pct        7.00
+    metric ir_vss_cell_drop_pct         2.40
+    metric ir_vss_macro_drop_pct        5.35
+
+Why one row of six cuts does less than three stacks of two, 0.456 um apart,
+was not found. The separate stacks reach the stripe at three points, and the
+solver may model a via array differently from the same cuts in three arrays.
+
+The wider stacks cost the global router some room over the macro rows, where
+M5 and M7 carry the buses (below).
+
+Rail stacks and the detailed router
+-----------------------------------
+
+The rail stacks stand in 44 columns, one under each M9 strap, 2.4 um apart.
+``scripts/route_violations.py --columns`` counts route_03's violations by
+their distance to the nearest column:
+
+.. code-block:: text
+
+    within 0.15 um of a column: 12563 of 38960 (32%), on 12% of the width
+      by layer: M4 4656, M2 2887, M3 2341, M6 1047, M5 977, V4 223, M7 188, ...
+      within 0.03 um of a row edge: 6139 (49%, on 22% of the height)
+
+So the columns hold violations at 2.7 times the average density, and half of
+those sit at a rail, where a stack's pads meet M2 and M4.
+
+To see what thinning them would give, ``flow/trials/pdn_stacks.tcl`` kept
+every other rail stack (RAIL_STACKS=half) on route_02's globally routed
+database, and ``flow/trials/drt_trial.tcl`` ran the router's first iteration
+on it at 6 threads, stopped after 60% of the die. Against route_03, on the same
+global route at 14 threads:
+
+=============  ===================  ===================
+share of die   route_03, all        every other stack
+=============  ===================  ===================
+30%            12,777 (9 min 43 s)  11,274 (16 min 45 s)
+60%            21,888 (34 min 32 s) 18,583 (62 min 25 s)
+=============  ===================  ===================
+
+Half the stacks take 12 to 15% off the violations. The times are at
+different thread counts. Scaled by threads alone, the trial ran about a
+quarter faster, but that scaling is only a rough guide. The same change
+raised the cells' estimated drop to 4.51% on VDD and 4.62% on VSS, so it was
+not taken: the IR limit is already missed, and the stacks are not the main
+cause of the router's trouble.
+
+Shift-mode reset
+----------------
+
+In shift mode the tester holds ``rst_n`` deasserted, as the scan shift
+testbench does. ``flow/msc_slice/shift.sdc`` now says so by case analysis.
+Before, the path from ``rst_n`` into the APB side's synchronizer of the core
+reset level was a crossing whose 1 ns bound also counted the tester's 5 ns
+input delay, and it missed by 5.10 ns. The functional mode still times the
+reset. A run of ``signoff run --only slack,constrained,exceptions`` on route_03's
+final database with the new file: shift setup at SS now passes, and the
+failing slack items are func SS setup and FF hold on the one scan link, as
+before.

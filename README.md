@@ -79,10 +79,9 @@ broken chain.
   was already accepted east waits for the east register (1,539 cycles against 316), and a lone reader behind a
   channel queue is never held back (1,187 cycles against 360). The RTL or the interface must change.
 - The placer does not follow the bus plan's stations (bus plan, Measured figures).
-- In shift mode `rst_n` misses by 5.10 ns into the APB side's synchronizer of the core reset level: the tester's
-  5 ns input delay counts against the 1 ns bound of the crossing. A 6 ns bound from the port would break the
-  specification's 1 ns cap on maximum delays, and launching `rst_n` at the clk edge with a 1 ns bound, as in
-  the functional mode, missed setup by 56 ps and hold by 362 ps in shift. The miss stays open.
+- The grid's rail stacks crowd the router: a third of route_03's violations lie within 0.15 um of the 44 stack
+  columns. Keeping every other stack took 12 to 15% off the router's violations in a trial and raised the cells'
+  estimated drop to 4.5% and 4.6%, so it was not taken (`runs/route_05_macro_stacks.rst`).
 
 ## Using the repository
 
