@@ -97,3 +97,14 @@ reset. A run of ``signoff run --only slack,constrained,exceptions`` on route_03'
 final database with the new file: shift setup at SS now passes, and the
 failing slack items are func SS setup and FF hold on the one scan link, as
 before.
+
+Floorplan check
+---------------
+
+The first CI run of this change failed in ``make check_floorplan``: pdngen
+puts a 0.62 x 0.05 um patch on M6 at each six-cut macro stack, and the check
+took any supply shape over 0.2 um on M3 to M7 for a strap (758 misses on
+VSS alone). A strap is far longer than a stack's patch, so the bound is now
+1.0 um. A placed database with a 20 um VDD strap added on M6 still fails the
+item (``MISS routing_layers: VDD has a strap on M6``), and the flow's own
+placed database passes.

@@ -406,6 +406,8 @@ proc run_checks {} {
     } else {
         miss layer_settings "settings give signals [join $signal_layers ,] and grid [join $strap_layers ,], the limits $top_layer and $top_supply_layer"
     }
+    # Supply shapes on a signal layer may only be the patches of via stacks. A
+    # six-cut macro stack leaves a 0.62 um patch on M6; a strap runs far longer.
     set layer_misses {}
     set strap_count 0
     foreach net [$block getNets] {
@@ -416,7 +418,7 @@ proc run_checks {} {
                     set layer [[$box getTechLayer] getName]
                     if {$layer in $strap_layers} {
                         incr strap_count
-                    } elseif {$layer ni {M1 M2} && max([$box getDX], [$box getDY]) > 0.2 * $dbu} {
+                    } elseif {$layer ni {M1 M2} && max([$box getDX], [$box getDY]) > 1.0 * $dbu} {
                         lappend layer_misses "[$net getName] has a strap on $layer"
                     }
                 }
