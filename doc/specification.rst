@@ -517,8 +517,7 @@ the closer pitch (runs place_03b and place_04). Under each M9 strap a
 single-cut via stack drops to every rail of its net that it crosses, 17,157
 stacks in all. Each stack takes one track of M7 and one or two of M3 and M5,
 and its pads cut the M4 and M6 tracks that they meet. The macros' M4 supply
-stripes get a stack of six cuts a level under each strap that crosses them
-(two cuts until run route_05). The M8 straps, 0.4 um wide, lie over every
+stripes get a stack of two cuts a level under each strap that crosses them. The M8 straps, 0.4 um wide, lie over every
 third rail of their net and carry the current sideways.
 
 Static IR drop must stay within 3% on each rail, 21 mV of the 0.7 V nominal

@@ -1,10 +1,11 @@
 Fourth pass: wider macro stacks, the shift-mode reset, and what the rail stacks cost the router
 ===============================================================================================
 
-This pass changes the power grid's stacks into the macros and the shift-mode
-constraints, and measures how much the grid's rail stacks crowd the detailed
-router. It starts from the floorplan of commit 22dd554 with only the grid
-changed, so that placement and the clock tree come out as in route_04.
+This pass tried wider power-grid stacks into the macros, changes the
+shift-mode constraints, and measures how much the grid's rail stacks crowd the
+detailed router. Its run started from the floorplan of commit 22dd554 with
+only the grid changed, so that placement and the clock tree came out as in
+route_04.
 
 Macro stacks
 ------------
@@ -31,9 +32,10 @@ three 1x2 macro stacks 0.456 um apart  3.51%     4.28%      2.64%     2.91%
 five 1x2 macro stacks                  3.44%     4.10%      2.56%     2.51%
 =====================================  ========  =========  ========  =========
 
-The flow now asks pdngen for stacks of six cuts in one row (``-max_columns
-6``) in place of two. On route_05's own placement that gave less than the
-trial's three separate stacks with the same number of cuts:
+The flow then asked pdngen for stacks of six cuts in one row (``-max_columns
+6``) in place of two, and route_05 ran from the floorplan with that grid and
+nothing else changed. On its own placement that gave less than the trial's
+three separate stacks with the same number of cuts:
 
 .. code-block:: text
 
@@ -46,8 +48,29 @@ Why one row of six cuts does less than three stacks of two, 0.456 um apart,
 was not found. The separate stacks reach the stripe at three points, and the
 solver may model a via array differently from the same cuts in three arrays.
 
-The wider stacks cost the global router some room over the macro rows, where
-M5 and M7 carry the buses (below).
+Placement and the clock tree came out exactly as in route_04 (equal stage
+metrics). Global routing did not. Each six-cut stack is 0.62 um wide on M5
+to M7, and over the macro rows those layers carry the buses:
+
+=================================  ==============  ==============
+first global route                 route_04        route_05
+=================================  ==============  ==============
+M5 and M7 resource                 1,463,695       1,447,071
+extra iterations to no overflow    10              24
+runtime                            12 min          35 min
+demand (all layers)                53.93%          55.65%
+wirelength                         1,419,113 um    1,478,588 um
+hold before repair                 -58.4 ps        -120.9 ps
+=================================  ==============  ==============
+
+Repair then ended at setup -64.8 ps with 966 hold buffers, but the
+incremental global route after it had not ended 80 minutes later (route_04's
+whole stage took 46 minutes), and the run was stopped there. The six-cut
+stacks are judged at global route: 4% more wire and a slower, barely
+converging global route, for a third of the drop that the trial's separate
+stacks removed. The change was taken out again, and route_04's globally
+routed database went on to detailed routing. Separate stacks, or macro stacks
+placed where the buses leave room, are still to be tried.
 
 Rail stacks and the detailed router
 -----------------------------------

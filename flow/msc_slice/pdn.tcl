@@ -27,13 +27,10 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$m9_pitc
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macro stacks from M9 to the macros' M4 supply stripes, six cuts a level. Each
-# stripe takes its share of the macro's current through the one stack under its
-# strap, and with two cuts the stacks gave the macros 8.7% of drop on VDD at
-# placement against 3.8% at the cells; three times the cuts gave 4.3%.
+# macro stacks, two cuts, from M9 to the macros' M4 supply stripes
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {0 0 0 0}
 add_pdn_connect -grid macros -layers {M4 M9} -fixed_vias {VIA45 VIA56 VIA67 VIA78 VIA89} \
-    -max_columns 6 -max_rows 1 -cut_pitch {0.114 0.114}
+    -max_columns 2 -max_rows 1 -cut_pitch {0.114 0.114}
 
 # The rails have no strap layer next to them, so trimming would drop them as
 # floating; they are joined by the stacks below.
