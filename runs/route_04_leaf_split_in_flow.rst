@@ -80,6 +80,7 @@ stage                      cells       WNS (ps)  TNS (ns)   hold (ps)   overflow
 route_02, global route     90,923      -70.4     -1.74      0.7         0
 route_04, hold stage       84,089      -6.0      -0.02      7.9         not run
 route_04, global route     85,889      -71.5     -2.18      -6.4        0
+route_04, final (sign-off) 85,889      -167.7    -23.4      -1.5        -
 =========================  ==========  ========  =========  ==========  ===========
 
 What this decides, and what is open
@@ -92,8 +93,81 @@ crowding of the middle band (route_03), which these steps do not touch. Hold
 at global route misses by 6.4 ps, so the hold stage's margin of 8 ps is not
 enough for the parasitics after it.
 
-Detailed routing was started on this database beside the sign-off runs of
-route_03 and a CI run. Pin access took 8 min, and the first tenth of the
-die took 5 min 9 s against 2 min 58 s in route_03. At that pace the iteration
-could not end within the session, so the stage was stopped there and wrote no
-database. The ECO and the sign-off run of this pass have not been run.
+A first start of detailed routing on this database, beside the sign-off runs
+of route_03 and a CI run, took 5 min 9 s for the first tenth of the die
+against 2 min 58 s in route_03, and was stopped there without a database.
+
+Detailed route and final
+------------------------
+
+The route stage then ran alone on this globally routed database (commit
+25745c8, whose grid is that of this run), with the router's first iteration
+only, as in route_03:
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 43686.
+    [INFO DRT-0267] cpu time = 17:33:41, elapsed time = 01:21:41, memory = 29424.12 (MB), peak = 33136.54 (MB)
+    metric route_violations             39997
+
+=============  ===================  ===================
+share of die   route_03             route_04
+=============  ===================  ===================
+30%            12,777 (9 min 43 s)  13,870 (10 min 55 s)
+60%            21,888 (34 min 32 s) 23,630 (29 min 35 s)
+80%            28,896 (57 min 07 s) 30,593 (50 min 48 s)
+all            42,229 (1 h 33 min)  43,686 (1 h 22 min)
+=============  ===================  ===================
+
+The iteration took 11 minutes less and left 3% more violations, in line with
+the 3% more global-route demand. The map has the same shape as route_03's,
+densest in the middle band's west at y 95 and 165 to 170 um, and a third of
+the violations again lie within 0.15 um of a stack column
+(``scripts/route_violations.py --columns 2.28,2.4,1.08,0.27``):
+
+.. code-block:: text
+
+    within 0.15 um of a column: 13386 of 39997 (33%), on 12% of the width
+      by layer: M4 5063, M2 2859, M3 2483, M5 1131, M6 1079, V4 261, M7 216, ...
+      within 0.03 um of a row edge: 6591 (49%, on 22% of the height)
+
+The ECO stage read the routed database with the kit's extraction and changed
+nothing, because the route has more than 1,000 violations:
+
+.. code-block:: text
+
+    metric eco_start_wns_ps             -167.7
+    metric eco_start_tns_ps             -23366.3
+    metric eco_start_hold_wns_ps        -1.5
+    metric eco_route_violations_before  39997
+    metric eco_start_electrical_misses  298
+
+Setup is 44 ps worse than route_03's at the same point (-123.9 ps), and hold
+13 ps better (-14.8 ps, both corners in one session).
+
+
+The final stage placed fill and extracted the design, and the GDS streamed in
+about a minute (147 MB). ``make scan_shift`` passes on the final netlist
+(17 chains, 16,450 flops, 4,352 bits). The picture is
+``runs/msc_slice_route04_final.png`` (``make image IMAGE_STAGE=6_final``).
+
+``signoff run --only slack,electrical,ir`` timed the final database with its
+own extraction. The slack check took 15 min at 12 cores:
+
+.. csv-table::
+   :header: "Item", "route_03 (full run)", "route_04 (slack and electrical checks)"
+   :widths: 22, 30, 30
+
+   "setup, func SS", "-123.9 ps, 595 endpoints, TNS -16.8 ns", "-167.7 ps, 729 endpoints, TNS -23.4 ns"
+   "output setup, func SS", "met", "-7.1 ps on ``mem_req_addr[4]``"
+   "setup, shift SS", "-5.10 ns on ``rst_n``", "met (``rst_n`` held in shift)"
+   "hold, func and shift FF", "-4.4 ps on one scan link", "-1.5 ps on one tracker register"
+   "slew over 320 ps, SS", "291 pins, worst 489 ps", "284 pins, worst 549 ps"
+   "capacitance over 23.04 fF, SS", "12 pins, worst 30.6 fF", "8 pins, worst 30.8 fF"
+
+The worst setup path now starts at ``u_sequencer.p2_valid`` and ends at
+``response_data[336]``, the same select as before. The dirty route's detours
+cost setup more than in route_03, so the leaf split does not help setup at
+this stage. The clocks, DRC, LVS and routing checks and our own clock report
+were not run on this database, and its clock figures are still those at global
+route above.

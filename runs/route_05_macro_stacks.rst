@@ -69,8 +69,18 @@ whole stage took 46 minutes), and the run was stopped there. The six-cut
 stacks are judged at global route: 4% more wire and a slower, barely
 converging global route, for a third of the drop that the trial's separate
 stacks removed. The change was taken out again, and route_04's globally
-routed database went on to detailed routing. Separate stacks, or macro stacks
-placed where the buses leave room, are still to be tried.
+routed database went on to detailed routing.
+
+The trial's three separate stacks were then put on route_04's clock-tree
+database (``flow/trials/pdn_stacks.tcl`` with MACRO_STACKS=3) and globally
+routed by the grt stage's script in a trial folder. They crowd the global
+route more still: its first pass needed 47 extra iterations to reach no
+overflow and took 1 h 22 min, with 56.23% of demand and 1,494,801 um of wire
+(5.3% over route_04). The trial was stopped there. Either way, stacks wide
+enough for the macros' drop take the M5 and M7 tracks that the buses need
+over the macro rows, so the macros' supply needs another route, such as
+stacks placed between the bus columns or a finer M9 pitch over the macro rows
+alone.
 
 Rail stacks and the detailed router
 -----------------------------------

@@ -406,8 +406,9 @@ proc run_checks {} {
     } else {
         miss layer_settings "settings give signals [join $signal_layers ,] and grid [join $strap_layers ,], the limits $top_layer and $top_supply_layer"
     }
-    # Supply shapes on a signal layer may only be the patches of via stacks. A
-    # six-cut macro stack leaves a 0.62 um patch on M6; a strap runs far longer.
+    # Supply shapes on a signal layer may only be the patches of via stacks,
+    # which stay under 1 um (0.62 um on M6 for a six-cut macro stack). A strap
+    # runs far longer.
     set layer_misses {}
     set strap_count 0
     foreach net [$block getNets] {

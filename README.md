@@ -7,14 +7,17 @@ way predictor and region-steered installs, after "ACCORD: Associativity for DRAM
 and Way-Prediction" (ISCA 2018, sections on probabilistic and ganged way-steering) with an 85% preferred-way bias,
 let a predicted hit cost one channel access. The block is built flat in ASAP7 at 1.0 GHz with 19 SRAM macros.
 
-<img src="runs/msc_slice_final.png" width="160" alt="final msc_slice (route_03): write-line macros at the south edge, return-line macros at the north edge, the three 128x64 macros on the east side of the middle band, the keep-out and the blocked strips east of the last lane in red">
+<img src="runs/msc_slice_route04_final.png" width="160" alt="final msc_slice (route_04): write-line macros at the south edge, return-line macros at the north edge, the three 128x64 macros on the east side of the middle band, the keep-out and the blocked strips east of the last lane in red">
 
 **Not signed off.** The RTL is frozen. The flow runs from the RTL to a GDS (`make gds`): clock trees, hold
 repair, global and detailed routing, an ECO stage, fill and streaming. One pass has gone all the way, dirty by
 intent (`runs/route_03_first_full_pass.rst`): the route stage stops after the router's first iteration, which
 takes about 1 h 30 min and leaves 42,229 violations, and fill, the GDS, the hand-off views, our own checks and the
 full `signoff run` follow. Every check then has a figure. `signoff/pending` lists each one that has not passed,
-with its reason, and the verdict of that run is SIGNOFF FAIL.
+with its reason, and the verdict of that run is SIGNOFF FAIL. A second pass, route_04, has the clock tree with
+split leaf nets and was routed and streamed the same way (43,686 violations after the router's first iteration).
+Its sign-off figures come from a run of the slack, electrical and IR checks alone
+(`runs/route_04_leaf_split_in_flow.rst`).
 
 ## RTL freeze
 
@@ -39,15 +42,15 @@ assumed activity are estimates.
 | fill in to line out | at most 6 cycles | 3 | bench `latency` |
 | tracker entries | 96 to 160 | 139, the measured occupancy | bench `workload` at 136 to 144 entries |
 | outline | 1 : 2.5 at 50% starting utilization | 107.676 x 269.190 um, 49.95% | place_08 |
-| setup at SS, func, extracted | met at sign-off | WNS -123.9 ps, 595 endpoints, TNS -16.8 ns, on a route that is not clean | route_03, `signoff run` |
+| setup at SS, func, extracted | met at sign-off | WNS -167.7 ps, 729 endpoints, TNS -23.4 ns, on a route that is not clean (route_03: -123.9 ps) | route_04, `signoff run --only slack` |
 | setup at SS, func, global-route parasitics | met at sign-off | WNS -71.5 ps, TNS -2.18 ns (route_02: -70.4 ps) | route_04, global route stage |
-| hold, FF, extracted | met at sign-off | -4.4 ps on one scan link | route_03, `signoff run` |
+| hold, FF, extracted | met at sign-off | -1.5 ps on one tracker register (route_03: -4.4 ps on one scan link) | route_04, `signoff run --only slack` |
 | clock-pin slew at TT | at most 60 ps | 72.7 ps, 37 pins over, extracted (route_03); 45.4 ps, none over, placement parasitics for the clock wires (route_04) | `make clock_report` on the final database of route_03 and on the globally routed database of route_04 |
 | port-register spread at SS | within 5% of the period (50 ps) of the mean | 722 of 3,303 over (route_03); 73 of 3,307 (route_04) | as above |
 | static IR drop | at most 3% | VDD 9.16%, VSS 7.71%, both at SRAM macros (estimate: macro power from their Liberty only) | route_03, `signoff run` |
 | SLVT share | at most 28% of cells | 2.8% (route_03); 2.4% (route_04) | final stage; global route stage |
 | global-route overflow | none before detailed routing | 0 | route_02 and route_04 |
-| detailed-route violations | none | 42,229 after the router's first iteration (59,293 in route_01) | route_03 (the same count in route_02) |
+| detailed-route violations | none | 43,686 after the router's first iteration (route_03: 42,229; route_01: 59,293) | route_04, route stage |
 | DRC and LVS | clean | DRC: 25 of 27 items fail on 60 of 297 windows; LVS: 1,621 shorts, one of them VDD to VSS | route_03, `signoff run` |
 | cells after global routing | about 50,000 (estimate) | 85,889 (route_02: 90,923) | route_04, global route stage |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (second draw 27 and 18) | `make mutants` |
@@ -62,19 +65,22 @@ broken chain.
 
 ## What is open
 
-- Detailed routing does not converge within a run. Its first iteration leaves 42,229 violations, spread over the
-  whole die and densest in the middle band's west, at y 95 to 110 um and 155 to 200 um, where nearly all flops are the
-  tracker's and the cells are no denser than elsewhere (route_03). The route stage therefore stops after that iteration (`ROUTE_END_ITERATION`,
+- Detailed routing does not converge within a run. Its first iteration leaves 42,229 violations on route_03 and
+  43,686 on route_04, spread over the whole die and densest in the middle band's west, at y 95 to 110 um and 155 to
+  200 um, where nearly all flops are the tracker's and the cells are no denser than elsewhere. The route stage therefore stops after that iteration (`ROUTE_END_ITERATION`,
   default 0), and the ECO stage leaves a route with more than 1,000 violations alone. DRC, LVS, IR and slack
   figures all describe that dirty route.
 - The hold stage now splits long clock leaf nets and orders the chains by clock leaf (route_04). That met the TT
   clock-pin slew and cut the cells to 85,889 and the hold buffers to 5,918 at the hold stage, but global routing is
-  no lighter, hold at global route misses by 6.4 ps, and the pass has not been routed in detail.
+  no lighter, and after detailed routing setup is 44 ps worse than route_03's (-167.7 ps).
 - Setup: the worst path runs through a select of about 300 loads from `u_sequencer.p2_step` into `response_data`
   and is captured on a clock gate's branch that is clocked early; clock gates are clocked 80 to 190 ps before their
-  registers. Slew and capacitance miss on 291 and 12 pins at SS (route_03).
+  registers. Slew and capacitance miss on 284 and 8 pins at SS (route_04).
 - Static IR drop is 9.2% on VDD and 7.7% on VSS, worst at SRAM macros, against 3% (route_03, an estimate because the
-  macros' power comes from their Liberty only).
+  macros' power comes from their Liberty only). Each macro supply stripe draws its current through the one two-cut
+  stack under its strap. Three separate stacks there brought the macros' estimated drop at placement from 8.7% to
+  4.3% in a trial; one six-cut stack gave 7.0% and made the global route converge slowly, so it was taken out again
+  (route_05). The cells' estimate is 3.7% on VDD.
 - Two cases break the interface's bounds on the frozen RTL (`make known-misses`): a write miss whose dirty victim
   was already accepted east waits for the east register (1,539 cycles against 316), and a lone reader behind a
   channel queue is never held back (1,187 cycles against 360). The RTL or the interface must change.
