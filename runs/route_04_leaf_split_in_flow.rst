@@ -151,7 +151,7 @@ about a minute (147 MB). ``make scan_shift`` passes on the final netlist
 (17 chains, 16,450 flops, 4,352 bits). The picture is
 ``runs/msc_slice_route04_final.png`` (``make image IMAGE_STAGE=6_final``).
 
-``signoff run --only slack,electrical,ir`` timed the final database with its
+``signoff run --only slack,electrical,ir`` judged the final database with its
 own extraction. The slack check took 15 min at 12 cores:
 
 .. csv-table::
@@ -164,6 +164,11 @@ own extraction. The slack check took 15 min at 12 cores:
    "hold, func and shift FF", "-4.4 ps on one scan link", "-1.5 ps on one tracker register"
    "slew over 320 ps, SS", "291 pins, worst 489 ps", "284 pins, worst 549 ps"
    "capacitance over 23.04 fF, SS", "12 pins, worst 30.6 fF", "8 pins, worst 30.8 fF"
+
+The IR check took 20 min and read the same drop as route_03, VDD 9.16%
+(64.1 mV) at ``u_return_lines.g_lane[0]`` and VSS 7.71% (53.9 mV) at
+``u_write_lines.g_lane[2]``, both at macros, as the grid is the same. In its
+voltage files the worst cells read 4.07% on VDD and 2.67% on VSS.
 
 The worst setup path now starts at ``u_sequencer.p2_valid`` and ends at
 ``response_data[336]``, the same select as before. The dirty route's detours

@@ -47,7 +47,7 @@ assumed activity are estimates.
 | hold, FF, extracted | met at sign-off | -1.5 ps on one tracker register (route_03: -4.4 ps on one scan link) | route_04, `signoff run --only slack` |
 | clock-pin slew at TT | at most 60 ps | 72.7 ps, 37 pins over, extracted (route_03); 45.4 ps, none over, placement parasitics for the clock wires (route_04) | `make clock_report` on the final database of route_03 and on the globally routed database of route_04 |
 | port-register spread at SS | within 5% of the period (50 ps) of the mean | 722 of 3,303 over (route_03); 73 of 3,307 (route_04) | as above |
-| static IR drop | at most 3% | VDD 9.16%, VSS 7.71%, both at SRAM macros (estimate: macro power from their Liberty only) | route_03, `signoff run` |
+| static IR drop | at most 3% | VDD 9.16%, VSS 7.71%, both at SRAM macros (estimate: macro power from their Liberty only); cells 4.07% and 2.67% | route_03 `signoff run`, and route_04 `signoff run --only ir` with the same figures |
 | SLVT share | at most 28% of cells | 2.8% (route_03); 2.4% (route_04) | final stage; global route stage |
 | global-route overflow | none before detailed routing | 0 | route_02 and route_04 |
 | detailed-route violations | none | 43,686 after the router's first iteration (route_03: 42,229; route_01: 59,293) | route_04, route stage |
