@@ -514,9 +514,13 @@ strap in every 4.8 um, so that a strap of one net or the other stands every
 2.4 um across the die, 44 in all. The plan had 16, a VDD and a VSS strap over
 each lane's macros, but the static IR estimates of the placed design needed
 the closer pitch (runs place_03b and place_04). Under each M9 strap a
-single-cut via stack drops to every rail of its net that it crosses, 17,157
+single-cut via stack drops to every rail of its net that it crosses, 17,113
 stacks in all. Each stack takes one track of M7 and one or two of M3 and M5,
-and its pads cut the M4 and M6 tracks that they meet. The macros' M4 supply
+and its pads cut the M4 and M6 tracks that they meet. A stack that meets an M8
+strap of its own net ends on it, since pdngen's via array joins that strap to
+M9, and elsewhere its M8 pad is lengthened to 0.2 um, over the layer's minimum
+area. Before this, the stacks broke the deck's M8 area and V8 width and
+spacing rules at every rail (run route_06). The macros' M4 supply
 stripes get a stack of two cuts a level under each strap that crosses them. The M8 straps, 0.4 um wide, lie over every
 third rail of their net and carry the current sideways.
 
@@ -535,6 +539,17 @@ and not along every strap, at the 50 um pitch that we assume until the chip
 team gives its bump map. A static IR estimate on the placed floorplan comes
 before the outline is fixed, so that the strap widths and pitch are set by it
 rather than found at sign-off. Every figure in this section is an estimate.
+
+Sign-off's IR check reads the macro power of the limits as power to add to
+what each macro's Liberty view gives under the workload, which is 5.5 mW for
+either macro. It therefore draws 7.5 mW for each 64x64 macro and 8.5 mW for
+each 128x64 macro, 145.7 mW in all, against the 41 mW above, and its macro
+figures rest on about 3.6 times the macro current budgeted here. The limits
+state the macro power in a way that the check does not read as this section
+does, so the item stays open in ``signoff/pending``. The cells that the check
+finds over 3% on VDD (130 of them on route_04, worst 4.07%) stand in the 4 um
+gaps between the three 128x64 macros and at their east ends, where the lane
+buses' repeaters sit about 15 um east of the nearest VDD feed point.
 
 The chip's own drop, from its bumps to our feed points, adds to ours. The
 integration notes say how the limit is shared between the levels.

@@ -18,14 +18,34 @@ proc net_straps {net layer min_width} {
 # signal layer inside the strap, so it takes one track of M7 and a track or two
 # of M3 and M5. A stack that would touch a strap of the other net on the
 # intermediate strap layer is skipped and counted.
+# Where a stack meets a strap of its own net on that layer, it ends there,
+# because pdngen's via array already joins the strap to the top layer and a
+# cut beside the array's breaks the deck's cut width and spacing (V8.W.1,
+# V8.S.1-2). Elsewhere its pad on that layer is lengthened along the layer to
+# the layer's minimum area (M8.A.1). The top via's pads must also stay inside
+# the strap's ends (M9.L.1).
 proc add_rail_stacks {net other strap_layer rail_layer cross_layer track_layer vias} {
     set tech [ord::get_db_tech]
     lassign [layer_tracks $track_layer] origin count pitch
     set via_objects [lmap name $vias { $tech findVia $name }]
+    set top_via [lindex $via_objects end]
     set clearance 60
     set swire [odb::dbSWire_create $net ROUTED]
     set rails [net_straps $net $rail_layer 0]
     set crossing [net_straps $other $cross_layer 0]
+    set own_cross [net_straps $net $cross_layer 100]
+
+    # pad of the top via on the intermediate layer, and its length at minimum area
+    set cross [$tech findLayer $cross_layer]
+    set dbu [$tech getDbUnitsPerMicron]
+    set pad_half 0
+    foreach box [$top_via getBoxes] {
+        if {[$box getTechLayer] eq $cross} {
+            set pad_half [expr {max($pad_half, [$box yMax])}]
+        }
+    }
+    # half length rounded up to 10 nm, so that the area is over the minimum
+    set patch_half [expr {(int([$cross getArea] * $dbu * $dbu / (4.0 * $pad_half)) / 10 + 1) * 10}]
     set added 0
     set skipped 0
     foreach strap [net_straps $net $strap_layer 1000] {
@@ -38,6 +58,10 @@ proc add_rail_stacks {net other strap_layer rail_layer cross_layer track_layer v
             lassign $rail rx0 ry0 rx1 ry1
             if {$rx0 > $x || $rx1 < $x || $ry0 < $y0 || $ry1 > $y1} continue
             set y [expr {($ry0 + $ry1) / 2}]
+            if {$y - $pad_half < $y0 || $y + $pad_half > $y1} {
+                incr skipped
+                continue
+            }
             set blocked 0
             foreach box $near {
                 if {[lindex $box 1] < $y + $clearance && [lindex $box 3] > $y - $clearance} {
@@ -49,8 +73,24 @@ proc add_rail_stacks {net other strap_layer rail_layer cross_layer track_layer v
                 incr skipped
                 continue
             }
-            foreach via $via_objects {
-                odb::dbSBox_create $swire $via $x $y STRIPE
+            set on_own_strap 0
+            foreach box $own_cross {
+                lassign $box sx0 sy0 sx1 sy1
+                if {$sx0 <= $x - $pad_half && $sx1 >= $x + $pad_half && $sy0 <= $y - $pad_half && $sy1 >= $y + $pad_half} {
+                    set on_own_strap 1
+                    break
+                }
+            }
+            if {$on_own_strap} {
+                foreach via [lrange $via_objects 0 end-1] {
+                    odb::dbSBox_create $swire $via $x $y STRIPE
+                }
+            } else {
+                foreach via $via_objects {
+                    odb::dbSBox_create $swire $via $x $y STRIPE
+                }
+                odb::dbSBox_create $swire $cross [expr {$x - $patch_half}] [expr {$y - $pad_half}] \
+                    [expr {$x + $patch_half}] [expr {$y + $pad_half}] STRIPE
             }
             incr added
         }
