@@ -22,8 +22,9 @@ proc net_straps {net layer min_width} {
 # because pdngen's via array already joins the strap to the top layer and a
 # cut beside the array's breaks the deck's cut width and spacing (V8.W.1,
 # V8.S.1-2). Elsewhere its pad on that layer is lengthened along the layer to
-# the layer's minimum area (M8.A.1). The top via's pads must also stay inside
-# the strap's ends (M9.L.1).
+# the layer's minimum area (M8.A.1). Where the top via's pad passes the end of
+# its strap, the strap is lengthened over the pad, so that its end stays
+# straight (M9.L.1).
 proc add_rail_stacks {net other strap_layer rail_layer cross_layer track_layer vias} {
     set tech [ord::get_db_tech]
     lassign [layer_tracks $track_layer] origin count pitch
@@ -46,6 +47,13 @@ proc add_rail_stacks {net other strap_layer rail_layer cross_layer track_layer v
     }
     # half length rounded up to 10 nm, so that the area is over the minimum
     set patch_half [expr {(int([$cross getArea] * $dbu * $dbu / (4.0 * $pad_half)) / 10 + 1) * 10}]
+    set top [$tech findLayer $strap_layer]
+    set top_half 0
+    foreach box [$top_via getBoxes] {
+        if {[$box getTechLayer] eq $top} {
+            set top_half [expr {max($top_half, [$box yMax])}]
+        }
+    }
     set added 0
     set skipped 0
     foreach strap [net_straps $net $strap_layer 1000] {
@@ -58,10 +66,6 @@ proc add_rail_stacks {net other strap_layer rail_layer cross_layer track_layer v
             lassign $rail rx0 ry0 rx1 ry1
             if {$rx0 > $x || $rx1 < $x || $ry0 < $y0 || $ry1 > $y1} continue
             set y [expr {($ry0 + $ry1) / 2}]
-            if {$y - $pad_half < $y0 || $y + $pad_half > $y1} {
-                incr skipped
-                continue
-            }
             set blocked 0
             foreach box $near {
                 if {[lindex $box 1] < $y + $clearance && [lindex $box 3] > $y - $clearance} {
@@ -80,6 +84,12 @@ proc add_rail_stacks {net other strap_layer rail_layer cross_layer track_layer v
                     set on_own_strap 1
                     break
                 }
+            }
+            if {$y - $top_half < $y0} {
+                odb::dbSBox_create $swire $top $x0 [expr {$y - $top_half}] $x1 $y0 STRIPE
+            }
+            if {$y + $top_half > $y1} {
+                odb::dbSBox_create $swire $top $x0 $y1 $x1 [expr {$y + $top_half}] STRIPE
             }
             if {$on_own_strap} {
                 foreach via [lrange $via_objects 0 end-1] {
