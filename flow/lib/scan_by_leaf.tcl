@@ -116,6 +116,13 @@ proc scan_restitch_by_leaf {block clk_chains row_height} {
         set order [concat [lreplace $order $position $position] [list [lindex $order $position]]]
         # the net after the scan_in port buffer, and the driver of the scan_out port
         set first_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+        foreach iterm [$first_net getITerms] {
+            set port_buffer [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[$port_buffer getMaster] getName]]} {
+                set first_net [[$port_buffer findITerm Y] getNet]
+                break
+            }
+        }
         set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
         set out_driver ""
         foreach iterm [$out_net getITerms] {
