@@ -174,5 +174,64 @@ The worst setup path now starts at ``u_sequencer.p2_valid`` and ends at
 ``response_data[336]``, the same select as before. The dirty route's detours
 cost setup more than in route_03, so the leaf split does not help setup at
 this stage. The clocks, DRC, LVS and routing checks and our own clock report
-were not run on this database, and its clock figures are still those at global
-route above.
+followed in a later full run, below.
+
+Full sign-off run, views and clock report
+-----------------------------------------
+
+``signoff run signoff/msc_slice.toml -j 5 --record`` then judged route_04's
+final database and GDS in full. It took 2 h 24 min beside the trials of
+route_06 and ended with 21 checks passed and seven open, each under its row in
+``signoff/pending``:
+
+.. code-block:: text
+
+    SIGNOFF OPEN msc_slice (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========================  =========================================  ==========================================
+check                      route_03 (full run)                        route_04 (full run)
+=========================  =========================================  ==========================================
+routing                    57,897 markers, 4 of 52 items pass         60,489 markers, 4 of 50 items pass
+drc                        26,295 markers, 25 of 27 items fail        26,666 markers, 24 of 26 items fail
+lvs                        1,621 shorts, 42 wires missing in the GDS  1,778 shorts, 47 wires missing in the GDS
+setup, func SS             -123.9 ps, 595 endpoints, TNS -16.8 ns     -167.7 ps, 729 endpoints, TNS -23.4 ns
+setup, func TT and FF      met                                        +28.8 ps and +132.7 ps
+setup, shift SS            -5.10 ns on ``rst_n``                      +809 ps
+hold, SS / TT / FF         met / met / -4.4 ps                        +9.0 / +6.1 / -1.5 ps
+clocks                     TT slew 72.7 ps, 722 port registers over   TT slew met, 186 / 155 / 91 port
+                           at SS                                      registers over at SS / TT / FF
+electrical, SS             291 slew and 12 capacitance pins           284 and 8, and ``scan_in[16]`` without a
+                                                                      port buffer
+ir, VDD / VSS              9.16% / 7.71%                              9.16% / 7.71%
+power                      170.9 mW                                   171.3 mW (145.7 mW in the macros)
+=========================  =========================================  ==========================================
+
+Four of the DRC items come from the power grid and not from the route:
+M8.A.1 (2,734), V8.S.1-2 (2,049), V8.W.1 (1,406) and M9.L.1 (20). Their cause
+and fix are in ``runs/route_06_grid_rules.rst``. ``scan_in[16]`` lost its port
+buffer in the hold stage's chain restitch, which joined the first flop to the
+port's net ahead of the buffer. The other sixteen chains passed the item only
+because hold repair had put a buffer on their first link. The restitch now
+starts after the port buffer.
+
+The IR check draws 7.5 mW for each 64x64 macro and 8.5 mW for each 128x64
+macro, because it adds the limits' macro power to the 5.5 mW of each macro's
+Liberty. The specification (section Power) budgets 2 and 3 mW.
+
+``make views`` wrote every hand-off view of this database (layout 130 s,
+Liberty at SS, TT and FF in a session each, 255 to 291 s, SDC per mode 175
+and 186 s). ``make clock_report`` with the run's own SPEF per corner:
+
+.. code-block:: text
+
+    INFO SS insertion_clk: 306.0 min, 384.0 mean, 494.5 max ps over 16375 registers
+    INFO SS register_skew_clk: 188.5 ps, latest minus earliest register
+    MISS SS macro_clock_lead: 38 pins 23.9 to 88.2 ps before the clk register mean, 57.4 on average ..., 19 pins outside
+    MISS SS port_spread_clk: 3307 port registers, worst 110.5 ps from the mean 384.0 ps at request_data\[451\]$_DFF_P_/CLK, bar 50.0 ps, 186 over
+    PASS TT clock_pin_slew_clk: worst 50.8 ps at mem_req_data\[305\]$_DFF_P_/CLK, limit 60.0 ps
+    MISS TT port_spread_clk: 3307 port registers, worst 91.5 ps from the mean 286.9 ps at read_data\[505\]$_DFF_P_/CLK, bar 50.0 ps, 155 over
+    MISS FF port_spread_clk: 3307 port registers, worst 80.3 ps from the mean 233.0 ps at read_data\[505\]$_DFF_P_/CLK, bar 50.0 ps, 91 over
+
+The leaf split keeps the TT clock-pin slew within its limit after detailed
+routing (route_03: 72.7 ps, 37 pins over), and the port registers over 50 ps
+fall from 722 to 186 at SS. ``make bus_plan`` was not run on this database.

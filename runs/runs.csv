@@ -14,5 +14,5 @@ route_02,route_02_layer_adjustments.rst,69073,90923,107.676x269.190,49.95,detail
 cts_02,cts_02_leaf_split_trial.rst,69073,89133,107.676x269.190,49.95,hold stage (trial; leaf nets split in place of the clock-net repair),-7.2,-7.6,-34.1,not run,not run,13935.8,1.31,not run,not run,no clock pin over 60 ps at TT; register spread at SS 137 ps; hold repair added 10925 cells
 cts_02b,cts_02_leaf_split_trial.rst,69073,84264,107.676x269.190,49.95,hold stage (trial; leaf nets split and chains ordered by clock leaf),-6.0,-13.0,6.6,not run,not run,13437.4,1.43,not run,not run,6093 hold buffers (1585 on scan links) against 10330 (7718) in route_01
 route_03,route_03_first_full_pass.rst,69073,90923,107.676x269.190,49.95,final and GDS (router's first iteration only); full sign-off run,-123.9,-16825.3,-4.4,0 (global route),42229 (router after its first iteration),14057.6,2.78,9.16 (worst point at a macro),7.71 (worst point at a macro),route_02's global route; timing from the full sign-off run with extracted parasitics
-route_04,route_04_leaf_split_in_flow.rst,69073,85889,107.676x269.190,49.95,"final and GDS (router's first iteration only); sign-off slack, electrical and IR checks",-167.7,-23360.0,-1.5,0,43686 (router after its first iteration),13609.8,2.35,not run,not run,leaf split and chains by clock leaf in the hold stage; 5918 hold buffers after the hold stage; timing from sign-off on the dirty route
+route_04,route_04_leaf_split_in_flow.rst,69073,85889,107.676x269.190,49.95,"final and GDS (router's first iteration only); full sign-off run (open), views, clock report",-167.7,-23360.0,-1.5,0,43686 (router after its first iteration); 26666 DRC markers,13609.8,2.35,4.07,2.67,leaf split and chains by clock leaf in the hold stage; 5918 hold buffers after the hold stage; timing and IR from the full sign-off run on the dirty route
 route_05,route_05_macro_stacks.rst,69073,84089,107.676x269.190,49.95,global route (stopped in the incremental route after repair),-64.8,-1766.0,8.0,0 (first global route),not run,13419.5,1.44,3.73,2.40,six-cut macro stacks (macro drop at placement 7.00% and 5.35%); 24 extra global-route iterations and 4% more wire; taken out again

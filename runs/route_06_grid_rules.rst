@@ -1,0 +1,98 @@
+Fifth pass: the grid's stacks within the M8 and V8 rules, and global-route trials
+==================================================================================
+
+Sign-off's DRC of route_03 (60 of 297 windows) found four rules broken by the
+power grid alone, away from any signal wire:
+
+.. code-block:: text
+
+    rule/M8.A.1     2700 of 'Min. area of M8 : 7520nm2' at (40.66, 159.84) ...
+    rule/V8.S.1-2   2023 of 'Min. spacing between V8 : 57.nm' at (43.11, 159.57) ...
+    rule/V8.W.1     1386 of 'Exact width of a V8 instance' at (40.64, 160.40) ...
+    rule/M9.L.1       20 of 'Minimum feature length of M9 : 40nm' at (69.44, 1.07) ...
+
+Each rail stack ran from M2 to M9 with one cut a level. Where the rail lay
+under an M8 strap of its own net, its V8 cut stood beside the cuts of
+pdngen's M8-to-M9 array, so the cuts merged or came too close. Everywhere
+else its M8 pad, 54 x 40 nm, was under the layer's minimum area. The stacks
+on the first and last rails put their M9 pad 11 nm past the end of the M9
+strap.
+
+``add_rail_stacks`` (``flow/lib/power.tcl``) now ends a stack on its own M8
+strap, lengthens the M8 pad of every other stack to 200 x 40 nm, and
+lengthens an M9 strap by 11 nm over the pad of the stack at each of its ends.
+A first version left those end stacks out. The floorplan then had no stack on
+the top VDD rail or the bottom VSS rail, and the placed database's
+``check_power_grid`` (``make place_checks``, in CI) failed with PSM-0069 on
+the end caps and buffers of the top row, so the strap is lengthened instead.
+Nothing below M8 changes, so placement, the clock tree and the hold stage came
+out exactly as in route_04 (place 74,891 cells at -47.3 ps, hold stage 84,089
+cells at -6.0 ps and +7.9 ps hold).
+
+A scratch count of the four rules' geometry, with KLayout's region
+operations on the M8, V8 and M9 shapes of the floorplan database, is only a
+guide; sign-off's drc on the GDS is the check:
+
+=====================  =========  =========
+shapes on M8, V8, M9   route_04   route_06
+=====================  =========  =========
+M8 under 7,520 nm2     11,439     0
+V8 edges not 40 nm     5,752      0
+V8 closer than 57 nm   8,560      0
+M9 edges under 40 nm   88         0
+=====================  =========  =========
+
+Global-route trials
+-------------------
+
+route_06 keeps the global-route settings of route_04. Two trials on route_04's
+clock-tree database tried what the router would gain from lighter lower
+layers.
+
+Adjustments of 0.55 on M2, 0.40 on M3 and 0.25 on M4 (the flow's are 0.45,
+0.30 and 0.15) moved demand up as intended, at a large cost in the global
+router's time. A third setting of 0.65, 0.45 and 0.30 was still removing
+overflow after 18 extra iterations and was stopped.
+
+=================================  ==============  ================
+first global route                 route_04        0.55/0.40/0.25
+=================================  ==============  ================
+extra iterations to no overflow    10              16
+runtime                            12 min          43 min
+M2 demand                          220,111         191,382
+M3 demand                          550,084         499,226
+M4 demand                          303,289         340,101
+M6 demand                          152,355         204,895
+wirelength                         1,419,113 um    1,482,074 um
+vias                               843,152         921,841
+setup before repair                -188.9 ps       -198.6 ps
+hold before repair                 -58.4 ps        -95.0 ps
+=================================  ==============  ================
+
+Repair on that route then met 2,947 hold endpoints (inserting 765 hold
+buffers) and left setup at -96.8 ps, and the incremental global route after it
+stopped with an error, 1 h 25 min into the stage, so the trial has no
+database and no detailed-route figure:
+
+.. code-block:: text
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (79, 396) usage=65535 limit=3300
+
+A usage of 65,535 is the counter's ceiling rather than a demand, so this reads
+as a fault of the incremental router on a heavily adjusted grid. Lighter lower
+layers may still help the detailed router, but at these settings the global
+route costs three to four times its time and ends in a crash, so the flow
+keeps route_04's settings.
+
+OpenROAD's other global router (``global_route -use_cugr``, trial only,
+without repair) finished in 1 min with 1,011 wire overflows left and
+1,479,749 um of wire, and read setup at -248.1 ps. The flow's detailed
+router needs a route without overflow, so it was not taken further.
+
+The pass
+--------
+
+route_06 runs the flow of commit 667645a from the floorplan to the GDS. Beside
+the grid, its hold stage keeps the ``scan_in`` port buffers in the chain
+restitch (``flow/lib/scan_by_leaf.tcl``), which removed 44 scan-only buffers
+in place of 61.

@@ -14,9 +14,9 @@ repair, global and detailed routing, an ECO stage, fill and streaming. One pass 
 intent (`runs/route_03_first_full_pass.rst`): the route stage stops after the router's first iteration, which
 takes about 1 h 30 min and leaves 42,229 violations, and fill, the GDS, the hand-off views, our own checks and the
 full `signoff run` follow. Every check then has a figure. `signoff/pending` lists each one that has not passed,
-with its reason, and the verdict of that run is SIGNOFF FAIL. A second pass, route_04, has the clock tree with
-split leaf nets and was routed and streamed the same way (43,686 violations after the router's first iteration).
-Its sign-off figures come from a run of the slack, electrical and IR checks alone
+with its reason. A second pass, route_04, has the clock tree with split leaf nets and was routed and streamed the
+same way (43,686 violations after the router's first iteration). Its full `signoff run` ends SIGNOFF OPEN, with
+21 checks passed and routing, ir, drc, lvs, slack, clocks and electrical open under their rows in `signoff/pending`
 (`runs/route_04_leaf_split_in_flow.rst`).
 
 ## RTL freeze
@@ -42,25 +42,24 @@ assumed activity are estimates.
 | fill in to line out | at most 6 cycles | 3 | bench `latency` |
 | tracker entries | 96 to 160 | 139, the measured occupancy | bench `workload` at 136 to 144 entries |
 | outline | 1 : 2.5 at 50% starting utilization | 107.676 x 269.190 um, 49.95% | place_08 |
-| setup at SS, func, extracted | met at sign-off | WNS -167.7 ps, 729 endpoints, TNS -23.4 ns, on a route that is not clean (route_03: -123.9 ps) | route_04, `signoff run --only slack` |
+| setup at SS, func, extracted | met at sign-off | WNS -167.7 ps, 729 endpoints, TNS -23.4 ns, on a route that is not clean (route_03: -123.9 ps); TT +28.8 ps, FF +132.7 ps | route_04, `signoff run` |
 | setup at SS, func, global-route parasitics | met at sign-off | WNS -71.5 ps, TNS -2.18 ns (route_02: -70.4 ps) | route_04, global route stage |
-| hold, FF, extracted | met at sign-off | -1.5 ps on one tracker register (route_03: -4.4 ps on one scan link) | route_04, `signoff run --only slack` |
-| clock-pin slew at TT | at most 60 ps | 72.7 ps, 37 pins over, extracted (route_03); 45.4 ps, none over, placement parasitics for the clock wires (route_04) | `make clock_report` on the final database of route_03 and on the globally routed database of route_04 |
-| port-register spread at SS | within 5% of the period (50 ps) of the mean | 722 of 3,303 over (route_03); 73 of 3,307 (route_04) | as above |
-| static IR drop | at most 3% | VDD 9.16%, VSS 7.71%, both at SRAM macros (estimate: macro power from their Liberty only); cells 4.07% and 2.67% | route_03 `signoff run`, and route_04 `signoff run --only ir` with the same figures |
+| hold, FF, extracted | met at sign-off | -1.5 ps on one tracker register (route_03: -4.4 ps on one scan link); SS +9.0 ps, TT +6.1 ps | route_04, `signoff run` |
+| clock-pin slew at TT | at most 60 ps | 50.8 ps, none over (route_03: 72.7 ps, 37 pins over) | `make clock_report` on the final database of route_04, extracted |
+| port-register spread | within 5% of the period (50 ps) of the mean | 186, 155 and 91 of 3,307 over at SS, TT and FF, worst 110.5 ps at SS (route_03: 722 at SS) | as above, and `signoff run` |
+| static IR drop | at most 3% | VDD 9.16%, VSS 7.71%, both at SRAM macros, with 7.5 and 8.5 mW a macro where the specification budgets 2 and 3 (estimate); cells 4.07% and 2.67% | route_04 `signoff run` (route_03 the same) |
 | SLVT share | at most 28% of cells | 2.8% (route_03); 2.4% (route_04) | final stage; global route stage |
 | global-route overflow | none before detailed routing | 0 | route_02 and route_04 |
 | detailed-route violations | none | 43,686 after the router's first iteration (route_03: 42,229; route_01: 59,293) | route_04, route stage |
-| DRC and LVS | clean | DRC: 25 of 27 items fail on 60 of 297 windows; LVS: 1,621 shorts, one of them VDD to VSS | route_03, `signoff run` |
+| DRC and LVS | clean | DRC: 26,666 markers in 24 of 26 items, four of them from the grid's stacks (fixed since); LVS: 1,778 shorts, one of them VDD to VSS | route_04, `signoff run` |
 | cells after global routing | about 50,000 (estimate) | 85,889 (route_02: 90,923) | route_04, global route stage |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (second draw 27 and 18) | `make mutants` |
 | coverage | 90% of lines and branches | 100% and 100% | `make coverage`, in CI |
 
-Checks of `signoff` that passed in the full run of route_03: lock, size, structure, design, placement, macros,
+Checks of `signoff` that passed in the full run of route_04: lock, size, structure, design, placement, macros,
 grid, coverage, bench, mutants, crossings, equivalence of the final netlist, the RTL comparison,
-gate-level runs of every bench run on the final netlist, power (170.9 mW over the workload, 145.7 mW of it in the
-macros, an estimate), antenna (the kit has no antenna rules), parasitics, corners, sdc, constrained, exceptions and
-goals. Our own scan shift passes through all 17 chains of the final netlist and of route_04's netlist, and fails on a
+gate-level runs of every bench run on the final netlist, power (171.3 mW over the workload, 145.7 mW of it in the
+macros, an estimate), parasitics, corners, sdc, constrained and exceptions. The kit has no antenna rules. Our own scan shift passes through all 17 chains of the final netlist and of route_04's netlist, and fails on a
 broken chain.
 
 ## What is open
@@ -76,8 +75,10 @@ broken chain.
 - Setup: the worst path runs through a select of about 300 loads from `u_sequencer.p2_step` into `response_data`
   and is captured on a clock gate's branch that is clocked early; clock gates are clocked 80 to 190 ps before their
   registers. Slew and capacitance miss on 284 and 8 pins at SS (route_04).
-- Static IR drop is 9.2% on VDD and 7.7% on VSS, worst at SRAM macros, against 3% (route_03, an estimate because the
-  macros' power comes from their Liberty only). Each macro supply stripe draws its current through the one two-cut
+- Static IR drop is 9.2% on VDD and 7.7% on VSS, worst at SRAM macros, against 3% (route_04, an estimate). The
+  check adds the limits' macro power to the 5.5 mW that each macro's Liberty gives, so it draws 7.5 and 8.5 mW a
+  macro where the requirements and the specification state 2 and 3 mW: the locked limits misstate the requirement
+  there. The 130 cells over 3% stand in the gaps between the 128x64 macros and beside them. Each macro supply stripe draws its current through the one two-cut
   stack under its strap. Three separate stacks there brought the macros' estimated drop at placement from 8.7% to
   4.3% in a trial; one six-cut stack gave 7.0% and made the global route converge slowly, so it was taken out again
   (route_05). The cells' estimate is 3.7% on VDD.
