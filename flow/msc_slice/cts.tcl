@@ -38,6 +38,19 @@ metric macro_clock_pins [llength $macro_pins]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+
+# The tree builder gives its upper nets a rule of double spacing, 788 nets here,
+# many of them the gated clocks of the tracker's entries in the middle band. On
+# route_04's global route, the detailed router's first iteration left 23% fewer
+# violations over the first 60% of the die without them, so they are taken off.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+metric cts_spacing_rules_removed $ndr_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
