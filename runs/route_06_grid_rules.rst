@@ -89,6 +89,39 @@ without repair) finished in 1 min with 1,011 wire overflows left and
 1,479,749 um of wire, and read setup at -248.1 ps. The flow's detailed
 router needs a route without overflow, so it was not taken further.
 
+Clock spacing rules
+-------------------
+
+The tree builder puts a non-default rule on the upper nets of each tree, and
+the routed DEF lists 343 of them, each with twice the normal spacing (M4 width
+24 nm at 48 nm spacing). On route_04 788 nets carry one, many of them the
+gated clocks of the tracker's entries (for example
+``clonenet_1_u_tracker.g_entry[9].static_gated_clk``), which lie in the middle
+band where the router's violations are densest. A trial took the rules off
+route_04's globally routed database (``$net setNonDefaultRule NULL``) and ran
+``flow/trials/drt_trial.tcl`` at 10 threads with route_04's guides:
+
+=============  ======================  ======================
+share of die   route_04, 14 threads    no spacing rules, 10
+=============  ======================  ======================
+30%            13,870 (10 min 55 s)    9,653 (8 min 10 s)
+60%            23,630 (29 min 35 s)    18,243 (19 min 24 s)
+80%            30,593 (50 min 48 s)    21,844 (29 min 00 s)
+all            43,686 (1 h 21 min 41)  33,851 (39 min 42 s)
+cpu time       17 h 34 min             5 h 43 min
+=============  ======================  ======================
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 33851.
+    [INFO DRT-0267] cpu time = 05:42:38, elapsed time = 00:39:41, memory = 28058.72 (MB), peak = 30154.79 (MB)
+
+The violations fall by 23% over the whole die, and the iteration takes a third
+of the processor time. The router still plans on route_04's guides, which
+were made with the rules in place. The clock stage
+(``flow/msc_slice/cts.tcl``) now takes the rules off right after the tree is
+built, so that global routing plans without them too.
+
 The pass
 --------
 

@@ -68,7 +68,14 @@ broken chain.
   43,686 on route_04, spread over the whole die and densest in the middle band's west, at y 95 to 110 um and 155 to
   200 um, where nearly all flops are the tracker's and the cells are no denser than elsewhere. The route stage therefore stops after that iteration (`ROUTE_END_ITERATION`,
   default 0), and the ECO stage leaves a route with more than 1,000 violations alone. DRC, LVS, IR and slack
-  figures all describe that dirty route.
+  figures all describe that dirty route. The clock tree's double-spacing rules sat on 788 clock nets, many of them
+  the tracker entries' gated clocks; without them the router's first iteration left 33,851 violations in place of
+  43,686, in a third of the processor time, in a trial on route_04's global route, and the clock stage now takes
+  them off (`runs/route_06_grid_rules.rst`). No
+  pass has been routed in detail with that change yet.
+- The grid's rail stacks broke four DRC rules on M8, V8 and M9 on their own (M8.A.1, V8.S.1-2, V8.W.1, M9.L.1 in
+  route_04's sign-off). The stacks are now drawn within them, as counted on the floorplan, and sign-off's DRC has not
+  yet run on a GDS with the new grid.
 - The hold stage now splits long clock leaf nets and orders the chains by clock leaf (route_04). That met the TT
   clock-pin slew and cut the cells to 85,889 and the hold buffers to 5,918 at the hold stage, but global routing is
   no lighter, and after detailed routing setup is 44 ps worse than route_03's (-167.7 ps).
