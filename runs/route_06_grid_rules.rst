@@ -1,5 +1,5 @@
-Fifth pass: the grid's stacks within the M8 and V8 rules, and global-route trials
-==================================================================================
+Grid rules, clock spacing rules and global-route trials (route_06, route_07)
+=============================================================================
 
 Sign-off's DRC of route_03 (60 of 297 windows) found four rules broken by the
 power grid alone, away from any signal wire:
@@ -117,15 +117,42 @@ cpu time       17 h 34 min             5 h 43 min
     [INFO DRT-0267] cpu time = 05:42:38, elapsed time = 00:39:41, memory = 28058.72 (MB), peak = 30154.79 (MB)
 
 The violations fall by 23% over the whole die, and the iteration takes a third
-of the processor time. The router still plans on route_04's guides, which
+of the processor time. The fall is away from the grid's stack columns.
+``scripts/route_violations.py --columns 2.28,2.4,1.08,0.27`` counts 12,607 of
+the trial's 32,658 violations in its file within 0.15 um of a column (39%),
+against 13,386 of 39,997 on route_04, so the stacks are now the larger part of
+what is left. The router still plans on route_04's guides, which
 were made with the rules in place. The clock stage
 (``flow/msc_slice/cts.tcl``) now takes the rules off right after the tree is
 built, so that global routing plans without them too.
 
-The pass
---------
+The passes
+----------
 
-route_06 runs the flow of commit 667645a from the floorplan to the GDS. Beside
-the grid, its hold stage keeps the ``scan_in`` port buffers in the chain
-restitch (``flow/lib/scan_by_leaf.tcl``), which removed 44 scan-only buffers
-in place of 61.
+route_06 ran the flow of commit 667645a from the floorplan. Beside the grid,
+its hold stage keeps the ``scan_in`` port buffers in the chain restitch
+(``flow/lib/scan_by_leaf.tcl``), which removed 44 scan-only buffers in place
+of 61. Placement and the hold stage came out as in route_04 but for those 17
+buffers (84,100 cells). The clock spacing trial then showed the larger gain,
+so route_06 was stopped in its global route's repair, and route_07 runs the
+flow of commit aef3618, which also takes the clock spacing rules off, from
+the floorplan.
+
+In route_07 the clock stage took the rules off 710 nets, and no net of its
+database has one. The tree's figures at placement are those of route_04
+(insertion 409.1 ps, register spread 114.8 ps, macro lead 17.4 to 68.0 ps),
+and so is the hold stage (setup -6.0 ps, hold +7.9 ps). The first global route
+needed the same ten extra iterations and carries less demand on the clock
+layers:
+
+=================================  ==============  ==============
+first global route                 route_04        route_07
+=================================  ==============  ==============
+M5 demand                          510,358         512,490
+M6 demand                          152,355         140,665
+M7 demand                          439,181         419,790
+all layers                         2,175,378       2,154,925
+wirelength                         1,419,113 um    1,422,413 um
+setup before repair                -188.9 ps       -196.7 ps
+hold before repair                 -58.4 ps        -48.7 ps
+=================================  ==============  ==============

@@ -16,3 +16,5 @@ cts_02b,cts_02_leaf_split_trial.rst,69073,84264,107.676x269.190,49.95,hold stage
 route_03,route_03_first_full_pass.rst,69073,90923,107.676x269.190,49.95,final and GDS (router's first iteration only); full sign-off run,-123.9,-16825.3,-4.4,0 (global route),42229 (router after its first iteration),14057.6,2.78,9.16 (worst point at a macro),7.71 (worst point at a macro),route_02's global route; timing from the full sign-off run with extracted parasitics
 route_04,route_04_leaf_split_in_flow.rst,69073,85889,107.676x269.190,49.95,"final and GDS (router's first iteration only); full sign-off run (open), views, clock report",-167.7,-23360.0,-1.5,0,43686 (router after its first iteration); 26666 DRC markers,13609.8,2.35,4.07,2.67,leaf split and chains by clock leaf in the hold stage; 5918 hold buffers after the hold stage; timing and IR from the full sign-off run on the dirty route
 route_05,route_05_macro_stacks.rst,69073,84089,107.676x269.190,49.95,global route (stopped in the incremental route after repair),-64.8,-1766.0,8.0,0 (first global route),not run,13419.5,1.44,3.73,2.40,six-cut macro stacks (macro drop at placement 7.00% and 5.35%); 24 extra global-route iterations and 4% more wire; taken out again
+route_06,route_06_grid_rules.rst,69073,84100,107.676x269.190,49.95,"global route (stopped in its repair, superseded by route_07)",-6.0,-20.2,7.9,0 (first global route),not run,13420.1,1.44,not run,not run,rail stacks within the M8 V8 and M9 rules; scan_in port buffers kept; timing at the hold stage
+ndr_trial,route_06_grid_rules.rst,69073,85889,107.676x269.190,49.95,"detailed routing, router's first iteration (trial on route_04's global route without the clock spacing rules)",not run,not run,not run,0,33851 (router after its first iteration),13609.8,2.35,not run,not run,788 clock nets without their double-spacing rule; 39 min 42 s at 10 threads against 1 h 21 min at 14
