@@ -156,3 +156,41 @@ wirelength                         1,419,113 um    1,422,413 um
 setup before repair                -188.9 ps       -196.7 ps
 hold before repair                 -58.4 ps        -48.7 ps
 =================================  ==============  ==============
+
+Repair and the incremental route then ended as route_04's did, without
+overflow, in 41 min for the stage:
+
+=========================  ==========  ========  =========  =========
+global route stage         cells       WNS (ps)  TNS (ns)   hold (ps)
+=========================  ==========  ========  =========  =========
+route_04                   85,889      -71.5     -2.18      -6.4
+route_07                   85,502      -73.0     -2.84      -5.8
+=========================  ==========  ========  =========  =========
+
+The picture of route_07's globally routed database is
+``runs/msc_slice_route07_grt.png`` (``make image IMAGE_STAGE=5_1_grt``).
+The route stage (``flow/msc_slice/drt.tcl``, 14 threads, the router's first
+iteration only) then ran on this database:
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 34048.
+    [INFO DRT-0267] cpu time = 04:53:46, elapsed time = 00:23:51, memory = 27877.20 (MB), peak = 31160.52 (MB)
+    metric route_violations             33038
+
+=============  ======================  ======================
+share of die   route_04                route_07
+=============  ======================  ======================
+30%            13,870 (10 min 55 s)    9,643 (6 min 51 s)
+60%            23,630 (29 min 35 s)    18,301 (13 min 08 s)
+80%            30,593 (50 min 48 s)    21,753 (18 min 04 s)
+all            43,686 (1 h 21 min 41)  34,048 (23 min 51 s)
+cpu time       17 h 34 min             4 h 54 min
+=============  ======================  ======================
+
+So the flow confirms the trial: 22% fewer violations after the first
+iteration, in under a third of the time. The pass was stopped after the route
+stage; the ECO, final, GDS and sign-off stages were not run on it, so its DRC
+and LVS figures, the new grid's DRC in a GDS, and its extracted timing are
+still to come. At about 24 minutes an iteration, a route stage with further
+iterations now fits in a run.

@@ -50,7 +50,7 @@ assumed activity are estimates.
 | static IR drop | at most 3% | VDD 9.16%, VSS 7.71%, both at SRAM macros, with 7.5 and 8.5 mW a macro where the specification budgets 2 and 3 (estimate); cells 4.07% and 2.67% | route_04 `signoff run` (route_03 the same) |
 | SLVT share | at most 28% of cells | 2.8% (route_03); 2.4% (route_04) | final stage; global route stage |
 | global-route overflow | none before detailed routing | 0 | route_02 and route_04 |
-| detailed-route violations | none | 43,686 after the router's first iteration (route_03: 42,229; route_01: 59,293) | route_04, route stage |
+| detailed-route violations | none | 34,048 after the router's first iteration (route_04: 43,686; route_01: 59,293) | route_07, route stage |
 | DRC and LVS | clean | DRC: 26,666 markers in 24 of 26 items, four of them from the grid's stacks (fixed since); LVS: 1,778 shorts, one of them VDD to VSS | route_04, `signoff run` |
 | cells after global routing | about 50,000 (estimate) | 85,889 (route_02: 90,923) | route_04, global route stage |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (second draw 27 and 18) | `make mutants` |
@@ -71,8 +71,9 @@ broken chain.
   figures all describe that dirty route. The clock tree's double-spacing rules sat on 788 clock nets, many of them
   the tracker entries' gated clocks; without them the router's first iteration left 33,851 violations in place of
   43,686, in a third of the processor time, in a trial on route_04's global route, and the clock stage now takes
-  them off (`runs/route_06_grid_rules.rst`). No
-  pass has been routed in detail with that change yet.
+  them off (`runs/route_06_grid_rules.rst`). The flow's
+  pass route_07 with that change left 34,048 violations after the first iteration, in 23 min 51 s at 14 threads
+  (route_04: 1 h 21 min), and was stopped after the route stage.
 - The grid's rail stacks broke four DRC rules on M8, V8 and M9 on their own (M8.A.1, V8.S.1-2, V8.W.1, M9.L.1 in
   route_04's sign-off). The stacks are now drawn within them, as counted on the floorplan, and sign-off's DRC has not
   yet run on a GDS with the new grid.
