@@ -115,10 +115,13 @@ $(BLOCK_BUILD)/5_1_grt.stamp: $(BLOCK_BUILD)/4_cts.odb FORCE
 $(BLOCK_BUILD)/5_1_grt.odb: $(BLOCK_BUILD)/5_1_grt.stamp
 	$(call run_stage,5_1_grt,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/grt.tcl)
 
-# The router's iteration bound is part of the stage's inputs. The bound of 0
-# runs the router's first iteration only: a full route does not fit in the
-# run's time, and the first pass is taken to GDS and sign-off however dirty.
-ROUTE_END_ITERATION ?= 0
+# The router's iteration bound is part of the stage's inputs. It counts from
+# iteration 0 and includes its own number; the router stops earlier when no
+# violation is left. route_07 (clock spacing rules off) ended with none after
+# iteration 5, in 1 h 39 min at 14 threads, under this bound of 15. Before the
+# clock stage took off the tree's spacing rules, the bound was 0 (first
+# iteration only), since a full route did not fit in a run.
+ROUTE_END_ITERATION ?= 15
 export ROUTE_END_ITERATION
 $(BLOCK_BUILD)/5_2_route.stamp: $(BLOCK_BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(BLOCK_BUILD)/5_1_grt.odb flow/msc_slice/drt.tcl $(SETUP) flow/lib/session.tcl,route_end_iteration=$(ROUTE_END_ITERATION))

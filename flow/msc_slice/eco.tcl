@@ -15,6 +15,12 @@ set eco_route_end_iteration 10
 # the stage changes nothing, since its own detailed route would have to repair
 # the whole die.
 set eco_max_route_violations 1000
+# The edits are off. On route_07 (0 routing violations) the repair changed 1,021
+# cells and 2,305 nets, and the router's first iteration over them counted
+# 2.8 million violations at 70% of the die, with the session at 46 GB, so the
+# stage was stopped. Until the incremental route is understood, the stage
+# writes the routed database unchanged, with its extracted timing.
+set eco_edits 0
 # Detailed routing runs on twelve threads here as in the route stage, pinned.
 set eco_route_threads 12
 
@@ -70,7 +76,10 @@ proc electrical_misses {} {
 set electrical_before [electrical_misses]
 metric eco_start_electrical_misses $electrical_before
 
-if {$route_violations > $eco_max_route_violations} {
+if {!$eco_edits} {
+    puts "eco: edits are off; the routed database is written unchanged"
+    metric eco_changed_nets 0
+} elseif {$route_violations > $eco_max_route_violations} {
     puts "eco: $route_violations routing violations, over $eco_max_route_violations; the route has not converged, nothing changed"
     metric eco_changed_nets 0
 } elseif {$setup_before >= 0.0 && $hold_before >= 0.0 && $electrical_before == 0 && $route_violations == 0} {
