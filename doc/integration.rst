@@ -248,18 +248,16 @@ routes M6 and M7 across it, and its power straps on M8 and M9 pass over it.
 Not yet delivered
 -----------------
 
-The views above were built once, by ``make views`` from the final database of
-run route_03. That database has a detailed route that is not clean (42,229
-violations after the router's first iteration), so the views serve early
-integration only. The outline and pins of the LEF abstract hold, while the
-netlist, the Liberty timing and the SPEF will change with the next route. The pin order
-above is final, because the pins do not move after the floorplan. These items
-also remain open:
+The views above were last built by ``make views`` from the final database of
+run route_07, whose detailed route is clean. Its timing is not met (setup at
+SS misses by 170.4 ps) and its ECO stage made no edits, so the netlist, the
+Liberty timing and the SPEF will change with the next pass. The outline and
+pins of the LEF abstract hold. The pin order above is final, because the pins
+do not move after the floorplan. These items also remain open:
 
-* the bus plan's figures on a clean route (``make bus_plan`` on the route_03
-  database gives them with that route's parasitics, and the stations are not
-  where the bus plan puts them),
-* a static IR drop within the limit (route_03: VDD 9.2% and VSS 7.7%, worst at
+* the bus plan's stations, which the placer does not follow (bus plan,
+  Measured figures, from route_07),
+* a static IR drop within the limit (route_07: VDD 9.2% and VSS 7.4%, worst at
   SRAM macros), and the chip's bump pitch that it should use,
 * the path by which the monitor in the keep-out is wired, which the chip team
   has to give, since the block leaves only M1 to M5 free inside it,

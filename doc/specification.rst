@@ -547,7 +547,7 @@ each 128x64 macro, 145.7 mW in all, against the 41 mW above, and its macro
 figures rest on about 3.6 times the macro current budgeted here. The limits
 state the macro power in a way that the check does not read as this section
 does, so the item stays open in ``signoff/pending``. The cells that the check
-finds over 3% on VDD (130 of them on route_04, worst 4.07%) stand in the 4 um
+finds over 3% on VDD (125 of them on route_07, worst 4.06%) stand in the 4 um
 gaps between the three 128x64 macros and at their east ends, where the lane
 buses' repeaters sit about 15 um east of the nearest VDD feed point.
 

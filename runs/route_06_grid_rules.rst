@@ -193,4 +193,6 @@ iteration, in under a third of the time. The pass was stopped after the route
 stage; the ECO, final, GDS and sign-off stages were not run on it, so its DRC
 and LVS figures, the new grid's DRC in a GDS, and its extracted timing are
 still to come. At about 24 minutes an iteration, a route stage with further
-iterations now fits in a run.
+iterations now fits in a run. The route stage was then run again with a bound of 15
+iterations and ended clean; route_07's later stages and its sign-off are in
+``runs/route_07_full_route.rst``.

@@ -18,4 +18,4 @@ route_04,route_04_leaf_split_in_flow.rst,69073,85889,107.676x269.190,49.95,"fina
 route_05,route_05_macro_stacks.rst,69073,84089,107.676x269.190,49.95,global route (stopped in the incremental route after repair),-64.8,-1766.0,8.0,0 (first global route),not run,13419.5,1.44,3.73,2.40,six-cut macro stacks (macro drop at placement 7.00% and 5.35%); 24 extra global-route iterations and 4% more wire; taken out again
 route_06,route_06_grid_rules.rst,69073,84100,107.676x269.190,49.95,"global route (stopped in its repair, superseded by route_07)",-6.0,-20.2,7.9,0 (first global route),not run,13420.1,1.44,not run,not run,rail stacks within the M8 V8 and M9 rules; scan_in port buffers kept; timing at the hold stage
 ndr_trial,route_06_grid_rules.rst,69073,85889,107.676x269.190,49.95,"detailed routing, router's first iteration (trial on route_04's global route without the clock spacing rules)",not run,not run,not run,0,33851 (router after its first iteration),13609.8,2.35,not run,not run,788 clock nets without their double-spacing rule; 39 min 42 s at 10 threads against 1 h 21 min at 14
-route_07,route_06_grid_rules.rst,69073,85502,107.676x269.190,49.95,"detailed routing (router's first iteration only); stopped before the ECO stage",-73.0,-2844.1,-5.8,0,34048 (router after its first iteration),13569.7,2.40,not run,not run,clock spacing rules taken off in the clock stage; first iteration 23 min 51 s at 14 threads; timing at global route
+route_07,route_07_full_route.rst,69073,85502,107.676x269.190,49.95,GDS and full sign-off (route clean after six router iterations; ECO stage without edits),-170.4,-22468.4,-2.5,0,0 router violations; sign-off DRC 17695 markers in 6 rules without the patches and none with them (60 of 297 windows),13569.7,2.40,4.06,2.69,"route stage with a bound of 15 iterations, clean at iteration 5 in 1 h 39 min at 14 threads; extracted timing -170.4 ps against -73.0 ps at global route; the ECO incremental route was stopped at 2.8 million violations"

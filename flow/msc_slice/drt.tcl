@@ -28,10 +28,9 @@ set_thread_count 14
 
 # The router's iterations are bounded so that the stage keeps its time; what is
 # left is reported in the violation file and by sign-off's routing check. The
-# bound comes from ROUTE_END_ITERATION (the make file's default is 0). It counts
-# from iteration 0 and includes its own number: with ROUTE_END_ITERATION=1 the
-# router of route_02 finished iteration 0 (1 h 26 min, 14 threads) and began
-# iteration 1, so a bound of 0 runs iteration 0 alone.
+# bound comes from ROUTE_END_ITERATION (the make file's default is 15). It counts
+# from iteration 0 and includes its own number, so a bound of 0 runs iteration 0
+# alone.
 set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 0}]
 metric route_end_iteration $route_end_iteration
 set_routing_layers -signal M2-M7 -clock M4-M7

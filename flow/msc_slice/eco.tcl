@@ -41,6 +41,13 @@ proc extract_and_read {spef} {
     }
 }
 
+# Extraction takes the router's patches off the wires, so an unchanged database
+# is written before it. route_07's final database lost them this way, and
+# sign-off's routing check found 18,032 minimum-area misses. With edits on,
+# the nets that the ECO leaves alone would lose them too.
+if {!$eco_edits} {
+    write_db $build/5_3_eco.odb
+}
 extract_and_read $build/5_3_eco.before.spef
 report_stage eco_start
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -162,4 +169,6 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $build/5_3_eco.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_3_eco.electrical.rpt
 write_metrics $build/5_3_eco.metrics
-write_db $build/5_3_eco.odb
+if {$eco_edits} {
+    write_db $build/5_3_eco.odb
+}
