@@ -60,8 +60,9 @@ voltage, and 42 buffers), and hold repair added 54 buffers. 1,021 cells were
 new or resized and 2,305 nets lost their wires. The router's first iteration
 over them then counted 1,753,478 violations at 40% of the die and 2,846,971 at
 70%, with the session at 44.7 GB, so the stage was stopped after 22 minutes.
-The router evidently routed every net again over the old wires, in place of
-the 2,305 changed ones. Until that is understood, the ECO stage makes no edits
+Why is not known. The extraction at the start of the stage had taken the
+router's patches off every wire (see below), which may be part of it. Until
+that is understood, the ECO stage makes no edits
 (``eco_edits`` in ``flow/msc_slice/eco.tcl``) and writes the routed database
 with its extracted timing. The final database is therefore the route stage's,
 with fill.
@@ -98,9 +99,9 @@ ir             VDD 9.16%, VSS 7.44%, at macros; cells 4.06% and 2.69%, 125
 
 The grid's own rules on M8, V8 and M9 pass, so the rail stacks of route_06
 are right in the GDS. V1.M2.EN.2, M3.S.6 and M2.S.6 came in nearly the same
-numbers on route_04's dirty route and sit in the same windows over the
-tracker, so they come from the way the router reaches cell pins. The eight
-missing wires are 3 nm stubs with no end extension beside a via, as in::
+numbers on route_04's dirty route. They are gone once the router's patches
+are kept (below). The eight missing wires are 3 nm stubs with no end
+extension beside a via, as in::
 
     NEW M2 ( 59949 2241 ) ( 60597 * ) VIA23 ( * 2220 ) VIA34 ( 60885 * ) VIA34 ( * 2205 ) VIA23 ( 60990 * ) ( 60993 * 0 )
 

@@ -63,9 +63,9 @@ all 17 chains of route_07's final netlist and fails on a broken chain.
 ## What is open
 
 - The ECO stage makes no edits (`eco_edits` in `flow/msc_slice/eco.tcl`). On route_07 its repair changed 1,021
-  cells and 2,305 nets, and the router's pass over them counted 2.8 million violations at 70% of the die, as if it
-  routed every net again over the old wires, with the session at 45 GB. The repairs below wait for an ECO that
-  routes in a session of its own.
+  cells and 2,305 nets, and the router's pass over them counted 2.8 million violations at 70% of the die, with the
+  session at 45 GB. The repairs below wait for an ECO that keeps the router's patches and routes in a session of its
+  own.
 - Setup at SS misses by 170.4 ps on 689 endpoints (route_07). The worst paths run from `u_sequencer.p2_unit` through
   a select of about 300 loads into `response_data`, captured on a clock gate's branch that is clocked early. The
   global-route estimate read -73.0 ps for the same design, so the repairs before routing work against parasitics
