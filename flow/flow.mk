@@ -11,6 +11,8 @@ KIT_DIR = $(FLOW_HOME)/platforms/asap7
 export THREADS BLOCK_BUILD RTL_FILES
 
 SETUP := flow/msc_slice/setup.tcl flow/lib/kit.tcl
+# wire estimates of the stages from placement to global route (generated, make rc_fit)
+RC_FITTED := flow/msc_slice/rc_fitted.tcl
 # design.json also holds the bench runs, so synthesis follows the RTL files alone.
 SYNTH_SOURCES := $(if $(RTL_FILES),$(RTL_FILES),$(sort $(wildcard rtl/*.v rtl/*.sv)))
 
@@ -58,7 +60,7 @@ $(BLOCK_BUILD)/2_floorplan.odb: $(BLOCK_BUILD)/2_floorplan.stamp
 
 $(BLOCK_BUILD)/3_place.stamp: $(BLOCK_BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(BLOCK_BUILD)/2_floorplan.odb flow/msc_slice/place.tcl flow/msc_slice/func.sdc $(SETUP) \
-	    flow/lib/session.tcl flow/lib/scan.tcl)
+	    flow/lib/session.tcl flow/lib/scan.tcl $(RC_FITTED))
 
 $(BLOCK_BUILD)/3_place.odb: $(BLOCK_BUILD)/3_place.stamp
 	$(call run_stage,3_place,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/place.tcl)
@@ -97,20 +99,20 @@ place_checks: $(BLOCK_BUILD)/3_place.odb
 
 $(BLOCK_BUILD)/4_1_cts.stamp: $(BLOCK_BUILD)/3_place.odb FORCE
 	$(call stamp,$(BLOCK_BUILD)/3_place.odb flow/msc_slice/cts.tcl flow/msc_slice/func.sdc $(SETUP) \
-	    flow/lib/session.tcl flow/lib/scan.tcl flow/lib/clock.tcl)
+	    flow/lib/session.tcl flow/lib/scan.tcl flow/lib/clock.tcl $(RC_FITTED))
 
 $(BLOCK_BUILD)/4_1_cts.odb: $(BLOCK_BUILD)/4_1_cts.stamp
 	$(call run_stage,4_1_cts,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/cts.tcl)
 
 $(BLOCK_BUILD)/4_cts.stamp: $(BLOCK_BUILD)/4_1_cts.odb FORCE
 	$(call stamp,$(BLOCK_BUILD)/4_1_cts.odb flow/msc_slice/hold.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl \
-	    flow/lib/clock_leaf.tcl flow/lib/scan.tcl flow/lib/scan_by_leaf.tcl)
+	    flow/lib/clock_leaf.tcl flow/lib/scan.tcl flow/lib/scan_by_leaf.tcl $(RC_FITTED))
 
 $(BLOCK_BUILD)/4_cts.odb: $(BLOCK_BUILD)/4_cts.stamp
 	$(call run_stage,4_2_hold,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/hold.tcl)
 
 $(BLOCK_BUILD)/5_1_grt.stamp: $(BLOCK_BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BLOCK_BUILD)/4_cts.odb flow/msc_slice/grt.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl)
+	$(call stamp,$(BLOCK_BUILD)/4_cts.odb flow/msc_slice/grt.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl $(RC_FITTED))
 
 $(BLOCK_BUILD)/5_1_grt.odb: $(BLOCK_BUILD)/5_1_grt.stamp
 	$(call run_stage,5_1_grt,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/grt.tcl)

@@ -21,8 +21,10 @@ read_views_two_corners
 read_db $build/3_place.odb
 set_cell_use
 source $kit/setRC.tcl
-# The platform's clock wire estimate (51 ohm/um) is for M2; the tree runs on M5.
-set_wire_rc -clock -layer M5
+# Wire estimates fitted to the kit's extraction. The clock value is the routed clock
+# nets' average with their vias (41.8 ohm/um), where the platform's M5 layer value
+# (19.3 ohm/um), used before route_08, made the tree look faster than it routes.
+source $root/flow/msc_slice/rc_fitted.tcl
 read_sdc $root/flow/msc_slice/func.sdc
 set_thread_count $threads
 set block [ord::get_db_block]

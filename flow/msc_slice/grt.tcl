@@ -13,6 +13,7 @@ set hold_margin_ps 8
 set grt_repair_iterations 500
 
 read_stage_built $build/4_cts.odb $root/flow/msc_slice/func.sdc
+source $root/flow/msc_slice/rc_fitted.tcl
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 

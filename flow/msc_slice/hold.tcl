@@ -7,6 +7,7 @@ set hold_margin_ps 8
 set hold_buffer_percent 30
 
 read_stage_built $build/4_1_cts.odb $root/flow/msc_slice/func.sdc
+source $root/flow/msc_slice/rc_fitted.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 

@@ -3,6 +3,8 @@ source $root/flow/lib/kit.tcl
 source $root/flow/lib/session.tcl
 source $root/flow/lib/scan.tcl
 read_stage $build/2_floorplan.odb $root/flow/msc_slice/func.sdc
+# wire estimates fitted to the kit's extraction, in place of the platform's
+source $root/flow/msc_slice/rc_fitted.tcl
 set block [ord::get_db_block]
 
 # The functional constraints hold scan_en at 0, and repair leaves a constant net
@@ -14,8 +16,12 @@ unset_case_analysis [get_ports scan_en]
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 
-# global placement, fixed effort
-global_placement -density $place_density -pad_left 1 -pad_right 1 -skip_io
+# global placement, timing driven, with the pins
+# Up to route_07 the placer ran with -skip_io, which leaves the pins out and turns
+# timing-driven mode off. The mesh request register then sat 35 um from the south
+# edge instead of at its north pins, and the upper station's select gates beside the
+# middle station, 200 um south of their registers, on the worst path.
+global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
 
 # scan chains by placement
 set lengths [scan_stitch $block $scan_chains_clk]
