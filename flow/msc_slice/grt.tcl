@@ -21,7 +21,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 foreach {layer adjustment} $grt_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations $grt_congestion_iterations -allow_congestion -verbose \
+# Resistance aware: critical nets go to the upper layers. On route_07's clock tree
+# with the fitted estimates, the first global route read -130.3 ps this way and
+# -167.0 ps without, at the same overflow (none) and 0.5% less track usage.
+global_route -congestion_iterations $grt_congestion_iterations -allow_congestion -verbose -resistance_aware \
     -congestion_report_file $build/5_1_grt.congestion.rpt
 estimate_parasitics -global_routing
 report_stage grt_first
@@ -37,7 +40,7 @@ repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
 unset_dont_use $slvt_cells
 set_dont_use [get_lib_cells $dont_use_cells]
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_1_grt.congestion_final.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $build/5_1_grt.congestion_final.rpt
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
