@@ -15,6 +15,7 @@ all: place
 include flow/flow.mk
 include flow/views.mk
 include flow/measure.mk
+include flow/rc_fit.mk
 
 # function checks on the sources
 bench:
