@@ -174,8 +174,25 @@ lvs            passes: no short, open or port miss, and no database
                their patches)
 drc            passes in 60 of 297 windows (36,425 markers in the
                20 rules that stock blocks break too are not judged)
-routing        not run to its end before this record
+routing        passes in the full run below
 =============  ====================================================
+
+The full run (``make signoff-run JOBS=5``, 1 h 26 min) was repeated on the
+final database with the patches. Routing, DRC and LVS pass there, so the
+18,032 Min_Area and the 12,079 Corner_Spacing markers of the first run went
+with the lost patches. The verdict is SIGNOFF FAIL only because the pending
+row for routing had nothing left to hold; the row is removed. 23 checks
+pass, and ir, slack, clocks and electrical stay open with the same figures
+as the first run (same netlist and placement):
+
+.. code-block:: text
+
+    FAIL  routing      6 of 7 items passed, 3112 s
+            fail pending/*: nothing fails under the pending row msc_slice:routing: remove the row
+    PASS  drc          3 of 3 items passed, 3740 s
+    OPEN  slack        29 of 36 items passed, 1243 s
+            fail setup/func/SS: -0.17037 ns (at least 0), u_sequencer.p2_unit$_SDFF_PP0_/QN to response_data[335]$_DFF_P_/D
+    SIGNOFF FAIL msc_slice (not signed off): 23 passed; failed: routing; open: ir, slack, clocks, electrical
 
 The views were written again from this database. Our own checks, the bus
 plan figures and the clock report above come from the first final database,
@@ -191,10 +208,4 @@ Open
   wires too.
 - The estimate before routing is about 100 ps too optimistic
   (``runs/rc_01_parasitic_correlation.rst``).
-- Corner_Spacing markers from sign-off's routing check, many of them between
-  a signal and a supply stack, which the router does not report. Whether the
-  patches clear the Min_Area markers is for the routing check on the rebuilt
-  final to show.
-- The full sign-off run has not been repeated on the final database with
-  patches; only the checks in the table above ran on it.
 
