@@ -5,9 +5,11 @@ route_07's global route read -73.0 ps of setup slack at SS, and the same design
 after detailed routing, extracted with the kit's rules, reads -170.4 ps. Every
 repair before routing works against the estimate, so this gap is the largest
 single reason why setup is missed at sign-off. This analysis compared the two
-on route_07's routed database and the ECO stage's SPEF. It ran as scratch
-scripts outside the repository (OpenROAD sessions and a least-squares fit in
-Python), so its figures cannot be rebuilt from committed files yet.
+on route_07's routed database and the ECO stage's SPEF. It first ran as
+scratch scripts; they are now in the repository as ``make rc_fit``
+(``scripts/rc_fit``), which writes ``flow/msc_slice/rc_fitted.tcl`` from a
+routed build. Run on route_07, it wrote that file byte for byte (10 to 12
+minutes at 2 threads), and ``make rc_fit_check`` fails on an altered copy.
 
 Causes
 ------
@@ -77,3 +79,13 @@ database. The placement estimate with fitted values still reads 42 ps short,
 because a Steiner estimate does not see detours. The next pass puts the
 fitted values into the flow's sessions ahead of placement and judges them at
 global route, and the fit's scripts come into the repository with it.
+
+Since then
+----------
+
+The fitted values are in the flow from placement to global route (placement,
+clock tree, hold and global route stages). The global route is resistance
+aware: on route_07's clock-tree database with the fitted values, its first
+global route read -130.3 ps, against -167.0 ps without, both without overflow.
+The first pass with the fitted values and the pins in placement is route_08
+(its own record).

@@ -10,12 +10,14 @@ let a predicted hit cost one channel access. The block is built flat in ASAP7 at
 <img src="runs/msc_slice_route07_final.png" width="160" alt="final msc_slice (route_07): write-line macros at the south edge, return-line macros at the north edge, the three 128x64 macros on the east side of the middle band, the keep-out and the blocked strips east of the last lane in red">
 
 **Not signed off.** The RTL is frozen. The flow runs from the RTL to a GDS (`make gds`): clock trees, hold
-repair, global and detailed routing, an ECO stage, fill and streaming. The latest pass, route_07, routes clean: the
-router converges by itself in six iterations (1 h 39 min at 14 threads) once the clock stage has taken off the
-tree's double-spacing rules. Its full `signoff run` ends SIGNOFF OPEN, with 21 checks passed and routing, ir, drc, lvs, slack,
-clocks and electrical open (`runs/route_07_full_route.rst`). That final database had lost the router's patches in
-the ECO stage's extraction. With the fix, DRC (60 of 297 windows) and LVS pass on the rebuilt GDS (`signoff run --only`). `signoff/pending` lists each check that has not passed, with its figure and
-reason. The ECO stage makes no edits for now, because its incremental route went wrong on route_07.
+repair, global and detailed routing, an ECO stage, fill and streaming. The latest pass to a GDS, route_07, routes
+clean: the router converges by itself in six iterations (1 h 39 min at 14 threads) once the clock stage has taken
+off the tree's double-spacing rules. Its full `signoff run` on the final database with the router's patches ends
+with 23 checks passed, routing, DRC (60 of 297 windows) and LVS among them, and ir, slack, clocks and electrical
+open (`runs/route_07_full_route.rst`). `signoff/pending` lists each check that has not passed, with its figure and
+reason. The ECO stage makes no edits for now, because its incremental route went wrong on route_07. Since route_07
+the placer runs timing driven with the pins, and the stages from placement to global route use wire estimates
+fitted to the kit's extraction (`make rc_fit`, run record rc_01); no route has been finished with these yet.
 
 ## RTL freeze
 
@@ -49,12 +51,12 @@ assumed activity are estimates.
 | SLVT share | at most 28% of cells | 2.4% of 85,502 cells | route_07, final stage |
 | global-route overflow | none before detailed routing | 0 | route_02, route_04 and route_07 |
 | detailed-route violations | none | 0 after six iterations (34,048 after the first; route_04: 43,686 after the first) | route_07, route stage |
-| DRC and LVS | clean | both pass on the final GDS with the router's patches, DRC in 60 of 297 windows (the full run, without the patches: 17,695 DRC markers in 6 rules and 8 wires missing; route_04: 26,666 markers, 1,778 shorts) | route_07, `signoff run --only drc` and `--only lvs` |
+| DRC and LVS | clean | both pass on the final GDS with the router's patches, DRC in 60 of 297 windows (the first final database, which had lost the patches: 17,695 DRC markers in 6 rules and 8 wires missing; route_04: 26,666 markers, 1,778 shorts) | route_07, full `signoff run` on the final database with the patches |
 | cells after global routing | about 50,000 (estimate) | 85,502 (route_02: 90,923) | route_07, global route stage |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (second draw 27 and 18) | `make mutants` |
 | coverage | 90% of lines and branches | 100% and 100% | `make coverage`, in CI |
 
-Checks of `signoff` that passed in the full run of route_07: lock, size, structure, design, placement, macros,
+Checks of `signoff` that passed in the full run of route_07 with the router's patches: routing, drc, lvs, lock, size, structure, design, placement, macros,
 grid, coverage, bench, mutants, crossings, equivalence of the final netlist, the RTL comparison, gate-level runs of
 every bench run on the final netlist, power (171.3 mW over the workload, 145.7 mW of it in the macros, an estimate),
 parasitics, corners, sdc, constrained and exceptions. The kit has no antenna rules. Our own scan shift passes through
@@ -62,6 +64,12 @@ all 17 chains of route_07's final netlist and fails on a broken chain.
 
 ## What is open
 
+- The flow as it now stands (placement timing driven with the pins, fitted wire estimates) has not routed:
+  route_08's first global route ended with an overflow of 8,184 at the north-east corner, where the fill,
+  response and request registers sit beside their pins, while its placed database alone routes without overflow
+  (`runs/route_08_pins_in_placement.rst`). The clock tree clocks that corner about 45 ps late there, and the hold
+  stage puts about four hold buffers on each `mem_fill_data` input. route_07 (placement without the pins) remains
+  the latest routed pass.
 - The ECO stage makes no edits (`eco_edits` in `flow/msc_slice/eco.tcl`). On route_07 its repair changed 1,021
   cells and 2,305 nets, and the router's pass over them counted 2.8 million violations at 70% of the die, with the
   session at 45 GB. The repairs below wait for an ECO that keeps the router's patches and routes in a session of its
@@ -72,10 +80,6 @@ all 17 chains of route_07's final netlist and fails on a broken chain.
   about 100 ps more optimistic than the kit's extraction.
 - Hold misses by 1.8 to 2.5 ps on the scan input path from `scan_in[0]` (route_07). Slew misses on 239 pins and
   capacitance on 12 at SS, fewer at TT and FF.
-- Sign-off's routing check found 12,079 Corner_Spacing markers on route_07's first final database (M3 6,760,
-  M4 3,703), many of them between a signal and a supply stack, which the router does not report, besides the
-  18,032 Min_Area markers of the lost patches. The check has not yet run to its end on the final database with the
-  patches, and the full run has not been repeated on it.
 - Static IR drop is 9.2% on VDD and 7.4% on VSS, worst at SRAM macros, against 3% (route_07, an estimate). The
   check adds the limits' macro power to the 5.5 mW that each macro's Liberty gives, so it draws 7.5 and 8.5 mW a
   macro where the requirements and the specification state 2 and 3 mW: the locked limits misstate the requirement
