@@ -79,7 +79,7 @@ with ``-routability_driven``,              crashed   --        --
 =========================================  ========  ========  ===========
 
 The placed database routes without overflow, so the overflow of route_08
-comes after placement: from the clock tree, the hold buffers or both. The
+comes after placement. The
 routability mode inflated the cells by only 0.39%, since its estimate found no
 congestion to speak of (final weighted congestion 1.09). With the global-route
 estimate for routability, OpenROAD stopped on signal 8 in the detailed
@@ -88,9 +88,12 @@ that is a fault of the tool, and the option is not used. A target density below
 0.60 is not possible: the placer reports 0.60 as the lowest uniform density
 for the free area.
 
-A first global route of the clock tree database, before the hold stage, was
-started to tell the clock tree from the hold buffers; it had not finished
-when this record was written.
+A first global route of the clock tree database, before the hold stage
+(``flow/trials/grt_trial.tcl``, resistance aware, 4 threads), ended without
+overflow: 78,143 cells, 49.26% of the resources used (M6 21.9%), WNS -33.5 ps,
+TNS -1.02 ns, hold -100.7 ps. The overflow of route_08 therefore comes from
+the hold stage, which splits long clock leaves, stitches the chains again by
+clock leaf and adds the hold buffers, the fill inputs' among them.
 
 The same clock tree stage at 8 threads gives a different tree, whose latest
 branch averages 479.9 ps. A trial that delays the last branches above the
@@ -101,8 +104,9 @@ spread lies within the branches. It is not in the flow.
 Open
 ----
 
-- Find which stage makes the north-east overflow and fix it there, judged at
-  global route before any detailed routing.
+- Fix the hold stage so that its database routes without overflow, judged at
+  global route before any detailed routing: the clock tree database before it
+  routes clean.
 - Clock the fill registers no later than the mean, so that their input hold
   needs no buffer chains, and bring the port registers within the spread.
 - The stations of the bus plan are still where the placer puts them.

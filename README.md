@@ -67,8 +67,9 @@ all 17 chains of route_07's final netlist and fails on a broken chain.
 - The flow as it now stands (placement timing driven with the pins, fitted wire estimates) has not routed:
   route_08's first global route ended with an overflow of 8,184 at the north-east corner, where the fill,
   response and request registers sit beside their pins, while its placed database alone routes without overflow
-  (`runs/route_08_pins_in_placement.rst`). The clock tree clocks that corner about 45 ps late there, and the hold
-  stage puts about four hold buffers on each `mem_fill_data` input. route_07 (placement without the pins) remains
+  and so does its clock-tree database before the hold stage (`runs/route_08_pins_in_placement.rst`). The clock
+  tree clocks that corner about 45 ps late, and the hold stage then puts about four hold buffers on each
+  `mem_fill_data` input. route_07 (placement without the pins) remains
   the latest routed pass.
 - The ECO stage makes no edits (`eco_edits` in `flow/msc_slice/eco.tcl`). On route_07 its repair changed 1,021
   cells and 2,305 nets, and the router's pass over them counted 2.8 million violations at 70% of the die, with the
