@@ -106,7 +106,7 @@ $(BLOCK_BUILD)/4_1_cts.odb: $(BLOCK_BUILD)/4_1_cts.stamp
 
 $(BLOCK_BUILD)/4_cts.stamp: $(BLOCK_BUILD)/4_1_cts.odb FORCE
 	$(call stamp,$(BLOCK_BUILD)/4_1_cts.odb flow/msc_slice/hold.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl \
-	    flow/lib/clock_leaf.tcl flow/lib/scan.tcl flow/lib/scan_by_leaf.tcl $(RC_FITTED))
+	    flow/lib/clock_leaf.tcl flow/lib/clock.tcl flow/lib/clock_ports.tcl flow/lib/scan.tcl flow/lib/scan_by_leaf.tcl $(RC_FITTED))
 
 $(BLOCK_BUILD)/4_cts.odb: $(BLOCK_BUILD)/4_cts.stamp
 	$(call run_stage,4_2_hold,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/hold.tcl)
@@ -131,9 +131,13 @@ $(BLOCK_BUILD)/5_2_route.stamp: $(BLOCK_BUILD)/5_1_grt.odb FORCE
 $(BLOCK_BUILD)/5_2_route.odb: $(BLOCK_BUILD)/5_2_route.stamp
 	$(call run_stage,5_2_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/drt.tcl)
 
-# ECO on the routed database: the last setup and hold misses, scripted.
+# ECO on the routed database: the last setup and hold misses, scripted. With
+# ECO_EDITS=0 the stage writes the routed database unchanged, with its extracted
+# timing; the setting is part of the stage's inputs.
+ECO_EDITS ?= 1
+export ECO_EDITS
 $(BLOCK_BUILD)/5_3_eco.stamp: $(BLOCK_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BLOCK_BUILD)/5_2_route.odb flow/msc_slice/eco.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl)
+	$(call stamp,$(BLOCK_BUILD)/5_2_route.odb flow/msc_slice/eco.tcl flow/msc_slice/extract.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl,eco_edits=$(ECO_EDITS))
 
 $(BLOCK_BUILD)/5_3_eco.odb: $(BLOCK_BUILD)/5_3_eco.stamp
 	$(call run_stage,5_3_eco,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/eco.tcl)

@@ -15,12 +15,20 @@ set eco_route_end_iteration 10
 # the stage changes nothing, since its own detailed route would have to repair
 # the whole die.
 set eco_max_route_violations 1000
-# The edits are off. On route_07 (0 routing violations) the repair changed 1,021
-# cells and 2,305 nets, and the router's first iteration over them counted
-# 2.8 million violations at 70% of the die, with the session at 46 GB, so the
-# stage was stopped. Until the incremental route is understood, the stage
-# writes the routed database unchanged, with its extracted timing.
-set eco_edits 0
+# route_07's ECO (repair on, 1,021 cells changed, 2,305 nets rerouted) was
+# stopped when the router's first iteration counted 2.8 million violations at
+# 70% of the die. That session had extracted the routed database before its
+# edits, and extraction takes the router's patches off every wire it reads
+# (route_07's final database lost 18,032 patches that way), so the router found
+# every patched net in violation. Extraction now runs in a session of its own
+# (flow/msc_slice/extract.tcl), before the edits on the routed database and after
+# them on the written ECO database, and this session reads the SPEF.
+# ECO_EDITS=0 (make's variable, default 1) writes the routed database unchanged.
+set eco_edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : 1}]
+if {$eco_edits ni {0 1}} {
+    error "ECO_EDITS must be 0 or 1, not $eco_edits"
+}
+metric eco_edits $eco_edits
 # Detailed routing runs on twelve threads here as in the route stage, pinned.
 set eco_route_threads 12
 
@@ -33,27 +41,23 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 define_process_corner -ext_model_index 0 X
 
-proc extract_and_read {spef} {
-    extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
-    write_spef $spef
+proc extract_and_read {odb spef} {
+    exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -exit -no_init \
+        $::root/flow/msc_slice/extract.tcl >& [file rootname $spef].log
     foreach corner {SS FF} {
         read_spef -corner $corner $spef
     }
 }
 
-# Extraction takes the router's patches off the wires, so an unchanged database
-# is written before it. route_07's final database lost them this way, and
-# sign-off's routing check found 18,032 minimum-area misses. With edits on,
-# the nets that the ECO leaves alone would lose them too.
-if {!$eco_edits} {
-    write_db $build/5_3_eco.odb
-}
-extract_and_read $build/5_3_eco.before.spef
+extract_and_read $build/5_2_route.odb $build/5_3_eco.before.spef
+set eco_written 0
 report_stage eco_start
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
-# A signature of each signal net: its instance pins with their masters and places.
+# A signature of each signal net: its instance pins with their cells' footprints
+# and places. A cell swapped to another threshold voltage keeps its footprint and
+# its pin shapes, so its nets keep their wires.
 proc net_signatures {block} {
     set signatures [dict create]
     foreach net [$block getNets] {
@@ -61,7 +65,8 @@ proc net_signatures {block} {
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
+            lappend pins [list [$inst getName] [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}] \
+                [$inst getLocation] \
                 [$inst getOrient] [[$iterm getMTerm] getName]]
         }
         foreach bterm [$net getBTerms] {
@@ -160,7 +165,9 @@ if {!$eco_edits} {
     set_thread_count $threads
     metric eco_route_violations \
         [llength [lsearch -all -inline [split [exec cat $build/5_3_eco.drc.rpt] \n] {violation type*}]]
-    extract_and_read $build/5_3_eco.after.spef
+    write_db $build/5_3_eco.odb
+    set eco_written 1
+    extract_and_read $build/5_3_eco.odb $build/5_3_eco.after.spef
 }
 report_stage eco
 
@@ -169,6 +176,6 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $build/5_3_eco.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_3_eco.electrical.rpt
 write_metrics $build/5_3_eco.metrics
-if {$eco_edits} {
+if {!$eco_written} {
     write_db $build/5_3_eco.odb
 }

@@ -5,6 +5,14 @@ source $root/flow/lib/session.tcl
 # hold repair settings
 set hold_margin_ps 8
 set hold_buffer_percent 30
+# input-port registers on late branches
+set port_exempt {clk apb_pclk scan_en test_mode rst_n apb_presetn}
+set port_late_ps 5.0
+set port_offset_ps -15.0
+set port_root_um 80.0
+set port_root_size 40
+set port_min_depth 1
+set port_max_um 100.0
 
 read_stage_built $build/4_1_cts.odb $root/flow/msc_slice/func.sdc
 source $root/flow/msc_slice/rc_fitted.tcl
@@ -14,15 +22,49 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # Long clock leaf nets
 # One tracker entry's gated registers spread over up to 144 um of the die's
 # height on one leaf buffer. Each such net is split by location into groups of at
-# most 40 um with a buffer each, so that every register passes the same number of
-# buffers. A clock-net repair that buffers along the wire met the TT clock-pin
-# slew too, but spread the registers over 212 ps at SS.
+# most 40 um. Where the leaf driver is a buffer, each group gets a copy of it on
+# the driver's input net, so that the registers pass as many buffers as before;
+# behind a clock gate, each group gets a buffer on the gate's net. On route_08's
+# tree (flow/trials/clock_map.tcl) a buffer for every group, one level down,
+# spread the registers over 134.5 ps at SS, and copies over 124.8 ps. A clock-net
+# repair that buffers along the wire met the TT clock-pin slew too, but spread
+# the registers over 212 ps at SS.
 source $root/flow/lib/clock_leaf.tcl
-lassign [split_long_leaf_nets $block BUFx8_ASAP7_75t_L 40.0] split_nets split_buffers
+lassign [split_long_leaf_nets $block BUFx8_ASAP7_75t_L 40.0 1] split_nets split_buffers
 metric hold_leaf_nets_split $split_nets
 metric hold_leaf_buffers $split_buffers
 global_connect
 detailed_placement
+
+# Input-port registers on late branches
+# The tree builder's branches over the north-east corner clock the fill, response
+# and request registers beside their pins up to 59 ps after the register mean
+# (after the leaf split, on route_08's tree), and the input budgets start at the
+# mean, so hold repair put a chain of delay cells behind each fill pin and the
+# global route overflowed there (route_08). Input-port registers clocked more
+# than port_late_ps after the mean get small trees of their own (a leaf buffer
+# for each 16 registers, a root for each group of leaves), each root driven from
+# the tree net that brings its registers nearest the mean plus port_offset_ps
+# (flow/lib/clock.tcl).
+source $root/flow/lib/clock.tcl
+source $root/flow/lib/clock_ports.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [port_inputs_subtrees $block $port_exempt $port_late_ps $port_offset_ps \
+    BUFx8_ASAP7_75t_L 30.0 16 BUFx12f_ASAP7_75t_L $port_root_um $port_root_size \
+    $port_min_depth 0.2 $port_max_um 5.0 6] port_mean port_moved port_roots port_report
+metric hold_port_registers_moved $port_moved
+metric hold_port_roots $port_roots
+foreach entry $port_report {
+    puts [format "port_clock %s: %d registers at %s ps from %s" {*}$entry]
+}
+lassign [register_clock_arrivals $block clk] mean low high
+metric hold_clk_register_mean_ps [format %.1f $mean]
+metric hold_clk_register_spread_ps [format %.1f [expr {$high - $low}]]
+global_connect
+detailed_placement
+# the port budgets follow the new mean
+read_sdc $root/flow/msc_slice/func.sdc
 
 # Scan chains by clock leaf
 # Chains stitched by placement alone cross between leaf buffers at every link,
