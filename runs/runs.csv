@@ -20,3 +20,4 @@ route_06,route_06_grid_rules.rst,69073,84100,107.676x269.190,49.95,"global route
 ndr_trial,route_06_grid_rules.rst,69073,85889,107.676x269.190,49.95,"detailed routing, router's first iteration (trial on route_04's global route without the clock spacing rules)",not run,not run,not run,0,33851 (router after its first iteration),13609.8,2.35,not run,not run,788 clock nets without their double-spacing rule; 39 min 42 s at 10 threads against 1 h 21 min at 14
 route_07,route_07_full_route.rst,69073,85502,107.676x269.190,49.95,GDS and full sign-off (route clean after six router iterations; ECO stage without edits),-170.4,-22468.4,-2.5,0,0 router violations; sign-off DRC 17695 markers in 6 rules without the patches and none with them (60 of 297 windows),13569.7,2.40,4.06,2.69,"route stage with a bound of 15 iterations, clean at iteration 5 in 1 h 39 min at 14 threads; extracted timing -170.4 ps against -73.0 ps at global route; the ECO incremental route was stopped at 2.8 million violations"
 route_08,route_08_pins_in_placement.rst,69073,75811,107.676x269.190,49.95,"global route (overflow, stopped in its repair)",-641.7,not recorded,not recorded,8184 (first global route after 50 iterations),not run,11727.2,0.01,not run,not run,"placement timing driven with the pins and the fitted estimates: +1.4 ps at placement; north-east clock branches late by about 45 ps; about four hold buffers on each mem_fill_data input; the placed and the clock-tree databases route without overflow (clock tree: -33.5 ps), so the hold stage makes it"
+route_09,route_09_port_clock_trees.rst,69073,75811,107.676x269.190,49.95,"GDS; sign-off of slack, clocks, electrical and routing only (ECO stage without edits)",-17.2,-31.6,-8.3,0 (after 7 congestion iterations),2 router violations after the bound of 15 iterations,13094.8,1.10,not run,not run,"hold stage: long leaves split by copies of their driver, input-port registers on late branches on small trees of their own (1,246 registers, 13 roots); first global route -32.5 ps without overflow; route stage extraction -53.1 ps; the ECO with edits stopped at 30% of its first router iteration (3,515 violations)"

@@ -7,17 +7,18 @@ way predictor and region-steered installs, after "ACCORD: Associativity for DRAM
 and Way-Prediction" (ISCA 2018, sections on probabilistic and ganged way-steering) with an 85% preferred-way bias,
 let a predicted hit cost one channel access. The block is built flat in ASAP7 at 1.0 GHz with 19 SRAM macros.
 
-<img src="runs/msc_slice_route07_final.png" width="160" alt="final msc_slice (route_07): write-line macros at the south edge, return-line macros at the north edge, the three 128x64 macros on the east side of the middle band, the keep-out and the blocked strips east of the last lane in red">
+<img src="runs/msc_slice_route09_final.png" width="160" alt="final msc_slice (route_09): write-line macros at the south edge, return-line macros at the north edge, the three 128x64 macros on the east side of the middle band, the keep-out and the blocked strips east of the last lane in red">
 
 **Not signed off.** The RTL is frozen. The flow runs from the RTL to a GDS (`make gds`): clock trees, hold
-repair, global and detailed routing, an ECO stage, fill and streaming. The latest pass to a GDS, route_07, routes
-clean: the router converges by itself in six iterations (1 h 39 min at 14 threads) once the clock stage has taken
-off the tree's double-spacing rules. Its full `signoff run` on the final database with the router's patches ends
-with 23 checks passed, routing, DRC (60 of 297 windows) and LVS among them, and ir, slack, clocks and electrical
-open (`runs/route_07_full_route.rst`). `signoff/pending` lists each check that has not passed, with its figure and
-reason. The ECO stage makes no edits for now, because its incremental route went wrong on route_07. Since route_07
-the placer runs timing driven with the pins, and the stages from placement to global route use wire estimates
-fitted to the kit's extraction (`make rc_fit`, run record rc_01); no route has been finished with these yet.
+repair, global and detailed routing, an ECO stage, fill and streaming. The latest full `signoff run` is route_07's
+(23 checks passed, routing, DRC and LVS among them; ir, slack, clocks and electrical open;
+`runs/route_07_full_route.rst`). The latest pass to a GDS is route_09 (`runs/route_09_port_clock_trees.rst`): the
+placer runs timing driven with the pins, the stages from placement to global route use wire estimates fitted to
+the kit's extraction (`make rc_fit`, run record rc_01), and the hold stage gives the input-port registers on late
+clock branches small trees of their own. Its global route has no overflow, the router left 2 violations after its
+15 iterations, and the route stage's extracted timing reads -53.1 ps at SS (route_07: -170.4 ps). Its sign-off
+run covered only some checks (see the run record). `signoff/pending` lists each check that has not passed, with
+its figure and reason.
 
 ## RTL freeze
 
@@ -42,17 +43,17 @@ assumed activity are estimates.
 | fill in to line out | at most 6 cycles | 3 | bench `latency` |
 | tracker entries | 96 to 160 | 139, the measured occupancy | bench `workload` at 136 to 144 entries |
 | outline | 1 : 2.5 at 50% starting utilization | 107.676 x 269.190 um, 49.95% | place_08 |
-| setup at SS, func, extracted | met at sign-off | WNS -170.4 ps, 689 endpoints, TNS -22.5 ns on a clean route (route_04, not clean: -167.7 ps); TT +27.0 ps, FF +127.1 ps | route_07, `signoff run` |
-| setup at SS, func, global-route parasitics | met at sign-off | WNS -73.0 ps, TNS -2.84 ns, about 100 ps more optimistic than the extraction | route_07, global route stage |
-| hold, extracted | met at sign-off | -2.5 ps at FF on 6 endpoints, -1.8 ps at SS and -2.3 ps at TT on one, all on the scan input path from `scan_in[0]` (route_04: -1.5 ps at FF) | route_07, `signoff run` |
+| setup at SS, func, extracted | met at sign-off | WNS -17.2 ps, 4 endpoints, TNS -31.6 ps; TT and FF met (route_07, full run on a clean route: -170.4 ps, 689 endpoints) | route_09, `signoff run --only slack,clocks,electrical,routing` |
+| setup at SS, func, global-route parasitics | met at sign-off | WNS -2.6 ps, TNS -7.7 ps, 15 ps more optimistic than sign-off's extraction (route_07: -73.0 ps against -170.4 ps) | route_09, global route stage |
+| hold, extracted | met at sign-off | -5.5, -7.9 and -8.3 ps at SS, TT and FF on 23, 35 and 89 endpoints, worst from the channel read register `read_data[346]` to `middle_data[346]` (route_07, full run: -2.5 ps at FF on 6 endpoints) | route_09, `signoff run --only slack,clocks,electrical,routing` |
 | clock-pin slew at TT | at most 60 ps | 53.9 ps, none over (route_04: 50.8 ps) | `make clock_report` on the final database of route_07, extracted |
 | port-register spread | within 5% of the period (50 ps) of the mean | 176, 158 and 91 of 3,307 over at SS, TT and FF, worst 109.7 ps at SS (route_04: 186, 155 and 91) | as above |
 | static IR drop | at most 3% | VDD 9.16%, VSS 7.44%, both at SRAM macros, with 7.5 and 8.5 mW a macro where the specification budgets 2 and 3 (estimate); cells 4.06% and 2.69% | route_07 `signoff run` |
-| SLVT share | at most 28% of cells | 2.4% of 85,502 cells | route_07, final stage |
-| global-route overflow | none before detailed routing | 0 | route_02, route_04 and route_07 |
-| detailed-route violations | none | 0 after six iterations (34,048 after the first; route_04: 43,686 after the first) | route_07, route stage |
+| SLVT share | at most 28% of cells | 1.1% of 85,739 cells (route_07: 2.4% of 85,502) | route_09, final stage |
+| global-route overflow | none before detailed routing | 0 (route_08: 8,184) | route_02, route_04, route_07 and route_09 |
+| detailed-route violations | none | 2 metal-spacing violations against VDD after the bound of 15 iterations (39,801 after the first) (route_07: 0 after six) | route_09, route stage |
 | DRC and LVS | clean | both pass on the final GDS with the router's patches, DRC in 60 of 297 windows (the first final database, which had lost the patches: 17,695 DRC markers in 6 rules and 8 wires missing; route_04: 26,666 markers, 1,778 shorts) | route_07, full `signoff run` on the final database with the patches |
-| cells after global routing | about 50,000 (estimate) | 85,502 (route_02: 90,923) | route_07, global route stage |
+| cells after global routing | about 50,000 (estimate) | 85,739 (route_07: 85,502) | route_09, global route stage |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (second draw 27 and 18) | `make mutants` |
 | coverage | 90% of lines and branches | 100% and 100% | `make coverage`, in CI |
 
@@ -64,23 +65,17 @@ all 17 chains of route_07's final netlist and fails on a broken chain.
 
 ## What is open
 
-- The flow as it now stands (placement timing driven with the pins, fitted wire estimates) has not routed:
-  route_08's first global route ended with an overflow of 8,184 at the north-east corner, where the fill,
-  response and request registers sit beside their pins, while its placed database alone routes without overflow
-  and so does its clock-tree database before the hold stage (`runs/route_08_pins_in_placement.rst`). The clock
-  tree clocks that corner about 45 ps late, and the hold stage then puts about four hold buffers on each
-  `mem_fill_data` input. route_07 (placement without the pins) remains
-  the latest routed pass.
-- The ECO stage makes no edits (`eco_edits` in `flow/msc_slice/eco.tcl`). On route_07 its repair changed 1,021
-  cells and 2,305 nets, and the router's pass over them counted 2.8 million violations at 70% of the die, with the
-  session at 45 GB. The repairs below wait for an ECO that keeps the router's patches and routes in a session of its
-  own.
-- Setup at SS misses by 170.4 ps on 689 endpoints (route_07). The worst paths run from `u_sequencer.p2_unit` through
-  a select of about 300 loads into `response_data`, captured on a clock gate's branch that is clocked early. The
-  global-route estimate read -73.0 ps for the same design, so the repairs before routing work against parasitics
-  about 100 ps more optimistic than the kit's extraction.
-- Hold misses by 1.8 to 2.5 ps on the scan input path from `scan_in[0]` (route_07). Slew misses on 239 pins and
-  capacitance on 12 at SS, fewer at TT and FF.
+- route_09's router left 2 violations after its 15 iterations (2 after iterations 13 and 14 as well), so its route
+  is not clean; route_07 (placement without the pins) routed clean after six.
+- The ECO stage now extracts in a session of its own and keeps the wires of cells swapped to another threshold
+  voltage, but with its edits on (the default, `ECO_EDITS=1`) it has not yet completed a pass: on route_07 the
+  repair changed 1,021 cells and 2,305 nets, and the router's pass over them counted 2.8 million violations at 70%
+  of the die, with the session at 45 GB, after an extraction in the same session that had taken the router's
+  patches off every wire. route_09's final database was made with `ECO_EDITS=0`.
+- Setup at SS misses by 17.2 ps on 4 endpoints, from `u_tracker.select_onehot[15]` to `u_sequencer.p3_east`, and
+  hold by 5.5 to 8.3 ps on 23 to 89 endpoints, worst from the channel read register to `middle_data` (route_09,
+  sign-off run of slack, clocks, electrical and routing only). Slew misses on 23 pins at SS (worst 361 ps) and 2 at
+  TT and FF; capacitance is met. These wait for the ECO stage with its edits on.
 - Static IR drop is 9.2% on VDD and 7.4% on VSS, worst at SRAM macros, against 3% (route_07, an estimate). The
   check adds the limits' macro power to the 5.5 mW that each macro's Liberty gives, so it draws 7.5 and 8.5 mW a
   macro where the requirements and the specification state 2 and 3 mW: the locked limits misstate the requirement
@@ -101,7 +96,7 @@ all 17 chains of route_07's final netlist and fails on a broken chain.
 |---|---|
 | `make test` | what CI runs: lock, design, bench, mutants and coverage by `signoff`, the four-state reset check, and the flow through placement with `signoff --early`, the floorplan check and its bad-input case |
 | `make bench`, `make mutants`, `make coverage` | the function checks alone |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages; each is redone only when the content of its inputs changes; `make route ROUTE_END_ITERATION=N` lets the router run iterations 0 to N (default 15; it stops earlier when the route is clean); `make eco` reads the routed database with the kit's extraction and, with its edits off for now, writes it unchanged |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages; each is redone only when the content of its inputs changes; `make route ROUTE_END_ITERATION=N` lets the router run iterations 0 to N (default 15; it stops earlier when the route is clean); `make eco` repairs setup, hold and electrical misses on the routed database against the kit's extraction and reroutes the nets it changed; `make eco ECO_EDITS=0` writes the routed database unchanged |
 | `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, our own checks (`make own-checks`) and the full `signoff run`, which writes its figures to `runs/signoff.csv` |
 | `make views` | GDS, LEF abstract, netlists, SPEF and Liberty per corner, SDC per mode, with a manifest |
 | `make early` | constraints and taps on the placed database |
