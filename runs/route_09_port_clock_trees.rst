@@ -188,6 +188,9 @@ slack,clocks,electrical,routing`` ran on the final database and GDS. With
   and FF (335 and 326 ps), in both modes. Capacitance passes. route_07 had 239
   slew and 12 capacitance misses at SS.
 
+The clocks and routing checks of the same run had not finished 38 minutes after
+the start, when the session ended; they have no figures here.
+
 The global route's estimate (-2.6 ps) now lies 15 ps from sign-off's setup
 figure. On route_07 the gap was about 100 ps.
 
