@@ -10,6 +10,13 @@ foreach name {EXTRACT_ODB EXTRACT_SPEF} {
     }
 }
 read_db $::env(EXTRACT_ODB)
+# The database carries the via resistances that the estimate stages set
+# (rc_fitted.tcl, scaled up for the global route); extraction takes the kit's
+# values, as the final stage and sign-off do. Without this line the ECO stage read
+# route_09 at -53.1 ps where the final stage and sign-off read -17.2 ps.
+# One Liberty file gives the command units that setRC.tcl needs.
+read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+source $kit/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 define_process_corner -ext_model_index 0 X
