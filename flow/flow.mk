@@ -143,7 +143,7 @@ $(BLOCK_BUILD)/5_3_eco.odb: $(BLOCK_BUILD)/5_3_eco.stamp
 	$(call run_stage,5_3_eco,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/eco.tcl)
 
 $(BLOCK_BUILD)/6_final.stamp: $(BLOCK_BUILD)/5_3_eco.odb FORCE
-	$(call stamp,$(BLOCK_BUILD)/5_3_eco.odb flow/msc_slice/final.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl)
+	$(call stamp,$(BLOCK_BUILD)/5_3_eco.odb flow/msc_slice/final.tcl flow/lib/names.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl)
 
 $(BLOCK_BUILD)/6_final.odb: $(BLOCK_BUILD)/6_final.stamp
 	$(call run_stage,6_final,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/final.tcl)

@@ -5,6 +5,10 @@ source $root/flow/lib/session.tcl
 read_stage_built $build/5_3_eco.odb $root/flow/msc_slice/func.sdc
 set block [ord::get_db_block]
 
+# names: no net keeps an instance's name (flow/lib/names.tcl)
+source $root/flow/lib/names.tcl
+metric final_renamed_nets [rename_nets_named_as_instances $block]
+
 # fill
 # Decap cells carry metal that can break spacing to wires after routing, so the
 # gaps get plain fill only, of each threshold voltage in use.
