@@ -194,19 +194,83 @@ the start, when the session ended; they have no figures here.
 The global route's estimate (-2.6 ps) now lies 15 ps from sign-off's setup
 figure. On route_07 the gap was about 100 ps.
 
+Full sign-off run
+-----------------
+
+``signoff run signoff/msc_slice.toml -j 5 --record`` later ran in full on the
+same final database and GDS (5,182 s, 1 h 26 min; figures in
+``runs/signoff.csv``). Verdict: **SIGNOFF FAIL**, 15 checks passed (lock, size,
+design, placement, coverage, bench, lvs, grid, corners, macros, mutants,
+exceptions, constrained, sdc, goals). Failed: gatesim, equiv, rtl, structure,
+crossings, routing, power, drc and parasitics. Open: ir, slack, clocks and
+electrical.
+
+- **Seven failures have one cause: 166 nets carry an instance's name.** The hold
+  stage's port clock trees (``flow/lib/clock_ports.tcl``) name each new buffer
+  and its output net alike, ``port_clock_leaf_N`` and ``port_clock_root_N``.
+  yosys stops on the final netlist ("Cannot add cell ``\port_clock_leaf_0``
+  because a signal with the same name was already created"), so rtl,
+  structure, crossings, equiv, power and the final-netlist gate-level run
+  ended in errors, and ir, which needs the power run, had no drop figure. In
+  the SPEF a node such as ``port_clock_leaf_144:25`` reads as a pin of the
+  instance, so parasitics found the 166 nets without parasitics at SS, TT and
+  FF. The clock arrivals of the 1,246 registers on those trees, and every
+  timing figure of this run that passes through them, were therefore taken
+  without the leaf and root wires. The ECO stage's own reading of its
+  extraction gave the same warnings (STA-1652).
+- **routing** (5 of 7): the route stage's two violations, metal spacing
+  against VDD on M4 at (100.688, 260.529) um and on M6 at (100.688, 255.661)
+  um.
+- **drc** (3 of 4, in 60 of the 297 windows): rule M4.S.1, 2 markers at
+  (100.69, 260.52) and (100.69, 260.54) um, the M4 router violation.
+- **slack** and **electrical**: as in the partial run above.
+- **clocks** (15 of 16): one port register over the bar at SS,
+  ``u_tracker.g_entry[74].install_known`` at 50.8 ps from the mean (at most 50).
+  route_07 had 176.
+
+Own checks on the same final database
+-------------------------------------
+
+- ``make clock_report`` with the final SPEF at every corner (the SPEF has the
+  same 166 nets unread):
+
+  ======  ================  ==============  ====================  ================
+  corner  clk insertion     register skew   worst port register   macro clock lead
+          min/mean/max ps   ps              from the mean, ps     (35 to 65 ps)
+  ======  ================  ==============  ====================  ================
+  SS      347.6/402.4/473.9 126.3           50.8 (1 over)         13.7 to 124.3,
+                                                                  18 of 38 outside
+  TT      252.7/294.8/349.2 96.4            34.7                  9.0 to 92.5
+                                                                  (not judged)
+  FF      199.8/235.5/282.6 82.8            26.1                  6.6 to 75.0
+                                                                  (not judged)
+  ======  ================  ==============  ====================  ================
+
+  Clock-pin slew at TT: worst 39.9 ps (limit 60). TT and FF: all met.
+- ``make scan_shift``: the netlist trace passes on all 17 chains (16,450
+  flops, each on one chain), but the simulation did not build: Icarus stops on
+  the same names (``'port_clock_root_5' has already been declared``). So the
+  shift itself was not simulated on route_09.
+
+The final stage now renames each such net to ``NAME_net``
+(``flow/lib/names.tcl``; on this database 166 nets, and a rename onto a name in
+use stops the stage, ``flow/trials/names_test.tcl``). The port trees still
+create the clash; they are left unchanged until the hold stage runs again.
+
+The 36 ps between the ECO stage's and the final stage's extraction came from
+the via resistances: the database carries the fitted, scaled-up values of the
+estimate stages (``rc_fitted.tcl``, V1 30.2 Ohm), and the ECO's extraction
+session used them, where the final stage and sign-off take the kit's (V1
+17.2 Ohm). One net on the worst path had 6,289 Ohm in all against 4,357 Ohm.
+``extract.tcl`` now reads the kit's values; on route_09's routed database it
+then reads -17.2 ps, hold -8.3 ps and 23 slew misses, sign-off's figures.
+
 Open
 ----
 
-- The two router violations at the north-east corner. The route stage's bound
-  of 15 iterations ended with them, so the route is not clean.
-- The ECO stage with its edits on. Its router still works over the whole die
-  in its first iteration, though far fewer nets lose their wires than on
-  route_07. It was stopped at 30%; a complete pass has not been seen.
-- Hold at the channel read registers (``read_data`` to ``middle_data``). These
-  registers are behind a clock gate, so the port trees leave them alone. Setup
-  on the 4 tracker-to-sequencer endpoints, and 23 slew pins at SS.
-- The 36 ps between the ECO stage's extraction (-53.1 ps) and the final
-  stage's (-17.2 ps, which equals sign-off's).
-- The full sign-off run (drc, lvs, ir, power and the function checks on the
-  final netlist), the clock report and the scan shift on route_09's final
-  database were not run.
+- The two router violations at the north-east corner.
+- Setup on 4 tracker-to-sequencer endpoints, hold at the channel read
+  registers (``read_data``, on a port clock tree, to ``middle_data``, behind a
+  clock gate) and 23 slew pins at SS.
+- The name clash of the port clock trees, at its source in the hold stage.
+- The ECO stage with its edits on: see run record route_10.
