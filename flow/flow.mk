@@ -131,10 +131,12 @@ $(BLOCK_BUILD)/5_2_route.stamp: $(BLOCK_BUILD)/5_1_grt.odb FORCE
 $(BLOCK_BUILD)/5_2_route.odb: $(BLOCK_BUILD)/5_2_route.stamp
 	$(call run_stage,5_2_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/drt.tcl)
 
-# ECO on the routed database: the last setup and hold misses, scripted. With
-# ECO_EDITS=0 the stage writes the routed database unchanged, with its extracted
-# timing; the setting is part of the stage's inputs.
-ECO_EDITS ?= 1
+# ECO on the routed database, scripted. It routes again the nets of the route
+# stage's violations; with ECO_EDITS=1 it first repairs setup, slew and hold
+# against the kit's extraction. The setting is part of the stage's inputs. The
+# default is 0: with its edits on, the stage's route has not yet converged (run
+# record route_10), so the edits are not part of the flow.
+ECO_EDITS ?= 0
 export ECO_EDITS
 $(BLOCK_BUILD)/5_3_eco.stamp: $(BLOCK_BUILD)/5_2_route.odb FORCE
 	$(call stamp,$(BLOCK_BUILD)/5_2_route.odb flow/msc_slice/eco.tcl flow/msc_slice/extract.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl,eco_edits=$(ECO_EDITS))

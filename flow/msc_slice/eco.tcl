@@ -2,15 +2,27 @@ source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/kit.tcl
 source $root/flow/lib/session.tcl
 
-# ECO on the routed database: setup and hold repair against the kit's extraction,
-# new and resized cells legalised with every other cell locked, the nets whose
-# pins changed or moved rerouted, the rest of the wiring kept.
+# ECO on the routed database: setup, slew and hold repair against the kit's
+# extraction, new and resized cells legalised with every other cell locked, then
+# a detailed route of the edited design (see eco_route_scope below).
 
 # ECO settings
 set eco_hold_margin_ps 4
 set eco_hold_buffer_percent 2
 set eco_setup_iterations 200
-set eco_route_end_iteration 10
+set eco_setup_margin_ps 5
+# What the ECO's detailed route starts from. "changed" keeps every wire but those
+# of the nets whose pins changed or moved and of the nets in the route stage's
+# violations. On route_09 that route stopped in its first iteration with
+# DRT-1231 ("Pin ... does not have access point") on two pins of nets that the
+# ECO had not touched (u_tracker.entry_hash[2110]/D and a return-line macro's
+# wdata_in[38]; flow/trials/eco_probe.tcl), and the router's -no_pin_access
+# stopped on the new cells. "all" takes every signal wire off and routes the
+# edited design again from its guides: the global router's for the nets that the
+# ECO touched, and for the others the guides that the route stage saved from its
+# finished wires (detailed_route -save_guide_updates).
+set eco_route_scope all
+set eco_route_end_iteration 15
 # An ECO is for a route that has converged: above this many routing violations
 # the stage changes nothing, since its own detailed route would have to repair
 # the whole die.
@@ -23,14 +35,19 @@ set eco_max_route_violations 1000
 # every patched net in violation. Extraction now runs in a session of its own
 # (flow/msc_slice/extract.tcl), before the edits on the routed database and after
 # them on the written ECO database, and this session reads the SPEF.
-# ECO_EDITS=0 (make's variable, default 1) writes the routed database unchanged.
-set eco_edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : 1}]
+# ECO_EDITS=0 (make's variable, default 0) makes no edits and routes again only
+# the nets of the route stage's violations.
+set eco_edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : 0}]
 if {$eco_edits ni {0 1}} {
     error "ECO_EDITS must be 0 or 1, not $eco_edits"
 }
 metric eco_edits $eco_edits
-# Detailed routing runs on twelve threads here as in the route stage, pinned.
-set eco_route_threads 12
+# Detailed routing runs on fourteen threads here as in the route stage, pinned.
+set eco_route_threads 14
+if {$eco_route_scope ni {changed all}} {
+    error "eco_route_scope must be changed or all, not $eco_route_scope"
+}
+metric eco_route_scope $eco_route_scope
 
 read_stage_built $build/5_2_route.odb $root/flow/msc_slice/func.sdc
 unset_case_analysis [get_ports scan_en]
@@ -88,16 +105,37 @@ proc electrical_misses {} {
 set electrical_before [electrical_misses]
 metric eco_start_electrical_misses $electrical_before
 
-if {!$eco_edits} {
-    puts "eco: edits are off; the routed database is written unchanged"
-    metric eco_changed_nets 0
-} elseif {$route_violations > $eco_max_route_violations} {
+# The signal nets of the route stage's violations. Their wires come off, so that
+# the ECO's detailed route routes them again, with or without edits.
+set violation_nets {}
+foreach line [split [exec cat $build/5_2_route.drc.rpt] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> srcs]} continue
+    foreach src $srcs {
+        if {[regexp {^net:(.+)$} $src -> name] && $name ni {VDD VSS}} {
+            lappend violation_nets $name
+        }
+    }
+}
+set violation_nets [lsort -unique $violation_nets]
+foreach name $violation_nets {
+    if {[$block findNet $name] eq "NULL"} {
+        error "eco: net $name of the route stage's violations is not in the database"
+    }
+}
+metric eco_violation_nets [llength $violation_nets]
+
+set reroute_nets {}
+set edited 0
+if {$route_violations > $eco_max_route_violations} {
     puts "eco: $route_violations routing violations, over $eco_max_route_violations; the route has not converged, nothing changed"
-    metric eco_changed_nets 0
-} elseif {$setup_before >= 0.0 && $hold_before >= 0.0 && $electrical_before == 0 && $route_violations == 0} {
-    puts "eco: no timing, electrical or routing miss on the routed database; nothing changed"
-    metric eco_changed_nets 0
+} elseif {!$eco_edits} {
+    puts "eco: edits are off; only the nets of the route stage's violations are routed again"
+    set reroute_nets $violation_nets
+} elseif {$setup_before >= 0.0 && $hold_before >= 0.0 && $electrical_before == 0} {
+    puts "eco: no timing or electrical miss on the routed database; no edits"
+    set reroute_nets $violation_nets
 } else {
+    set edited 1
     set signatures_before [net_signatures $block]
     set masters_before [dict create]
     foreach inst [$block getInsts] {
@@ -112,7 +150,7 @@ if {!$eco_edits} {
     global_route -start_incremental
     repair_design
     if {$setup_before < 0.0} {
-        repair_timing -setup -max_iterations $eco_setup_iterations \
+        repair_timing -setup -setup_margin $eco_setup_margin_ps -max_iterations $eco_setup_iterations \
             -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
     }
     set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
@@ -141,21 +179,37 @@ if {!$eco_edits} {
     }
     check_placement -verbose
 
-    # Reroute each net whose pins changed or moved.
+    # Each net whose pins changed or moved is routed again.
     set signatures_after [net_signatures $block]
-    set changed 0
     dict for {name pins} $signatures_after {
-        if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} continue
-        set net [$block findNet $name]
+        if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $pins} {
+            lappend reroute_nets $name
+        }
+    }
+    global_route -end_incremental
+    global_connect
+    set reroute_nets [lsort -unique [concat $reroute_nets $violation_nets]]
+}
+metric eco_changed_nets [llength $reroute_nets]
+
+if {[llength $reroute_nets] > 0} {
+    # With edits, the route scope decides which wires come off (see
+    # eco_route_scope); without, only those of the violations' nets.
+    set unrouted 0
+    if {$edited && $eco_route_scope eq "all"} {
+        set nets [$block getNets]
+    } else {
+        set nets [lmap name $reroute_nets {$block findNet $name}]
+    }
+    foreach net $nets {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+            incr unrouted
         }
-        incr changed
     }
-    metric eco_changed_nets $changed
-    global_route -end_incremental
-    global_connect
+    metric eco_unrouted_nets $unrouted
 
     set_thread_count $eco_route_threads
     set_routing_layers -signal M2-M7 -clock M4-M7
