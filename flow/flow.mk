@@ -131,11 +131,12 @@ $(BLOCK_BUILD)/5_2_route.stamp: $(BLOCK_BUILD)/5_1_grt.odb FORCE
 $(BLOCK_BUILD)/5_2_route.odb: $(BLOCK_BUILD)/5_2_route.stamp
 	$(call run_stage,5_2_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/drt.tcl)
 
-# ECO on the routed database, scripted. It routes again the nets of the route
-# stage's violations; with ECO_EDITS=1 it first repairs setup, slew and hold
-# against the kit's extraction. The setting is part of the stage's inputs. The
-# default is 0: with its edits on, the stage's route has not yet converged (run
-# record route_10), so the edits are not part of the flow.
+# ECO on the routed database, scripted. With ECO_EDITS=1 it repairs setup, slew
+# and hold against the kit's extraction and routes the edited design again, with
+# the nets of the route stage's violations; with ECO_EDITS=0 it writes the routed
+# database unchanged. The setting is part of the stage's inputs. The default is 0:
+# the stage's detailed route has not yet completed on route_09 (run record
+# route_10), so the edits are not part of the flow.
 ECO_EDITS ?= 0
 export ECO_EDITS
 $(BLOCK_BUILD)/5_3_eco.stamp: $(BLOCK_BUILD)/5_2_route.odb FORCE

@@ -35,8 +35,7 @@ set eco_max_route_violations 1000
 # every patched net in violation. Extraction now runs in a session of its own
 # (flow/msc_slice/extract.tcl), before the edits on the routed database and after
 # them on the written ECO database, and this session reads the SPEF.
-# ECO_EDITS=0 (make's variable, default 0) makes no edits and routes again only
-# the nets of the route stage's violations.
+# ECO_EDITS=0 (make's variable, default 0) writes the routed database unchanged.
 set eco_edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : 0}]
 if {$eco_edits ni {0 1}} {
     error "ECO_EDITS must be 0 or 1, not $eco_edits"
@@ -129,8 +128,10 @@ set edited 0
 if {$route_violations > $eco_max_route_violations} {
     puts "eco: $route_violations routing violations, over $eco_max_route_violations; the route has not converged, nothing changed"
 } elseif {!$eco_edits} {
-    puts "eco: edits are off; only the nets of the route stage's violations are routed again"
-    set reroute_nets $violation_nets
+    # Routing the violations' nets again without edits is not done: on route_09
+    # it stopped with the same DRT-1231 on the same two untouched pins (run
+    # record route_10), so the router cannot yet work on its own routed database.
+    puts "eco: edits are off; the routed database is written unchanged"
 } elseif {$setup_before >= 0.0 && $hold_before >= 0.0 && $electrical_before == 0} {
     puts "eco: no timing or electrical miss on the routed database; no edits"
     set reroute_nets $violation_nets

@@ -10,15 +10,15 @@ let a predicted hit cost one channel access. The block is built flat in ASAP7 at
 <img src="runs/msc_slice_route09_final.png" width="160" alt="final msc_slice (route_09): write-line macros at the south edge, return-line macros at the north edge, the three 128x64 macros on the east side of the middle band, the keep-out and the blocked strips east of the last lane in red">
 
 **Not signed off.** The RTL is frozen. The flow runs from the RTL to a GDS (`make gds`): clock trees, hold
-repair, global and detailed routing, an ECO stage, fill and streaming. The latest full `signoff run` is route_07's
-(23 checks passed, routing, DRC and LVS among them; ir, slack, clocks and electrical open;
-`runs/route_07_full_route.rst`). The latest pass to a GDS is route_09 (`runs/route_09_port_clock_trees.rst`): the
-placer runs timing driven with the pins, the stages from placement to global route use wire estimates fitted to
-the kit's extraction (`make rc_fit`, run record rc_01), and the hold stage gives the input-port registers on late
-clock branches small trees of their own. Its global route has no overflow, the router left 2 violations after its
-15 iterations, and the route stage's extracted timing reads -53.1 ps at SS (route_07: -170.4 ps). Its sign-off
-run covered only some checks (see the run record). `signoff/pending` lists each check that has not passed, with
-its figure and reason.
+repair, global and detailed routing, an ECO stage, fill and streaming. The latest full `signoff run` is route_09's
+(`runs/route_09_port_clock_trees.rst`): SIGNOFF FAIL with 15 checks passed. Seven of its failures (rtl, structure,
+crossings, equiv, power, gatesim and parasitics) came from 166 nets of the hold stage's port clock trees that carry
+their buffer's name, so that the final netlist did not read back and their parasitics were not read; the final
+stage now renames them (run record route_10). Its other misses: the router's 2 violations (routing, drc), setup
+-17.2 ps on 4 endpoints and hold -8.3 ps, 23 slew pins at SS, one port register 0.8 ps over its bar (clocks), and the
+IR drop. route_07's full run (23 checks passed) had a clean route but -170.4 ps. The ECO stage with its edits on
+has not completed (run record route_10), so the flow's default leaves the routed database unchanged.
+`signoff/pending` lists each check that has not passed, with its figure and reason.
 
 ## RTL freeze
 
@@ -43,39 +43,41 @@ assumed activity are estimates.
 | fill in to line out | at most 6 cycles | 3 | bench `latency` |
 | tracker entries | 96 to 160 | 139, the measured occupancy | bench `workload` at 136 to 144 entries |
 | outline | 1 : 2.5 at 50% starting utilization | 107.676 x 269.190 um, 49.95% | place_08 |
-| setup at SS, func, extracted | met at sign-off | WNS -17.2 ps, 4 endpoints, TNS -31.6 ps; TT and FF met (route_07, full run on a clean route: -170.4 ps, 689 endpoints) | route_09, `signoff run --only slack,clocks,electrical,routing` |
+| setup at SS, func, extracted | met at sign-off | WNS -17.2 ps, 4 endpoints, TNS -31.6 ps; TT and FF met (route_07, full run on a clean route: -170.4 ps, 689 endpoints) | route_10, `signoff run --only` of selected checks; route_09 full run the same |
 | setup at SS, func, global-route parasitics | met at sign-off | WNS -2.6 ps, TNS -7.7 ps, 15 ps more optimistic than sign-off's extraction (route_07: -73.0 ps against -170.4 ps) | route_09, global route stage |
-| hold, extracted | met at sign-off | -5.5, -7.9 and -8.3 ps at SS, TT and FF on 23, 35 and 89 endpoints, worst from the channel read register `read_data[346]` to `middle_data[346]` (route_07, full run: -2.5 ps at FF on 6 endpoints) | route_09, `signoff run --only slack,clocks,electrical,routing` |
-| clock-pin slew at TT | at most 60 ps | 53.9 ps, none over (route_04: 50.8 ps) | `make clock_report` on the final database of route_07, extracted |
-| port-register spread | within 5% of the period (50 ps) of the mean | 176, 158 and 91 of 3,307 over at SS, TT and FF, worst 109.7 ps at SS (route_04: 186, 155 and 91) | as above |
+| hold, extracted | met at sign-off | -7.7 ps at FF on 8 endpoints, from `install_data[3]` to `mem_req_data[3]`; SS and TT met (route_09's full run, with 166 clock nets unread: -5.5, -7.9 and -8.3 ps at SS, TT and FF) | route_10, `signoff run --only` of selected checks |
+| clock-pin slew at TT | at most 60 ps | 39.9 ps, none over (route_07: 53.9 ps) | `make clock_report` on the final database of route_10, extracted |
+| port-register spread | within 5% of the period (50 ps) of the mean | none over at SS, TT and FF, worst 49.3 ps at SS (route_07: 176, 158 and 91 of 3,307 over) | as above |
 | static IR drop | at most 3% | VDD 9.16%, VSS 7.44%, both at SRAM macros, with 7.5 and 8.5 mW a macro where the specification budgets 2 and 3 (estimate); cells 4.06% and 2.69% | route_07 `signoff run` |
 | SLVT share | at most 28% of cells | 1.1% of 85,739 cells (route_07: 2.4% of 85,502) | route_09, final stage |
 | global-route overflow | none before detailed routing | 0 (route_08: 8,184) | route_02, route_04, route_07 and route_09 |
-| detailed-route violations | none | 2 metal-spacing violations against VDD after the bound of 15 iterations (39,801 after the first) (route_07: 0 after six) | route_09, route stage |
-| DRC and LVS | clean | both pass on the final GDS with the router's patches, DRC in 60 of 297 windows (the first final database, which had lost the patches: 17,695 DRC markers in 6 rules and 8 wires missing; route_04: 26,666 markers, 1,778 shorts) | route_07, full `signoff run` on the final database with the patches |
+| detailed-route violations | none | 2 metal-spacing violations against VDD after the bound of 15 iterations (39,801 after the first) (route_07: 0 after six) | route_09, route stage; route_10 has the same route |
+| DRC and LVS | clean | LVS passes; DRC: 2 markers of rule M4.S.1 at the M4 router violation, in 60 of 297 windows (route_07: both clean) | route_09 full `signoff run` (DRC), route_10 (LVS) |
 | cells after global routing | about 50,000 (estimate) | 85,739 (route_07: 85,502) | route_09, global route stage |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (second draw 27 and 18) | `make mutants` |
 | coverage | 90% of lines and branches | 100% and 100% | `make coverage`, in CI |
 
-Checks of `signoff` that passed in the full run of route_07 with the router's patches: routing, drc, lvs, lock, size, structure, design, placement, macros,
-grid, coverage, bench, mutants, crossings, equivalence of the final netlist, the RTL comparison, gate-level runs of
-every bench run on the final netlist, power (171.3 mW over the workload, 145.7 mW of it in the macros, an estimate),
-parasitics, corners, sdc, constrained and exceptions. The kit has no antenna rules. Our own scan shift passes through
-all 17 chains of route_07's final netlist and fails on a broken chain.
+Checks of `signoff` that passed on route_10's final database (`signoff run --only`, a run of selected checks,
+no sign-off): structure, crossings, equiv, lvs, gatesim (22 gate-level runs of the benches on the final netlist),
+parasitics, power and rtl; slack and electrical are open (table above). The power check's instance table gives
+24.9 mW in the cells and 104.7 mW in the macros by their Liberty (an estimate). Checks that passed in route_09's full
+run: lock, size, design, placement, coverage, bench, lvs, grid, corners, macros, mutants, exceptions, constrained,
+sdc and goals. The kit has no antenna rules. Our own scan shift passes through all 17 chains of route_10's final
+netlist (16,450 flops, 4,352 bits checked) and fails on a broken chain.
 
 ## What is open
 
-- route_09's router left 2 violations after its 15 iterations (2 after iterations 13 and 14 as well), so its route
-  is not clean; route_07 (placement without the pins) routed clean after six.
-- The ECO stage now extracts in a session of its own and keeps the wires of cells swapped to another threshold
-  voltage, but with its edits on (the default, `ECO_EDITS=1`) it has not yet completed a pass: on route_07 the
-  repair changed 1,021 cells and 2,305 nets, and the router's pass over them counted 2.8 million violations at 70%
-  of the die, with the session at 45 GB, after an extraction in the same session that had taken the router's
-  patches off every wire. route_09's final database was made with `ECO_EDITS=0`.
+- route_09's router left 2 violations after its 15 iterations, so its route is not clean (routing and drc fail);
+  route_07 routed clean after six. The ECO cannot route them again: the detailed router, started on its own
+  routed database, stops with DRT-1231 on two pins that nothing changed (run record route_10).
+- The ECO stage with its edits on has not completed: with the other wires kept it stops on the same two pins, and a
+  full reroute of the edited design had 308 violations after 12 of its 15 iterations and was stopped (route_10). The
+  flow's default is `ECO_EDITS=0`.
 - Setup at SS misses by 17.2 ps on 4 endpoints, from `u_tracker.select_onehot[15]` to `u_sequencer.p3_east`, and
-  hold by 5.5 to 8.3 ps on 23 to 89 endpoints, worst from the channel read register to `middle_data` (route_09,
-  sign-off run of slack, clocks, electrical and routing only). Slew misses on 23 pins at SS (worst 361 ps) and 2 at
-  TT and FF; capacitance is met. These wait for the ECO stage with its edits on.
+  hold at FF by 7.7 ps on 8 endpoints, from `install_data[3]` to `mem_req_data[3]`. Slew misses on 23 pins at SS
+  (worst 361 ps) and 2 at TT and FF; capacitance is met (route_10).
+- The hold stage's port clock trees give each buffer and its output net one name; the final stage renames the 166
+  nets, but the stages before it, the ECO among them, read their extraction without those nets' parasitics.
 - Static IR drop is 9.2% on VDD and 7.4% on VSS, worst at SRAM macros, against 3% (route_07, an estimate). The
   check adds the limits' macro power to the 5.5 mW that each macro's Liberty gives, so it draws 7.5 and 8.5 mW a
   macro where the requirements and the specification state 2 and 3 mW: the locked limits misstate the requirement
@@ -83,8 +85,7 @@ all 17 chains of route_07's final netlist and fails on a broken chain.
   stripe draws its current through the one two-cut stack under its strap. Three separate stacks there brought the
   macros' estimated drop at placement from 8.7% to 4.3% in a trial; one six-cut stack gave 7.0% and made the global
   route converge slowly, so it was taken out again (route_05).
-- Port registers: 176, 158 and 91 of 3,307 lie over 50 ps from the mean at SS, TT and FF, and 18 of the 38 macro
-  clock pins fall outside the planned 35 to 65 ps lead (route_07, `make clock_report`).
+- 17 of the 38 macro clock pins fall outside the planned 35 to 65 ps lead at SS (route_10, `make clock_report`).
 - Two cases break the interface's bounds on the frozen RTL (`make known-misses`): a write miss whose dirty victim
   was already accepted east waits for the east register (1,539 cycles against 316), and a lone reader behind a
   channel queue is never held back (1,187 cycles against 360). The RTL or the interface must change.
@@ -96,7 +97,7 @@ all 17 chains of route_07's final netlist and fails on a broken chain.
 |---|---|
 | `make test` | what CI runs: lock, design, bench, mutants and coverage by `signoff`, the four-state reset check, and the flow through placement with `signoff --early`, the floorplan check and its bad-input case |
 | `make bench`, `make mutants`, `make coverage` | the function checks alone |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages; each is redone only when the content of its inputs changes; `make route ROUTE_END_ITERATION=N` lets the router run iterations 0 to N (default 15; it stops earlier when the route is clean); `make eco` repairs setup, hold and electrical misses on the routed database against the kit's extraction and reroutes the nets it changed; `make eco ECO_EDITS=0` writes the routed database unchanged |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages; each is redone only when the content of its inputs changes; `make route ROUTE_END_ITERATION=N` lets the router run iterations 0 to N (default 15; it stops earlier when the route is clean); `make eco` (default `ECO_EDITS=0`) writes the routed database unchanged; `make eco ECO_EDITS=1` repairs setup, slew and hold against the kit's extraction and routes the edited design again, which has not yet completed (run record route_10) |
 | `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, our own checks (`make own-checks`) and the full `signoff run`, which writes its figures to `runs/signoff.csv` |
 | `make views` | GDS, LEF abstract, netlists, SPEF and Liberty per corner, SDC per mode, with a manifest |
 | `make early` | constraints and taps on the placed database |
