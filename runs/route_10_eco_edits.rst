@@ -130,8 +130,13 @@ M4.S.1 markers.
 - Power: the check's instance table gives 24.9 mW in the cells and 104.7 mW in
   the macros by their Liberty (an estimate; the limits' macro power is not in
   that table).
-- ir and clocks: not finished when this record was written (see the closing
-  lines below if they are filled in).
+- **ir** (open, 0 of 2, 1,201 s): VDD 9.14% (64.0 mV) at
+  ``u_return_lines.g_lane[0].u_sram.u_macro`` and VSS 7.45% (52.1 mV) at
+  ``u_write_lines.g_lane[2].u_sram.u_macro``, against 3% (an estimate; the
+  macro power that the check draws is in the pending row msc_slice:ir).
+  ``make ir_rails`` on the same run reads 63.95 and 52.12 mV.
+- clocks: not finished when the session landed (in route_09's full run it took
+  86 min); the own clock report below stands in for its port-register figures.
 
 Own checks
 ~~~~~~~~~~

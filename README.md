@@ -48,7 +48,7 @@ assumed activity are estimates.
 | hold, extracted | met at sign-off | -7.7 ps at FF on 8 endpoints, from `install_data[3]` to `mem_req_data[3]`; SS and TT met (route_09's full run, with 166 clock nets unread: -5.5, -7.9 and -8.3 ps at SS, TT and FF) | route_10, `signoff run --only` of selected checks |
 | clock-pin slew at TT | at most 60 ps | 39.9 ps, none over (route_07: 53.9 ps) | `make clock_report` on the final database of route_10, extracted |
 | port-register spread | within 5% of the period (50 ps) of the mean | none over at SS, TT and FF, worst 49.3 ps at SS (route_07: 176, 158 and 91 of 3,307 over) | as above |
-| static IR drop | at most 3% | VDD 9.16%, VSS 7.44%, both at SRAM macros, with 7.5 and 8.5 mW a macro where the specification budgets 2 and 3 (estimate); cells 4.06% and 2.69% | route_07 `signoff run` |
+| static IR drop | at most 3% | VDD 9.14%, VSS 7.45%, both at SRAM macros, with 7.5 and 8.5 mW a macro where the specification budgets 2 and 3 (estimate); cells 4.06% and 2.69% (route_07) | route_10 `signoff run --only`, `make ir_rails` |
 | SLVT share | at most 28% of cells | 1.1% of 85,739 cells (route_07: 2.4% of 85,502) | route_09, final stage |
 | global-route overflow | none before detailed routing | 0 (route_08: 8,184) | route_02, route_04, route_07 and route_09 |
 | detailed-route violations | none | 2 metal-spacing violations against VDD after the bound of 15 iterations (39,801 after the first) (route_07: 0 after six) | route_09, route stage; route_10 has the same route |
@@ -59,7 +59,7 @@ assumed activity are estimates.
 
 Checks of `signoff` that passed on route_10's final database (`signoff run --only`, a run of selected checks,
 no sign-off): structure, crossings, equiv, lvs, gatesim (22 gate-level runs of the benches on the final netlist),
-parasitics, power and rtl; slack and electrical are open (table above). The power check's instance table gives
+parasitics, power and rtl; slack, electrical and ir are open (table above). The power check's instance table gives
 24.9 mW in the cells and 104.7 mW in the macros by their Liberty (an estimate). Checks that passed in route_09's full
 run: lock, size, design, placement, coverage, bench, lvs, grid, corners, macros, mutants, exceptions, constrained,
 sdc and goals. The kit has no antenna rules. Our own scan shift passes through all 17 chains of route_10's final
@@ -78,7 +78,7 @@ netlist (16,450 flops, 4,352 bits checked) and fails on a broken chain.
   (worst 361 ps) and 2 at TT and FF; capacitance is met (route_10).
 - The hold stage's port clock trees give each buffer and its output net one name; the final stage renames the 166
   nets, but the stages before it, the ECO among them, read their extraction without those nets' parasitics.
-- Static IR drop is 9.2% on VDD and 7.4% on VSS, worst at SRAM macros, against 3% (route_07, an estimate). The
+- Static IR drop is 9.1% on VDD and 7.5% on VSS, worst at SRAM macros, against 3% (route_10, an estimate). The
   check adds the limits' macro power to the 5.5 mW that each macro's Liberty gives, so it draws 7.5 and 8.5 mW a
   macro where the requirements and the specification state 2 and 3 mW: the locked limits misstate the requirement
   there. The 125 cells over 3% stand in the gaps between the 128x64 macros and beside them. Each macro supply
