@@ -135,8 +135,8 @@ M4.S.1 markers.
   ``u_write_lines.g_lane[2].u_sram.u_macro``, against 3% (an estimate; the
   macro power that the check draws is in the pending row msc_slice:ir).
   ``make ir_rails`` on the same run reads 63.95 and 52.12 mV.
-- clocks: not finished when the session landed (in route_09's full run it took
-  86 min); the own clock report below stands in for its port-register figures.
+- clocks: not finished when the session landed (in route_09's full run it was the
+  last check to finish, after 86 min); the own clock report below stands in for its port-register figures.
 
 Own checks
 ~~~~~~~~~~
