@@ -120,10 +120,12 @@ $(BLOCK_BUILD)/5_1_grt.odb: $(BLOCK_BUILD)/5_1_grt.stamp
 # The router's iteration bound is part of the stage's inputs. It counts from
 # iteration 0 and includes its own number; the router stops earlier when no
 # violation is left. route_07 (clock spacing rules off) ended with none after
-# iteration 5, in 1 h 39 min at 14 threads, under this bound of 15. Before the
+# iteration 5, in 1 h 39 min at 14 threads, under a bound of 15. route_09 left
+# 2 violations at that bound, after 28 at iterations 12 and 13; its iterations
+# after the tenth took 18 s to 7 min each, so the bound is now 30. Before the
 # clock stage took off the tree's spacing rules, the bound was 0 (first
 # iteration only), since a full route did not fit in a run.
-ROUTE_END_ITERATION ?= 15
+ROUTE_END_ITERATION ?= 30
 export ROUTE_END_ITERATION
 $(BLOCK_BUILD)/5_2_route.stamp: $(BLOCK_BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(BLOCK_BUILD)/5_1_grt.odb flow/msc_slice/drt.tcl $(SETUP) flow/lib/session.tcl,route_end_iteration=$(ROUTE_END_ITERATION))

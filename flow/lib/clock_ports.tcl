@@ -139,7 +139,7 @@ proc port_inputs_subtrees {block exempt late_ps offset_ps leaf_master leaf_um le
         set cx [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
         set cy [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
         set buffer [odb::dbInst_create $block $leaf_cell "port_clock_leaf_$index"]
-        set net [odb::dbNet_create $block "port_clock_leaf_$index"]
+        set net [odb::dbNet_create $block "port_clock_leaf_${index}_net"]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         foreach p $group {
@@ -159,7 +159,7 @@ proc port_inputs_subtrees {block exempt late_ps offset_ps leaf_master leaf_um le
         set cx [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
         set cy [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
         set buffer [odb::dbInst_create $block $root_cell "port_clock_root_$index"]
-        set net [odb::dbNet_create $block "port_clock_root_$index"]
+        set net [odb::dbNet_create $block "port_clock_root_${index}_net"]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         set registers {}

@@ -28,7 +28,7 @@ set_thread_count 14
 
 # The router's iterations are bounded so that the stage keeps its time; what is
 # left is reported in the violation file and by sign-off's routing check. The
-# bound comes from ROUTE_END_ITERATION (the make file's default is 15). It counts
+# bound comes from ROUTE_END_ITERATION (the make file's default is 30). It counts
 # from iteration 0 and includes its own number, so a bound of 0 runs iteration 0
 # alone.
 set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 0}]

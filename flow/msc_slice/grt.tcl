@@ -9,8 +9,18 @@ source $root/flow/lib/session.tcl
 # tracks. M4 to M7 carry what is taken off them.
 set grt_adjustments {M2 0.45 M3 0.30 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
 set grt_congestion_iterations 50
-set hold_margin_ps 8
 set grt_repair_iterations 500
+# Margins for the error between the global-route estimate and the extraction
+# after detailed routing. On route_09 the stage ended at -2.6 ps setup and
+# -2.2 ps hold, with no slew over the limit, and sign-off on the same design
+# (route_10) read -17.2 ps setup at SS, -7.7 ps hold at FF and 23 pins up to 361
+# ps against the 320 ps slew limit (13% over). The setup margin covers the
+# 14.6 ps gap; the slew margin the 13%. The hold repair had reached its 8 ps
+# margin before the incremental reroute and lost 10.2 ps in it, so it runs once
+# more after that reroute (the second pass below).
+set setup_margin_ps 15
+set hold_margin_ps 10
+set slew_margin_percent 15
 
 read_stage_built $build/4_cts.odb $root/flow/msc_slice/func.sdc
 source $root/flow/msc_slice/rc_fitted.tcl
@@ -29,18 +39,23 @@ global_route -congestion_iterations $grt_congestion_iterations -allow_congestion
 estimate_parasitics -global_routing
 report_stage grt_first
 
-# Repair against global-route parasitics, rerouting only what changed.
-global_route -start_incremental
-repair_design
+# Repair against global-route parasitics, rerouting only what changed. The
+# second pass repairs what the first pass's reroute undid.
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -setup -max_iterations $grt_repair_iterations
-set_dont_use $slvt_cells
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
-unset_dont_use $slvt_cells
-set_dont_use [get_lib_cells $dont_use_cells]
-detailed_placement
-global_route -end_incremental -resistance_aware -congestion_report_file $build/5_1_grt.congestion_final.rpt
+foreach pass {1 2} {
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin_percent
+    repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $grt_repair_iterations
+    set_dont_use $slvt_cells
+    unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+    repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
+    unset_dont_use $slvt_cells
+    set_dont_use [get_lib_cells $dont_use_cells]
+    detailed_placement
+    global_route -end_incremental -resistance_aware -congestion_report_file $build/5_1_grt.congestion_final.rpt
+    estimate_parasitics -global_routing
+    report_stage grt_pass$pass
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
