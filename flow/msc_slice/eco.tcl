@@ -109,7 +109,11 @@ metric eco_start_electrical_misses $electrical_before
 set violation_nets {}
 foreach line [split [exec cat $build/5_2_route.drc.rpt] \n] {
     if {![regexp {^\s*srcs:(.*)$} $line -> srcs]} continue
-    foreach src $srcs {
+    # Split on spaces, not as a Tcl list: the report writes a bus bit's net as
+    # the database names it, with its brackets escaped (request_data\[505\]),
+    # and a list would drop the backslashes (route_11).
+    foreach src [split [string trim $srcs] " "] {
+        if {$src eq ""} continue
         if {[regexp {^net:(.+)$} $src -> name] && $name ni {VDD VSS}} {
             lappend violation_nets $name
         }
