@@ -110,7 +110,16 @@ and, beside it, ``-j 2 --only clocks,drc`` (own output folders). With
   5.1 ps in all. SS and TT hold, TT and FF setup met.
 - electrical (open): slew over 320 ps on 10 pins at SS, 1 at TT, 12 at FF
   (worst ``_073473_/B1``: 326.1, 320.1 and 331.8 ps); capacitance met.
-- rtl, ir, clocks and drc: see the closing lines of this record.
+- rtl passed (6 of 6, 1,121 s).
+- ir (open): VDD 9.14% (64.0 mV) at ``u_return_lines.g_lane[0]``'s macro,
+  VSS 7.45% (52.1 mV) at ``u_write_lines.g_lane[2]``'s, against 3%, the same
+  as route_10 (an estimate, with the limits' macro power; see the pending row
+  msc_slice:ir). ``make ir_rails IR_DIR=build/signoff/route11/ir``: 63.96 and
+  52.12 mV.
+- power passed; its instance table gives 24.9 mW in the cells and 104.7 mW in
+  the macros from their Liberty (an estimate), as route_10.
+- routing (tile by tile), clocks and drc had not finished when the runs were
+  stopped, so they have no verdict on route_11.
 
 Worst path of the clk group in each report (``timing/MODE/CORNER``):
 
