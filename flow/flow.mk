@@ -128,7 +128,7 @@ $(BLOCK_BUILD)/5_1_grt.odb: $(BLOCK_BUILD)/5_1_grt.stamp
 ROUTE_END_ITERATION ?= 30
 export ROUTE_END_ITERATION
 $(BLOCK_BUILD)/5_2_route.stamp: $(BLOCK_BUILD)/5_1_grt.odb FORCE
-	$(call stamp,$(BLOCK_BUILD)/5_1_grt.odb flow/msc_slice/drt.tcl $(SETUP) flow/lib/session.tcl,route_end_iteration=$(ROUTE_END_ITERATION))
+	$(call stamp,$(BLOCK_BUILD)/5_1_grt.odb flow/msc_slice/drt.tcl flow/lib/corner_stacks.tcl $(SETUP) flow/lib/session.tcl,route_end_iteration=$(ROUTE_END_ITERATION))
 
 $(BLOCK_BUILD)/5_2_route.odb: $(BLOCK_BUILD)/5_2_route.stamp
 	$(call run_stage,5_2_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/drt.tcl)
