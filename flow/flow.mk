@@ -133,13 +133,13 @@ $(BLOCK_BUILD)/5_2_route.stamp: $(BLOCK_BUILD)/5_1_grt.odb FORCE
 $(BLOCK_BUILD)/5_2_route.odb: $(BLOCK_BUILD)/5_2_route.stamp
 	$(call run_stage,5_2_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/drt.tcl)
 
-# ECO on the routed database, scripted. With ECO_EDITS=1 it repairs setup, slew
-# and hold against the kit's extraction and routes the edited design again, with
-# the nets of the route stage's violations; with ECO_EDITS=0 it writes the routed
-# database unchanged. The setting is part of the stage's inputs. The default is 0:
-# the stage's detailed route has not yet completed on route_09 (run record
-# route_10), so the edits are not part of the flow.
-ECO_EDITS ?= 0
+# ECO on the routed database, scripted. With ECO_EDITS=1 (the default) it repairs
+# setup, slew and hold against the kit's extraction and routes the edited design
+# again, every unchanged wire kept; with ECO_EDITS=0 it writes the routed database
+# unchanged. The setting is part of the stage's inputs. On route_12 the edits and
+# their route completed clean (run record route_12, route_12e): +1.9 ps setup and
+# +3.9 ps hold at sign-off's corners, no slew miss.
+ECO_EDITS ?= 1
 export ECO_EDITS
 $(BLOCK_BUILD)/5_3_eco.stamp: $(BLOCK_BUILD)/5_2_route.odb FORCE
 	$(call stamp,$(BLOCK_BUILD)/5_2_route.odb flow/msc_slice/eco.tcl flow/msc_slice/extract.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl,eco_edits=$(ECO_EDITS))

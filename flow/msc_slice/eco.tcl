@@ -39,14 +39,15 @@ set eco_max_route_violations 1000
 # every patched net in violation. Extraction now runs in a session of its own
 # (flow/msc_slice/extract.tcl), before the edits on the routed database and after
 # them on the written ECO database, and this session reads the SPEF.
-# ECO_EDITS=0 (make's variable, default 0) writes the routed database unchanged.
+# ECO_EDITS=0 (make's variable, default 1) writes the routed database unchanged.
 set eco_edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : 0}]
 if {$eco_edits ni {0 1}} {
     error "ECO_EDITS must be 0 or 1, not $eco_edits"
 }
 metric eco_edits $eco_edits
-# Detailed routing runs on fourteen threads here as in the route stage, pinned.
-set eco_route_threads 14
+# Detailed routing runs on eight threads here, pinned, so that it repeats exactly;
+# route_12e routed clean at eight (35.5 GB), leaving the other cores free.
+set eco_route_threads 8
 if {$eco_route_scope ni {changed all}} {
     error "eco_route_scope must be changed or all, not $eco_route_scope"
 }
