@@ -23,3 +23,5 @@ route_08,route_08_pins_in_placement.rst,69073,75811,107.676x269.190,49.95,"globa
 route_09,route_09_port_clock_trees.rst,69073,75811,107.676x269.190,49.95,"GDS; sign-off of slack, clocks, electrical and routing only (ECO stage without edits)",-17.2,-31.6,-8.3,0 (after 7 congestion iterations),2 router violations after the bound of 15 iterations,13094.8,1.10,not run,not run,"hold stage: long leaves split by copies of their driver, input-port registers on late branches on small trees of their own (1,246 registers, 13 roots); first global route -32.5 ps without overflow; route stage extraction -53.1 ps; the ECO with edits stopped at 30% of its first router iteration (3,515 violations)"
 route_10,route_10_eco_edits.rst,69073,75811,107.676x269.190,49.95,"GDS (route_09's route, ECO without edits, final stage with renamed nets); sign-off of selected checks",-17.2,-31.6,-7.7,0 (route_09),2 router violations (route_09's route); DRC not run again,13094.8,1.10,not run,not run,"ECO extraction with the kit's via resistances (-17.2 ps, as sign-off); ECO with edits: DRT-1231 with wires kept, full reroute 308 violations after 12 iterations, stopped; rerouting the 2 violation nets alone: DRT-1231; 166 port clock nets renamed in the final stage: parasitics, rtl, structure, crossings, equiv, power and gatesim pass; hold only at FF (-7.7 ps, 8 endpoints)"
 route_11,route_11_grt_margins.rst,69073,75811,107.676x269.190,49.95,"GDS; sign-off of selected checks (ECO stage without edits)",-22.2,-52.6,-2.6,0 (first global route),5 router violations (4 shorts and a spacing against VDD) after the bound of 30 iterations,13131.7,1.20,not run,not run,"port clock nets named apart (no rename at the final stage); global-route repair with 15 ps setup, 15% slew and 10 ps hold margins in two passes: +15.0 ps and hold +10.0 ps at that stage; extraction -22.2 ps on route_09's worst path, hold -2.6 ps at FF on 3 endpoints, slew 10 pins at SS and 12 at FF; lvs fails on the router's shorts"
+route_12,route_12_corner_stacks.rst,69073,75811,107.676x269.190,49.95,"GDS; full sign-off (SIGNOFF FAIL; ECO stage without edits)",-19.3,-41.3,-2.6,0 (route_11's global route),"0 router violations after 16 iterations; DRC clean in 60 of 297 windows; LVS clean",13131.7,1.20,not run,not run,"rail stacks out of the pin corners before routing (104 VDD, 52 VSS); full run: 21 passed, routing, drc, lvs and clocks failed only on stale pending rows, slack, electrical and ir open"
+route_12e,route_12_corner_stacks.rst,69073,75811,107.676x269.190,49.95,"GDS; sign-off of selected checks (ECO stage with edits)",1.9,0.0,3.9,0 (route_11's global route),"0 after the ECO route; DRC clean in 60 of 297 windows; LVS clean",13134.8,1.21,not run,not run,"ECO on route_12's route: 2 slew buffers, 8 threshold-voltage swaps, 26 hold buffers; ECO route clean after 6 iterations, wires kept, no DRT-1231; slack, electrical, lvs, structure, crossings, parasitics pass"
