@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Miter of the modules original and mutant: shared inputs, every output asserted equal.
 
-Ports given with --skip are not compared. Each line of the invariant file is asserted as
-well, with {original.PORT} and {mutant.PORT} naming a port of either copy.
+Ports that match a --skip pattern are not compared. Each line of the invariant file is
+asserted as well, with {original.PORT} and {mutant.PORT} naming a port of either copy, and
+[*] in a line repeating it for every index.
 """
 
 import argparse
+import fnmatch
 import json
 import re
 
@@ -47,15 +49,29 @@ for side in ("original", "mutant"):
 
 lines.append("  always @(*) begin")
 for name in outputs:
-    if name not in arguments.skip:
+    if not any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.skip):
         lines.append(f"    assert (original_{names[name]} == mutant_{names[name]});")
 
 if arguments.invariant:
     def port(match):
         return f"{match.group(1)}_{names[match.group(2)]}"
+
+    # A line with [*] stands for every index at which all its ports exist
+    def expand(text):
+        if "[*]" not in text:
+            return [text]
+        found = []
+        for index in range(256):
+            line = text.replace("[*]", f"[{index}]")
+            used = re.findall(r"\{(?:original|mutant)\.([^}]+)\}", line)
+            if all(name in names for name in used):
+                found.append(line)
+        return found
+
     for text in open(arguments.invariant):
         if text.strip() and not text.lstrip().startswith("//"):
-            lines.append("    " + re.sub(r"\{(original|mutant)\.([^}]+)\}", port, text.strip()))
+            for line in expand(text.strip()):
+                lines.append("    " + re.sub(r"\{(original|mutant)\.([^}]+)\}", port, line))
 
 lines.append("  end")
 lines.append("")

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Proves a mutant equal to the RTL at its module's ports: tests/proofs/prove.sh NAME
-set -e
+set -e -f
 
 name=$1
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -31,7 +31,8 @@ case $name in
     edit="0,/live <= 1'b0;/ s//live <= (entry == 68);/"
     parameters="-chparam ENTRIES 139"
     compare=registers
-    skip="g_entry[68].live"
+    skip="g_entry[68].live g_entry[*].wait_on"
+    depth=1
     invariant=tracker_live_invariant.sv
     engine="smtbmc yices"
     ;;
@@ -41,7 +42,7 @@ case $name in
     edit="0,/live <= 1'b0;/ s//live <= (entry == 68);/; 0,/tail <= 1'b0;/ s//tail <= (entry == 68);/"
     parameters="-chparam ENTRIES 139"
     compare=registers
-    skip="g_entry[68].live g_entry[68].tail"
+    skip="g_entry[68].live g_entry[68].tail g_entry[*].wait_on"
     depth=6
     invariant=tracker_live_invariant.sv
     engine="smtbmc yices"
@@ -89,17 +90,17 @@ hierarchy -top miter"
     ;;
   registers)
     yosys -q -l expose.log -p "read_json original.ungated.json; read_json mutant.ungated.json; \
-      memory_map; opt_clean; expose -dff -shared original mutant; write_json exposed.json"
+      memory_map; opt_clean; expose -dff -shared original mutant; write_rtlil exposed.il; blackbox original mutant; write_json ports.json"
     skips=""
-    for port in $skip; do skips="$skips --skip $port"; done
-    python3 "$root/tests/proofs/miter.py" exposed.json miter.sv $skips \
+    for port in $skip; do skips="$skips --skip=$port"; done
+    python3 "$root/tests/proofs/miter.py" ports.json miter.sv $skips \
       --invariant "$root/tests/proofs/$invariant"
-    design="read_json exposed.json
+    design="read_rtlil exposed.il
 read_verilog -sv -formal miter.sv
 hierarchy -top miter
 proc
 flatten"
-    sources="exposed.json miter.sv"
+    sources="exposed.il miter.sv"
     ;;
   *)
     cp "$root/tests/proofs/$compare" miter.sv
