@@ -68,18 +68,7 @@ logic. On the current RTL (commit 303d595, unchanged since), the bench catches
 28 of 30 (the bar is 26) and 17 of 20 (the bar is 14). Mutant 28 is caught by
 the ``stress`` run's phase with a miss held at the east port, and mutant 108 by
 the ``steering`` run's phase on the recent-install buffer's oldest slots. Before
-those two phases were added the bench caught 27 of 30 and 16 of 20. The
-survivors and what we know of each:
-
-.. csv-table::
-   :header: "Mutant", "Change", "Why it survives"
-   :widths: 8, 40, 45
-
-   15, "bit 20 of the hit counter's increment stuck at 0", "The counter would need 2^20 (about a million) hits, far beyond the bench's time budget."
-   17, "entry 68's ``live`` bit resets to 1", "We believe it equivalent. ``live`` is read only together with ``tail`` in the conflict match, ``tail`` resets to 0, and both are written when the entry is allocated. The tool's proof did not finish."
-   91, "``~p1_unit`` stuck at 0 in the sequencer's ``p2_east`` flag", "We believe it changes timing only. Without this term an east step can be granted behind another one, finds the east register busy in P3 and waits again, which the compare stage already handles. The interface bounds no east step, and the install bound starts at the victim's acceptance, so the delay is not seen at the ports."
-   92, "``successor_here`` fires in a cycle with no allocation", "We believe it equivalent. Without an allocation the allocate stage still holds the last allocated request, whose tail clears were applied when it was allocated."
-   95, "the APB-side send register not reset by ``apb_presetn``", "During an APB reset the core may load the old configuration instead of the default, depending on the toggle's parity. The interface leaves that open, and the default still arrives in time."
+those two phases were added the bench caught 27 of 30 and 16 of 20.
 
 A second draw (the same check with ``--seed 1``) on the same RTL catches 27 of
 30 and 18 of 20. It first caught 26 of 30. Survivor 27 (``select_onehot[37]``
@@ -96,19 +85,79 @@ completions after 333 cycles, within the bench's bound of 224 + R + 8 (about
 360). With the mutant they wait until the stream ends, 587 cycles, and the
 woken read 447 cycles. The phase uses three readers because the RTL never
 starts the hold-back for one or two (see Known misses). It adds 1,248 cycles to
-the bench, 0.4%. The remaining survivors:
+the bench, 0.4%, and runs from cycle 969 to cycle 2,158 of its run.
+
+Both draws were run again on the current bench, and the figures above still
+hold. Ten mutants survive, five in each draw. None of them is caught by a test
+that fits the bench's time budget, for the reasons in the table. The mutants
+that we take for equivalent were given a proof where one could be set up (see
+Mutant proofs below).
 
 .. csv-table::
-   :header: "Mutant", "Change", "Why it survives"
-   :widths: 8, 40, 45
+   :header: "Mutant", "Draw", "Change", "Outcome"
+   :widths: 7, 7, 34, 52
 
-   1, "the data path's station clock-gate enable stuck at 1", "We believe it saves power only."
-   10, "bit 25 of the mispredict snapshot stuck at 0", "The counter would need 2^25 (about 34 million) mispredicts, far beyond the bench's time budget."
-   20, "entry 55's wait age held in reset", "The entry never counts as long-waiting. That shows only when a reader in this entry must start the hold-back itself, because a hold-back started by any other reader serves it too. Which entry a request takes is the tracker's own choice, which the interface leaves free. A waiting reader in each of the 139 entries, each behind its own channel queue, would take about 600 cycles an entry, some 80,000 cycles or a quarter of the bench. With the RTL as it is, that reader must also be the third of three that wait together (see Known misses)."
-   105, "bit 1 of entry 39's wait age increment stuck at 1", "The age skips 12, so the entry never counts as long-waiting. As for mutant 20."
-   98, "entry 124's ``first_dirty`` written at every allocation, fill and wake", "The field is read only after an update has written it."
+   15, first, "bit 20 of the hit counter's increment stuck at 0", "Not testable in the budget. The counters reset to 0 with the core and only count up, and the APB side can only read them, so no register write, preload or snapshot reaches bit 20 early. It first sets after 2^20 = 1,048,576 hits, at most one a cycle. A hit stream simulates at about 8,800 cycles a second (the ``workload`` run, 4,464 cycles in 0.51 s), so a direct test would take about two minutes, three times the 40 seconds that all runs together may take."
+   10, second, "bit 25 of the mispredict snapshot stuck at 0", "Not testable in the budget, as for mutant 15. It needs 2^25 (about 34 million) mispredicts, each of which costs a reissue."
+   1, second, "the data path's station clock-gate enable stuck at 1", "Proved equal where the slice reads the data path. The gate only saves power. A bench check that it stays closed while the station is idle would have to look inside the slice, which the bench may not do, and nothing changes at the ports."
+   17, first, "entry 68's ``live`` bit resets to 1", "Undecided. We take it for equivalent, because ``live`` is read only together with ``tail`` in the conflict match, ``tail`` resets to 0, and both are written when the entry is allocated. Neither proof on the tracker (see Mutant proofs) finished."
+   92, first, "entry 90's ``successor_here`` fires in a cycle with no allocation", "Unproved. Without an allocation the allocate stage still holds the last allocated request, whose tail clears were applied when it was allocated. The argument needs the sequencer's rule that an entry is released no later than it is freed, so by our reading a proof on the tracker alone cannot hold, and one on the tracker with the sequencer was not set up."
+   98, second, "entry 124's ``first_dirty`` written at every allocation, fill and wake", "Unproved. The sequencer reads the field only in phases that an update entered and wrote it in. The tracker's ``p2_first_dirty`` output shows any selected entry, so by our reading the mutant differs at the tracker's own ports, and a proof needs the sequencer as well."
+   91, first, "``~p1_unit`` stuck at 0 in the sequencer's ``p2_east`` flag", "Changes timing only, by our reading. Without the flag an east step can be granted behind another one in P2, finds the east register busy in P3 and is picked again later, which the compare stage already handles. The interface bounds no east step, and the install bound starts at the victim's acceptance, so there is no expected value to test."
+   95, first, "``send_reload`` not reset by ``apb_presetn``", "The interface leaves the difference open, by our reading. During an APB reset the bit then follows the inverted ``config_loaded`` as seen on ``pclk`` instead of 0. That matters only when the APB reset overlaps a core reset whose reload has not arrived and the toggle was 1 before the APB reset. The clearing flip then marks the core's configuration loaded during the APB reset, with the reset values that ``CTRL`` and ``BIAS`` hold. ``STATUS.CONFIG_LOADED`` still rises at the same edge, because the dirty flag holds it at 0 until the send after the reset is echoed. A counter read just after the APB reset completes normally instead of with ``apb_pslverr``. The interface states each reset alone and gives no outcome for that overlap."
+   20, second, "entry 55's wait age held in reset", "Too long to test. The entry never counts as long-waiting, which shows only when a reader in this entry must start the hold-back itself, because a hold-back started by any other reader serves it too. With the RTL as it is, that reader must also be the third of three that wait together (see Known misses). The ``hitstream`` phase above is the shortest way we know to make readers wait that long, and it takes 1,189 cycles. One such phase for each of the 139 entries would add about 165,000 cycles, almost half of the bench, against a growth budget of a tenth. The phase would also have to steer a request into each entry, which the interface leaves to the tracker."
+   105, second, "bit 1 of entry 39's wait age increment stuck at 1", "Too long to test, as for mutant 20. The age skips 12, so the entry never counts as long-waiting."
 
-The equivalence arguments above are ours and unproved.
+Mutant proofs
+~~~~~~~~~~~~~
+
+``tests/proofs/prove.sh NAME`` compares a module with its mutant under shared
+inputs, from a start of zeros as in the sign-off check, with SymbiYosys. The
+mutant is the RTL file with the one edit that the check reports, made by
+``sed`` in the build folder. Every kit clock gate is turned into a clock enable
+first, so that the proof runs on one clock, and ``scan_en`` is held at 0 as
+the sign-off configuration holds it in functional mode. A proof that does not
+finish counts as undecided.
+
+.. csv-table::
+   :header: "Name", "Mutant", "Compare", "Engine", "Result"
+   :widths: 16, 8, 40, 12, 24
+
+   ``station_gate``, 1, "The data path's outputs, with a queue slot's line compared only while the slot is valid, and the write-line address and data only while the write enable is high", "abc pdr", "PASS in 19 to 26 min"
+   ``station_gate_bad``, "", "The same, with the gate enabled only by reset, so the station never loads", "abc pdr", "FAIL in 7 s, as it must (a counterexample of 3 cycles)"
+   ``tracker_live``, 17, "Every register of both copies, except entry 68's ``live`` bit, which may differ only while the entry's ``tail`` bit is 0 and S4 holds no valid match on the entry, and each entry's ``wait_on``, which may differ only while the entry is not valid", "smtbmc yices, induction of 1 step", "undecided, not yet run with both invariants (see below)"
+   ``tracker_live_bad``, "", "The same, with entry 68's ``tail`` bit reset to 1 as well, so that the entry looks like a live tail after a reset", "smtbmc yices", "FAIL in 13 min with the first invariant, as it must (``stage4_match`` differs in step 2)"
+
+Compared bit for bit at its ports, mutant 1 differs. A reset opens every slot
+gate, so all three slots load the station register, which in the mutant holds
+the request data of the cycle before. The stale line then shows on
+``queue_lines`` and ``write_line_address`` while no slot is valid (a
+counterexample of 3 cycles). The sequencer reads ``queue_lines`` only for valid
+slots, and the write-line macros ignore their address and data while the write
+enable is low, so the comparison above is the one that the slice sees. With
+``scan_en`` free the mutant differs as well, because every gate is then open.
+
+A comparison at the tracker's ports alone gives the solver nothing to exclude
+the unreachable states in which entry 68 is a live tail in one copy only. The
+abc pdr engine on that miter (32,902 flops with the payload macro's rows) was
+stopped after 45 minutes without a result. The ``tracker_live`` miter therefore
+exposes every register of both copies and asserts them equal, except the
+mutated bit, which one invariant ties to ``tail`` and the S4 match. A first run
+with only that invariant failed its induction step after 46 minutes on the
+``wait_on`` fields of 139 entries. A reset of two cycles or more loads
+``wait_on`` in every entry from S4, whose live match can still show entry 68
+from before the reset, so the field differs in entries that are not valid,
+where nothing reads it. The second invariant covers that. The run with both
+invariants has not finished yet. Its first attempt compared entry 68's ``live``
+bit as well, because the script read the index in a skipped port's name as a
+character class, and it was stopped. The script now takes the name as written.
+Building its model takes about 10 minutes, and the run with its two solvers
+needs about 14 GB of memory.
+
+Mutants 92 and 98 were not set up, because by our reading their argument needs
+the sequencer's rules as well. At the tracker's ports an entry can be freed
+before it is released, and any entry's ``first_dirty`` can be selected onto
+``p2_first_dirty``.
 
 Known misses
 ------------
@@ -162,6 +211,7 @@ it. Each is seen to fail on a bad input.
    "floorplan and scan", ``make check_floorplan``, "Utilization, outline aspect, the keep-out, pin sides and layers, macro orientation, the 17 scan chains and the routing layers of the placed database.", "``make check_floorplan_bad`` uses settings with a wrong aspect and must fail"
    "scan shift", ``make scan_shift``, "Traces the 17 chains in a netlist (by default the final one) and shifts a pseudo-random stream through all of them in Icarus with ``scan_en`` and ``test_mode`` at 1, checking every bit at each ``scan_out``.", "``make scan_shift_bad`` moves one flop's scan input to another flop and must fail"
    "protocol models", ``make model``, "The Murphi models of the ordering protocol (outside CI, about ten minutes).", "``make -C model/murphi counterexamples`` takes each rule out and must find its error"
+   "mutant proofs", "``tests/proofs/prove.sh NAME``", "A mutant equal to its module at the ports that the slice reads (see Mutant proofs). Outside CI, about 20 min for ``station_gate``.", "``station_gate_bad`` must fail"
 
 Scan shift
 ----------

@@ -7,7 +7,6 @@ asserted as well, with {original.PORT} and {mutant.PORT} naming a port of either
 """
 
 import argparse
-import fnmatch
 import json
 import re
 
@@ -22,6 +21,9 @@ modules = json.load(open(arguments.design))["modules"]
 ports = modules["original"]["ports"]
 if ports.keys() != modules["mutant"]["ports"].keys():
     raise SystemExit("miter.py: original and mutant have different ports")
+
+# [*] in a skip pattern matches any index, and every other character stands for itself
+skip_patterns = [re.escape(pattern).replace(r"\[\*\]", r"\[\d+\]") for pattern in arguments.skip]
 
 names = {}
 lines = ["module miter ("]
@@ -49,7 +51,7 @@ for side in ("original", "mutant"):
 
 lines.append("  always @(*) begin")
 for name in outputs:
-    if not any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.skip):
+    if not any(re.fullmatch(pattern, name) for pattern in skip_patterns):
         lines.append(f"    assert (original_{names[name]} == mutant_{names[name]});")
 
 if arguments.invariant:
