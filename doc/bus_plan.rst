@@ -172,19 +172,24 @@ Measured figures
 
 ``make bus_plan`` measures the stations and the worst setup slack of each bus
 step on a database. The tables below come from the final database of run
-route_07, with the final stage's extraction at SS, on a clean detailed route.
+route_13, with the final stage's extraction at SS, on a clean detailed route.
 Steps that start or end at a macro rest on its typical-only view.
 
 The placer does not follow the plan's stations, since they have no placement
-constraint. On the hit path the channel read register and the middle station
-sit together near y = 50 um, and the upper station and the mesh response
-register near y = 248 um, so the step between the two stations is 201 um on
-average (266 at most) instead of the planned 140. The mesh request register
-sits at y = 35 um rather than at the north edge, so the request data crosses
-the die inside the input step (240 um on average). Every step still has at
-least 53 ps of setup slack at SS, the fill input step being the tightest. The
-RTL also has a request station and an install station that this plan does
-not name, and the victims leave through the install station.
+constraint. It puts every register that faces a port next to its edge: the
+channel read register and the middle station sit together at the south edge
+(y = 4 to 9 um), the upper station and the mesh response register at the north
+edge (y = 258 to 261 um), and the mesh request register and the request
+station at the north edge too. The step between the two hit-path stations is
+therefore 250 um on average (262 at most) instead of the planned 140, and the
+holding queue sits at y = 229 um instead of beside the write lines, so the
+request data crosses the die in the step from the queue to the write-line
+macros. Every step still has at least 33 ps of setup slack at SS, the fill
+input step being the tightest. The RTL also has a request station and an
+install station that this plan does not name, and the victims leave through
+the install station. On route_07 the channel read register had stood near
+y = 50 um and the mesh request register at y = 35 um, before the placement saw
+the pins (run record route_08).
 
 .. code-block:: text
 
@@ -194,56 +199,57 @@ not name, and the victims leave through the install station.
     The planned y is the bus plan's figure on its estimated outline, then the same offset from the macro rows as built
     (write lines 23.8 to 51.8, return lines 217.4 to 245.4).
 
-    ========================  ===========================  ====  ======  ======  ============  ==============  ========  ================  =================
-    Bus                       Station                      Bits  Mean x  Mean y  x range       y range         Off lane  Planned y (plan)  Planned y (built)
-    ========================  ===========================  ====  ======  ======  ============  ==============  ========  ================  =================
-    hit data north            channel read register        512   50.9    50.2    1.9 to 105.8  1.5 to 170.5    90        y 5               17.8
-    hit data north            middle station               512   52.0    50.3    2.0 to 105.8  1.8 to 170.2    50        y 45 to 55        57.8 to 67.8
-    hit data north            upper station                512   54.6    247.6   1.9 to 105.2  210.5 to 267.7  26        y 185 to 195      198.4 to 208.4
-    hit data north            mesh response register       512   55.6    248.1   2.2 to 105.8  210.7 to 267.7  64        y 238             251.4
-    request write data south  mesh request register        512   49.6    35.2    1.9 to 104.3  1.2 to 80.3     175       y 238             251.4
-    request write data south  request station              512   50.6    35.2    1.9 to 105.0  1.2 to 79.0     117       none              -
-    request write data south  holding queue                1536  51.7    35.6    2.1 to 105.6  1.2 to 80.1     221       y 39 to 58        51.8 to 70.8
-    install data south        install station              512   54.9    18.3    7.3 to 103.7  2.6 to 64.9     6         none              -
-    install data south        channel write-data register  512   56.1    17.7    7.6 to 105.5  1.5 to 65.7     29        y 5               17.8
-    fill in                   fill register                512   53.0    236.2   1.9 to 105.2  210.5 to 257.2  45        not stated        -
-    victim out                victim register              512   56.1    17.6    7.6 to 105.5  1.5 to 66.0     29        not stated        -
-    ========================  ===========================  ====  ======  ======  ============  ==============  ========  ================  =================
+    ========================  ===========================  ====  ======  ======  =============  ==============  ========  ================  =================
+    Bus                       Station                      Bits  Mean x  Mean y  x range        y range         Off lane  Planned y (plan)  Planned y (built)
+    ========================  ===========================  ====  ======  ======  =============  ==============  ========  ================  =================
+    hit data north            channel read register        512   53.1    4.1     2.0 to 105.8   1.2 to 10.7     19        y 5               17.8
+    hit data north            middle station               512   54.0    9.2     3.4 to 105.8   2.6 to 21.7     18        y 45 to 55        57.8 to 67.8
+    hit data north            upper station                512   53.1    257.8   2.4 to 104.3   238.0 to 265.3  15        y 185 to 195      198.4 to 208.4
+    hit data north            mesh response register       512   53.7    261.3   2.5 to 105.3   249.9 to 267.4  10        y 238             251.4
+    request write data south  mesh request register        512   53.1    264.5   1.9 to 105.8   251.8 to 268.0  52        y 238             251.4
+    request write data south  request station              512   53.5    260.0   3.2 to 105.8   249.3 to 266.4  65        none              -
+    request write data south  holding queue                1536  53.9    229.2   4.1 to 105.6   191.3 to 256.9  244       y 39 to 58        51.8 to 70.8
+    install data south        install station              512   54.2    22.9    1.9 to 100.4   12.3 to 56.8    5         none              -
+    install data south        channel write-data register  512   54.4    7.5     1.9 to 104.6   1.8 to 18.2     7         y 5               17.8
+    fill in                   fill register                512   74.3    235.0   11.8 to 105.8  208.6 to 256.9  310       not stated        -
+    victim out                victim register              512   60.3    28.3    2.4 to 105.3   12.0 to 63.6    225       not stated        -
+    ========================  ===========================  ====  ======  ======  =============  ==============  ========  ================  =================
 
     Steps. Worst setup slack in ps, and the bit length in um from source to destination (mean / max, Manhattan).
 
     ========================  ===================================================  =====  ====================================================  =========  ==============  ================================
     Bus                       Step                                                 Slack  Worst endpoint                                        Length     Planned length  Note
     ========================  ===================================================  =====  ====================================================  =========  ==============  ================================
-    hit data north            chan_rd_data ports to channel read register          254.8  read_data[129]$_DFF_P_/D                              55 / 181   -
-    hit data north            channel read register to middle station              642.6  u_data_path.middle_data[158]$_DFF_P_/D                1 / 3      45
-    hit data north            middle station to upper station                      377.4  response_data[353]$_DFF_P_/D                          201 / 266  140
-    hit data north            upper station to mesh response register              651.7  mesh_rsp_data[24]$_DFF_P_/D                           2 / 7      45
-    hit data north            mesh response register to mesh_rsp_data ports        183.5  mesh_rsp_data[385]                                    26 / 69    -
-    request write data south  mesh_req_wdata ports to mesh request register        90.7   request_data[135]$_DFF_P_/D                           240 / 278  -
-    request write data south  mesh request register to request station             630.4  u_data_path.station_data[457]$_DFF_P_/D               1 / 3      -
-    request write data south  request station to holding queue                     614.0  u_data_path.g_slot[1].data[406]$_DFF_P_/D             2 / 23     -
-    request write data south  holding queue to write-line wdata_in                 376.7  u_write_lines.g_lane[3].u_sram.u_macro/wdata_in[45]   -          -               estimate, typical-only SRAM view
-    install data south        return-line rdata_out to install station             408.9  install_data[270]$_DFF_P_/D                           -          -               estimate, typical-only SRAM view
-    install data south        write-line rdata_out to install station              588.3  install_data[424]$_DFF_P_/D                           -          -               estimate, typical-only SRAM view
-    install data south        install station to channel write-data register       605.1  chan_cmd_wdata[286]$_DFF_P_/D                         2 / 4      -
-    install data south        channel write-data register to chan_cmd_wdata ports  352.2  chan_cmd_wdata[188]                                   22 / 72    -
-    fill in                   mem_fill_data ports to fill register                 53.0   fill_data[220]$_DFF_P_/D                              68 / 146   -
-    fill in                   fill register to return-line wdata_in                497.8  u_return_lines.g_lane[0].u_sram.u_macro/wdata_in[44]  -          -               estimate, typical-only SRAM view
-    fill in                   fill register to upper station                       439.0  response_data[467]$_DFF_P_/D                          14 / 47    -
-    victim out                write-line rdata_out to install station              588.3  install_data[424]$_DFF_P_/D                           -          -               estimate, typical-only SRAM view
-    victim out                install station to victim register                   616.8  mem_req_data[286]$_DFF_P_/D                           2 / 4      -
-    victim out                victim register to mem_req_data ports                63.2   mem_req_data[127]                                     78 / 140   -
+    hit data north            chan_rd_data ports to channel read register          229.8  read_data[94]$_DFF_P_/D                               5 / 12     -
+    hit data north            channel read register to middle station              618.1  u_data_path.middle_data[34]$_DFF_P_/D                 6 / 21     45
+    hit data north            middle station to upper station                      434.4  response_data[220]$_DFF_P_/D                          250 / 262  140
+    hit data north            upper station to mesh response register              680.2  mesh_rsp_data[484]$_DFF_P_/D                          4 / 27     45
+    hit data north            mesh response register to mesh_rsp_data ports        322.5  mesh_rsp_data[452]                                    8 / 22     -
+    request write data south  mesh_req_wdata ports to mesh request register        135.4  request_data[163]$_DFF_P_/D                           6 / 19     -
+    request write data south  mesh request register to request station             597.7  u_data_path.station_data[201]$_DFF_P_/D               5 / 17     -
+    request write data south  request station to holding queue                     544.5  u_data_path.g_slot[0].data[177]$_DFF_P_/D             32 / 75    -
+    request write data south  holding queue to write-line wdata_in                 466.6  u_write_lines.g_lane[1].u_sram.u_macro/wdata_in[61]   -          -               estimate, typical-only SRAM view
+    install data south        return-line rdata_out to install station             384.4  install_data[255]$_DFF_P_/D                           -          -               estimate, typical-only SRAM view
+    install data south        write-line rdata_out to install station              609.5  install_data[125]$_DFF_P_/D                           -          -               estimate, typical-only SRAM view
+    install data south        install station to channel write-data register       611.9  chan_cmd_wdata[133]$_DFF_P_/D                         17 / 57    -
+    install data south        channel write-data register to chan_cmd_wdata ports  397.9  chan_cmd_wdata[102]                                   9 / 24     -
+    fill in                   mem_fill_data ports to fill register                 33.4   fill_data[367]$_DFF_P_/D                              37 / 114   -
+    fill in                   fill register to return-line wdata_in                485.4  u_return_lines.g_lane[7].u_sram.u_macro/wdata_in[56]  -          -               estimate, typical-only SRAM view
+    fill in                   fill register to upper station                       492.3  response_data[211]$_DFF_P_/D                          44 / 118   -
+    victim out                write-line rdata_out to install station              609.5  install_data[125]$_DFF_P_/D                           -          -               estimate, typical-only SRAM view
+    victim out                install station to victim register                   625.6  mem_req_data[133]$_DFF_P_/D                           12 / 49    -
+    victim out                victim register to mem_req_data ports                89.5   mem_req_data[239]                                     59 / 108   -
     ========================  ===================================================  =====  ====================================================  =========  ==============  ================================
 
     Worst setup slack per bus, in ps.
 
-    ========================  =====  ===================================================  ====
-    Bus                       Slack  At step                                              Note
-    ========================  =====  ===================================================  ====
-    hit data north            183.5  mesh response register to mesh_rsp_data ports
-    request write data south  90.7   mesh_req_wdata ports to mesh request register
-    install data south        352.2  channel write-data register to chan_cmd_wdata ports
-    fill in                   53.0   mem_fill_data ports to fill register
-    victim out                63.2   victim register to mem_req_data ports
-    ========================  =====  ===================================================  ====
+    ========================  =====  =============================================  ================================
+    Bus                       Slack  At step                                        Note
+    ========================  =====  =============================================  ================================
+    hit data north            229.8  chan_rd_data ports to channel read register
+    request write data south  135.4  mesh_req_wdata ports to mesh request register
+    install data south        384.4  return-line rdata_out to install station       estimate, typical-only SRAM view
+    fill in                   33.4   mem_fill_data ports to fill register
+    victim out                89.5   victim register to mem_req_data ports
+    ========================  =====  =============================================  ================================
+

@@ -25,7 +25,7 @@ part of the specification or the interface specification.
    R10,"Via stacks under the full width of the M9 straps, at the coverage the IR limit needs, block about a third of the M3, M5 and M7 tracks over the full height. That leaves about 1,150 pin sites on the south edge for 1,194 pins and over 70% track use over a macro row.",serious,"Rail stacks are one cut wide and stand in fixed columns under the M9 straps. The plan had 16 columns; the IR estimates at placement needed 44, 2.4 um apart. The bus plan subtracts them: they take 160 of the 3,543 M5 and M7 tracks across the lanes.","the bus plan's track table, and the global routes of runs route_01 (no overflow at a 10% layer adjustment, M3 66%, M5 58% and M7 52% used) and route_02 (no overflow with M2 and M3 derated by 0.45 and 0.30, M3 69%, M5 64% and M7 64% used). The router's first iteration of route_03 on route_02's global route left 42,229 violations, densest over the tracker in the middle band. Of the 38,960 in its file, 32% lie within 0.15 um of a stack column, on 12% of the width, and half of those at a rail (``scripts/route_violations.py --columns``), so the columns do crowd the router. Run route_07, with the clock tree's double-spacing rules taken off, routed clean with the columns in place: the router's sixth iteration left no violation (1 h 39 min at 14 threads)"
    R11,"A fill response can wait a whole round trip behind a solid hit stream, because holding back new reads does not stop the reads in flight.",minor,The wait is bounded and the bound is stated in the interface specification (see S4 for the scheme now used).,"bench run ``hitstream`` (fills and write completions during a solid hit stream, waits checked against the bound)"
    R12,"The east pin groups (532 and 568 pins) need 29 to 31 um of edge each, more than one 28 um macro row.",minor,"Each group is spread over about 35 um centred on its row in the plan. Our global route overflowed there, so the groups now spread over 50 um and the last lane's macros stand clear of the east edge.","the floorplan check script (pin sides, layers and spread per group), run in CI"
-   R13,"About 250 bus wires would run through the keep-out's 15 um if the lanes were spread evenly, and M7 there carries only about 165.",minor,Lanes 4 and 5 cross partly on M7 and step the rest aside on M6 into the lane columns beside the keep-out.,"the keep-out check of the floorplan script, run in CI, and the global routes of runs route_01 and route_02 with no overflow. The bus plan's measured figures come from the final database of route_03, whose route is not clean"
+   R13,"About 250 bus wires would run through the keep-out's 15 um if the lanes were spread evenly, and M7 there carries only about 165.",minor,Lanes 4 and 5 cross partly on M7 and step the rest aside on M6 into the lane columns beside the keep-out.,"the keep-out check of the floorplan script, run in CI, and the global routes of runs route_01 and route_02 with no overflow. The bus plan's measured figures come from the final database of route_13, whose route is clean"
    S1,The channel or backing memory serves two commands to one address out of order. A read issued after a released write overtakes the write and returns stale data.,serious,The interface specification now requires the channel and backing memory each to serve commands to one address in acceptance order. The testbench's models reorder everything else.,"bench runs ``ordering`` and ``findings`` (channel and memory models that reorder commands to different addresses), and the message model (its counterexample without the rule)"
    S2,"A core reset arrives after a dirty victim was accepted east and its install written south. If the backing-memory path drops the victim, the line is lost.",serious,The backing-memory path completes every accepted victim write across ``rst_n`` and resets only its read tags and handshake state.,"bench runs ``core_reset`` and ``findings`` (a core reset just after a dirty victim was accepted east, then a read of that line), and the message model with one reset"
    S3,"A core reset shorter than one ``pclk`` period is never seen on the ``pclk`` side, so the configuration is not sent again and the slice refuses requests for good.",serious,"A core-side configuration-needed level is set by the core reset and held until a new load arrives. It crosses into ``pclk``, where it triggers the resend and aborts counter reads.","bench run ``core_reset`` (a 3-cycle reset between two ``pclk`` edges, ``CONFIG_LOADED`` seen at 0 and then 1, a counter read across it)"
