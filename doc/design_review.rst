@@ -21,7 +21,7 @@ part of the specification or the interface specification.
    R6,"After an even number of configuration writes, ``rst_n`` alone resets the core copy and its toggle to equal values, so the core runs the defaults while APB reads back the programmed values. A counter read during a core reset waits for logic held in reset.",serious,"The core's reset state crosses into ``pclk``. A counter read during or across a core reset ends with ``apb_pslverr``. After either reset the configuration is sent again, and the core accepts no request until it has loaded.","bench runs ``core_reset`` and ``apb`` (each reset alone in mid-traffic, an access in the first cycle after each, counter reads during and across a core reset)"
    R7,"A tracker entry waiting for its read unit has its clock gate closed, so the synchronous reset never reaches it. After the reset a request to that set waits for ever on the stale entry.",serious,Every clock gate's enable includes its domain's synchronized reset.,"bench runs ``core_reset`` (live sets requested again after the reset) and ``stress`` (every entry reused), and the four-state reset check (``make xcheck``)"
    R8,"Nothing initializes the metadata in the channel. After power-up about half the units read as valid and dirty with random tags, so reads can return garbage and random victims go east.",serious,The channel's own initialization zeroes the metadata. ``ENABLE`` resets to 0 and no request is accepted until software sets it. An install is written only after its dirty victim has been accepted east.,"the start of every bench run (no request accepted before ``ENABLE``), with a channel model whose invalid units carry random tags and dirty bits, and the bench's check that every victim was dirty"
-   R9,"Eight line-buffer macros put 16 mW into about 97 x 28 um, nearly 6 W/mm2. Scaled from the kit's measured case, point feeds at a 50 um bump pitch give about 6% drop against the 3% limit.",serious,"The specification gives a power estimate and an IR budget. Feeds are spread over each bump's pad at a stated pitch, and a static IR estimate on the placed floorplan comes before the outline is fixed.","the static IR estimate on the placed database (``make place_ir``, run record on the grid and bumps). Still open: the estimate is above 3% on the macro supply pins (8.7% on VDD), and sign-off read 9.16% on route_03. Each macro stripe takes its current through the one two-cut stack under its strap. Three separate stacks there gave 4.3% in a trial, and one six-cut stack gave 7.0% and crowded the global route (run route_05)"
+   R9,"Eight line-buffer macros put 16 mW into about 97 x 28 um, nearly 6 W/mm2. Scaled from the kit's measured case, point feeds at a 50 um bump pitch give about 6% drop against the 3% limit.",serious,"The specification gives a power estimate and an IR budget. Feeds are spread over each bump's pad at a stated pitch, and a static IR estimate on the placed floorplan comes before the outline is fixed.","the static IR estimate on the placed database (``make place_ir``, run record on the grid and bumps). Still open: the estimate is above 3% on the macro supply pins (8.7% on VDD), and sign-off read 9.14% on route_13 (9.16% on route_03). Each macro stripe takes its current through the one two-cut stack under its strap. Three separate stacks there gave 4.3% in a trial, and one six-cut stack gave 7.0% and crowded the global route (run route_05)"
    R10,"Via stacks under the full width of the M9 straps, at the coverage the IR limit needs, block about a third of the M3, M5 and M7 tracks over the full height. That leaves about 1,150 pin sites on the south edge for 1,194 pins and over 70% track use over a macro row.",serious,"Rail stacks are one cut wide and stand in fixed columns under the M9 straps. The plan had 16 columns; the IR estimates at placement needed 44, 2.4 um apart. The bus plan subtracts them: they take 160 of the 3,543 M5 and M7 tracks across the lanes.","the bus plan's track table, and the global routes of runs route_01 (no overflow at a 10% layer adjustment, M3 66%, M5 58% and M7 52% used) and route_02 (no overflow with M2 and M3 derated by 0.45 and 0.30, M3 69%, M5 64% and M7 64% used). The router's first iteration of route_03 on route_02's global route left 42,229 violations, densest over the tracker in the middle band. Of the 38,960 in its file, 32% lie within 0.15 um of a stack column, on 12% of the width, and half of those at a rail (``scripts/route_violations.py --columns``), so the columns do crowd the router. Run route_07, with the clock tree's double-spacing rules taken off, routed clean with the columns in place: the router's sixth iteration left no violation (1 h 39 min at 14 threads)"
    R11,"A fill response can wait a whole round trip behind a solid hit stream, because holding back new reads does not stop the reads in flight.",minor,The wait is bounded and the bound is stated in the interface specification (see S4 for the scheme now used).,"bench run ``hitstream`` (fills and write completions during a solid hit stream, waits checked against the bound)"
    R12,"The east pin groups (532 and 568 pins) need 29 to 31 um of edge each, more than one 28 um macro row.",minor,"Each group is spread over about 35 um centred on its row in the plan. Our global route overflowed there, so the groups now spread over 50 um and the last lane's macros stand clear of the east edge.","the floorplan check script (pin sides, layers and spread per group), run in CI"
