@@ -75,6 +75,10 @@ faults, record.
   3%, as route_12. The figure is an estimate, and the check draws the limits'
   macro power on top of the macros' Liberty power (pending row
   msc_slice:ir).
+- Two more draws of DRC windows on the same GDS (``signoff run ... --only
+  drc --seed 1`` and ``--seed 2``, each with its own output folder, 60 windows
+  each, about 15 min) passed as well, with 53,566 and 49,148 markers in the
+  rules that are not judged. How far the three draws overlap was not measured.
 - Power (an estimate): 170.61 mW by the run, of which the instance table gives
   24.95 mW in the cells and 104.66 mW in the macros by their Liberty, and the
   limits add 41 mW of macro power.

@@ -49,7 +49,7 @@ assumed activity are estimates.
 | SLVT share | at most 28% of cells | 1.21% of 86,081 cells (route_07: 2.4% of 85,502) | route_12e and route_13, final stage |
 | global-route overflow | none before detailed routing | 0 (route_08: 8,184) | route_02, route_04, route_07, route_09, route_11 and route_13 (first global route; the incremental reroutes print no figure) |
 | detailed-route violations | none | 0 after 16 iterations, with the rail stacks taken out of the pin corners (route_11: 5 against VDD at the north-east corner after 30); the ECO's route of route_12e: 0 after 6 | route_12 and route_13, route stage; route_12e and route_13, ECO stage |
-| DRC and LVS | clean | DRC clean in the deck's 60 of 297 windows (48,782 markers in 19 rules that are not judged), LVS clean, the routing check clean | route_13 full `signoff run` |
+| DRC and LVS | clean | DRC clean in the deck's 60 of 297 windows (48,782 markers in 19 rules that are not judged), and in two more draws of 60 (`--seed 1` and `--seed 2`); LVS clean, the routing check clean | route_13 full `signoff run`; route_13 `signoff run --only drc --seed N` |
 | cells after global routing | about 50,000 (estimate) | 86,053, and 86,081 after the ECO (route_09: 85,739) | route_11 and route_13 global route stage, route_12e and route_13 final stage |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (second draw 27 and 18); the ten survivors are answered in the verification document, section Mutants | `make mutants`; route_13 full `signoff run` (first draw) |
 | coverage | 90% of lines and branches | 100% and 100% | `make coverage`, in CI |
