@@ -125,7 +125,7 @@ finish counts as undecided.
 
    ``station_gate``, 1, "The data path's outputs, with a queue slot's line compared only while the slot is valid, and the write-line address and data only while the write enable is high", "abc pdr", "PASS in 19 to 26 min"
    ``station_gate_bad``, "", "The same, with the gate enabled only by reset, so the station never loads", "abc pdr", "FAIL in 7 s, as it must (a counterexample of 3 cycles)"
-   ``tracker_live``, 17, "Every register of both copies, except entry 68's ``live`` bit, which may differ only while the entry's ``tail`` bit is 0 and S4 holds no valid match on the entry, and each entry's ``wait_on``, which may differ only while the entry is not valid", "smtbmc yices, induction of 1 step", "undecided, not yet run with both invariants (see below)"
+   ``tracker_live``, 17, "Every register of both copies, except entry 68's ``live`` bit, which may differ only while the entry's ``tail`` bit is 0 and S4 holds no valid match on the entry, and each entry's ``wait_on``, which may differ only while the entry is not valid", "smtbmc yices, induction of 1 step", "undecided: base case passed, induction still in the solver when the 100 min time-out stopped it"
    ``tracker_live_bad``, "", "The same, with entry 68's ``tail`` bit reset to 1 as well, so that the entry looks like a live tail after a reset", "smtbmc yices", "FAIL in 13 min with the first invariant, as it must (``stage4_match`` differs in step 2)"
 
 Compared bit for bit at its ports, mutant 1 differs. A reset opens every slot
@@ -147,12 +147,15 @@ with only that invariant failed its induction step after 46 minutes on the
 ``wait_on`` fields of 139 entries. A reset of two cycles or more loads
 ``wait_on`` in every entry from S4, whose live match can still show entry 68
 from before the reset, so the field differs in entries that are not valid,
-where nothing reads it. The second invariant covers that. The run with both
-invariants has not finished yet. Its first attempt compared entry 68's ``live``
-bit as well, because the script read the index in a skipped port's name as a
-character class, and it was stopped. The script now takes the name as written.
-Building its model takes about 10 minutes, and the run with its two solvers
-needs about 14 GB of memory.
+where nothing reads it. The second invariant covers that. A first attempt with
+both invariants compared entry 68's ``live`` bit as well, because the script
+read the index in a skipped port's name as a character class, and it was
+stopped. The script now takes the name as written. The run with both
+invariants (``timeout 6000 tests/proofs/prove.sh tracker_live``) built its
+model in about 10 minutes and passed the base case, but its induction step was
+still in the solver when the time-out stopped it after 100 minutes, so the
+proof is undecided. The run with its two solvers needs about 14 GB of
+memory.
 
 Mutants 92 and 98 were not set up, because by our reading their argument needs
 the sequencer's rules as well. At the tracker's ports an entry can be freed

@@ -119,13 +119,16 @@ Hand-off views and own checks
   against the planned 140; the tightest bus step is the fill input, +33.4 ps.
 - ``pin_order``: the same tables as in the integration notes, section Pin order
   as built.
-- ``xcheck`` and ``xcheck-bad`` pass; ``known-misses``: both cases still fail,
-  as listed.
+- ``xcheck`` passes and ``xcheck-bad`` fails, as it must; ``known-misses``:
+  both cases still fail, as listed.
 - ``ir_rails``: VDD 63.96 mV (9.14%), VSS 52.12 mV (7.45%), the same as the
   sign-off check.
 - ``check_floorplan`` on the final database: keep-out, macros, pins, scan
-  flops and chains and layer settings pass; its last item (routing layers) had
-  not finished when this record was written.
+  flops and chains and layer settings pass. Its last item (routing layers),
+  which decodes every signal wire, had not finished after about 2 h 15 min and
+  was stopped, so it has no result on route_13.
+  ``check_floorplan_bad`` fails on the wrong aspect, as it must.
+- ``ir_rails_bad`` fails on the drop over the limit, as it must.
 
 Utilization
 -----------
@@ -135,6 +138,10 @@ standard cells at the final stage, SLVT share 1.21%.
 
 What was not checked
 --------------------
+
+The routing-layers item of ``check_floorplan`` (see above). The proof of mutant
+17 ran beside this run and stopped undecided at its 100 min time-out
+(verification, Mutant proofs).
 
 The GDS, the final database and the SPEF could not be compared byte for byte
 with route_12e's, whose files were lost with the old machine. The equality

@@ -81,7 +81,10 @@ chains of route_13's final netlist (16,450 flops, 4,352 bits checked) and fails 
   channel queue is never held back (1,187 cycles against 360). The RTL or the interface must change.
 - The placer does not follow the bus plan's stations: it puts every register that faces a port at its edge, so the
   hit path's two stations are 250 um apart against the planned 140 (route_13, bus plan, Measured figures).
-- Mutant 17's proof has not finished, and mutants 92 and 98 have no proof (verification, Mutant proofs).
+- Mutant 17's proof stopped undecided at its 100 min time-out, and mutants 92 and 98 have no proof (verification,
+  Mutant proofs).
+- The routing-layers item of `make check_floorplan` did not finish on route_13's final database (stopped after about
+  2 h 15 min); every other item passed.
 - The setup margin at SS is 1.9 ps, on `u_tracker.select_onehot[15]` to `u_sequencer.p3_east`.
 
 ## Using the repository
