@@ -27,10 +27,9 @@ ir_drop_pct = 3.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# macro power for IR analysis
-[power.macro_mw]
-fakeregfile_64x64 = 2.0
-fakeregfile_128x64 = 3.0
+# Macro power for IR analysis is 2 mW for a 64x64 and 3 mW for a 128x64 macro.
+# The check takes each macro's power from its Liberty under the workload and can
+# only add to it, so no power.macro_mw is set here.
 
 # crossings and asynchronous inputs, one core period
 [timing]
@@ -118,3 +117,15 @@ max = 7
 [[goal]]
 figure = "bench_fill_to_line_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 107.676 x 269.190 um, 1 : 2.5 at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 28985.0
+max = 28985.6
+
+[[goal]]
+figure = "die_height_per_width"
+value = "die_height_um / die_width_um"
+min = 2.499
+max = 2.501
