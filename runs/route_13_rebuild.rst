@@ -146,3 +146,29 @@ The routing-layers item of ``check_floorplan`` (see above). The proof of mutant
 The GDS, the final database and the SPEF could not be compared byte for byte
 with route_12e's, whose files were lost with the old machine. The equality
 rests on the stage figures above and on the layout picture.
+
+IR drop at the current limits (route_13ir)
+------------------------------------------
+
+The limits no longer add a macro power of their own, so the ir and power checks
+take each macro's power from its Liberty alone. On route_13's final database,
+``signoff run signoff/msc_slice.toml -j 4 --only lock,ir,power`` (9 min 39 s)
+read:
+
+.. code-block:: text
+
+    PASS  power        4 of 4 items passed, 325 s
+    OPEN  ir           0 of 2 items passed, 575 s
+            fail drop/VSS: 5.4853 % (at most 3), 38.4 mV at u_write_lines.g_lane[2].u_sram.u_macro (31.666, 37.68)
+            fail drop/VDD: 6.751 % (at most 3), 47.3 mV at u_return_lines.g_lane[0].u_sram.u_macro (5.26, 231.312)
+    figures: power_mw=129.61
+
+.. csv-table::
+   :header: "Figure", "Earlier limits (full run)", "Current limits"
+
+   "VDD drop", "9.14% (64.0 mV)", "6.75% (47.3 mV)"
+   "VSS drop", "7.45% (52.1 mV)", "5.49% (38.4 mV)"
+   "power", "170.61 mW", "129.61 mW"
+
+The worst points stay at the same two macros. The grid is unchanged, so the
+drop is still over 3% at the Liberty's macro power (estimate).

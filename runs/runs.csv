@@ -26,3 +26,4 @@ route_11,route_11_grt_margins.rst,69073,75811,107.676x269.190,49.95,"GDS; sign-o
 route_12,route_12_corner_stacks.rst,69073,75811,107.676x269.190,49.95,"GDS; full sign-off (SIGNOFF FAIL; ECO stage without edits)",-19.3,-41.3,-2.6,0 (route_11's global route),"0 router violations after 16 iterations; DRC clean in 60 of 297 windows; LVS clean",13131.7,1.20,not run,not run,"rail stacks out of the pin corners before routing (104 VDD, 52 VSS); full run: 21 passed, routing, drc, lvs and clocks failed only on stale pending rows, slack, electrical and ir open"
 route_12e,route_12_corner_stacks.rst,69073,75811,107.676x269.190,49.95,"GDS; sign-off of selected checks (ECO stage with edits)",1.9,0.0,3.9,0 (route_11's global route),"0 after the ECO route; DRC clean in 60 of 297 windows; LVS clean",13134.8,1.21,not run,not run,"ECO on route_12's route: 2 slew buffers, 8 threshold-voltage swaps, 26 hold buffers; ECO route clean after 6 iterations, wires kept, no DRT-1231; slack, electrical, lvs, structure, crossings, parasitics pass"
 route_13,route_13_rebuild.rst,69073,75811,107.676x269.190,49.95,"GDS from an empty build folder (commit 4aa282a's flow); full sign-off (SIGNOFF OPEN, 27 passed, ir open)",1.9,0.0,3.9,0,"0 router violations after 16 iterations, 0 after the ECO route; DRC clean in 60 of 297 windows; LVS clean",13134.8,1.21,not run,not run,"every stage's figures as route_11, route_12 and route_12e; flow 2 h 37 min; full run 45 min 51 s at 8 jobs: all checks pass but ir (VDD 9.14%, VSS 7.45%, estimate); views, scan shift, clock report (macro lead 18 of 38 outside), bus plan, pin order, xcheck, known misses"
+route_13ir,route_13_rebuild.rst,69073,75811,107.676x269.190,49.95,"sign-off of lock, ir and power on route_13 at the current limits (macro power from Liberty alone)",not run,not run,not run,0,not run,13134.8,1.21,not run,not run,"ir open: VDD 6.75% (47.3 mV), VSS 5.49% (38.4 mV), both at SRAM macros (estimate); power 129.61 mW; 9 min 39 s at 4 jobs"
