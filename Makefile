@@ -100,12 +100,17 @@ power_sources: $(BLOCK_BUILD)/3_place.odb
 	  echo "[power]"; cat $(BLOCK_BUILD)/3_place_ir.sources.toml; } > signoff/$(DESIGN).sources.toml
 
 # full pass: the flow to GDS, the hand-off views, the own checks and sign-off
-# Every part runs even when an earlier one fails; the target fails if any did.
+# The views and the own checks run beside the sign-off run, each with its own
+# log. Every part runs even when another fails; the target fails if any did.
 signoff: gds
+	@mkdir -p $(BUILD)/logs
 	@status=0; \
-	$(MAKE) views || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) views > $(BUILD)/logs/views.log 2>&1 & views=$$!; \
+	$(MAKE) -k own-checks > $(BUILD)/logs/own_checks.log 2>&1 & own_checks=$$!; \
 	$(MAKE) signoff-run || status=1; \
+	wait $$views || { status=1; echo "signoff: make views failed"; }; \
+	wait $$own_checks || { status=1; echo "signoff: make own-checks failed"; }; \
+	cat $(BUILD)/logs/views.log $(BUILD)/logs/own_checks.log; \
 	$(MAKE) ir_rails || status=1; \
 	exit $$status
 
