@@ -90,7 +90,7 @@ ci-function:
 ci-flow:
 	$(MAKE) place
 	$(MAKE) early
-	$(MAKE) check_floorplan check_floorplan_bad place_checks
+	$(MAKE) check_floorplan check_floorplan_bad check_floorplan_layers_bad place_checks
 
 # The sign-off configuration's feed points come from the bump array of the IR
 # estimate on the placed grid, which the routing leaves unchanged.
@@ -122,6 +122,7 @@ own-checks:
 	$(MAKE) pin_order || status=1; \
 	CHECK_ODB=$(BLOCK_BUILD)/6_final.odb $(MAKE) check_floorplan || status=1; \
 	$(MAKE) check_floorplan_bad || status=1; \
+	$(MAKE) check_floorplan_layers_bad || status=1; \
 	for target in xcheck xcheck-bad known-misses ir_rails_bad; do $(MAKE) $$target || status=1; done; \
 	exit $$status
 

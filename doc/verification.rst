@@ -211,7 +211,7 @@ it. Each is seen to fail on a bad input.
    :widths: 16, 20, 40, 24
 
    "four-state reset", ``make xcheck``, "Icarus with unknown data on every idle input. No control output is unknown once reset has acted, through both resets alone, and the slice accepts requests after ENABLE.", "``make xcheck-bad`` runs without reset and must fail"
-   "floorplan and scan", ``make check_floorplan``, "Utilization, outline aspect, the keep-out, pin sides and layers, macro orientation, the 17 scan chains and the routing layers of the placed database.", "``make check_floorplan_bad`` uses settings with a wrong aspect and must fail"
+   "floorplan and scan", ``make check_floorplan``, "Utilization, outline aspect, the keep-out, pin sides and layers, macro orientation and the 17 scan chains of the placed database. The flow's signal and clock routing layers and layer adjustments are held to the limits' top layers and to what the database records, the keep-out's blockage to the layers below M6, and the supply wires by layer to rails on M1 and M2 and straps on M8 and M9. Routed signal wires are left to sign-off's routing check. It takes 10 s on route_13's placed database and 18 s on its final one.", "``make check_floorplan_bad`` uses settings with a wrong aspect, ``make check_floorplan_layers_bad`` settings that route signals up to M8 and settings that put the grid on M7 and M8, and each must fail"
    "scan shift", ``make scan_shift``, "Traces the 17 chains in a netlist (by default the final one) and shifts a pseudo-random stream through all of them in Icarus with ``scan_en`` and ``test_mode`` at 1, checking every bit at each ``scan_out``.", "``make scan_shift_bad`` moves one flop's scan input to another flop and must fail"
    "protocol models", ``make model``, "The Murphi models of the ordering protocol (outside CI, about ten minutes).", "``make -C model/murphi counterexamples`` takes each rule out and must find its error"
    "mutant proofs", "``tests/proofs/prove.sh NAME``", "A mutant equal to its module at the ports that the slice reads (see Mutant proofs). Outside CI, about 20 min for ``station_gate``.", "``station_gate_bad`` must fail"

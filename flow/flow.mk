@@ -16,7 +16,7 @@ RC_FITTED := flow/msc_slice/rc_fitted.tcl
 # design.json also holds the bench runs, so synthesis follows the RTL files alone.
 SYNTH_SOURCES := $(if $(RTL_FILES),$(RTL_FILES),$(sort $(wildcard rtl/*.v rtl/*.sv)))
 
-.PHONY: place_checks synth floorplan place cts grt route eco final gds image check_floorplan check_floorplan_bad place_ir place_image FORCE
+.PHONY: place_checks synth floorplan place cts grt route eco final gds image check_floorplan check_floorplan_bad check_floorplan_layers_bad place_ir place_image FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BLOCK_BUILD)/1_synth.v
@@ -77,6 +77,18 @@ check_floorplan_bad: $(BLOCK_BUILD)/3_place.odb
 	fi
 	@grep '^MISS aspect' $(BLOCK_BUILD)/check_floorplan_bad.log || { echo "check_floorplan failed, but not on the aspect"; tail -20 $(BLOCK_BUILD)/check_floorplan_bad.log; exit 1; }
 	@echo "check_floorplan failed on the wrong aspect ratio, as it must"
+
+# Settings that route signals on a grid layer, and settings that move the grid
+# onto a signal layer, must each fail on their item.
+check_floorplan_layers_bad: $(BLOCK_BUILD)/3_place.odb
+	@for case in routing_layers_outside:routing_settings grid_layers_wrong:grid_layers; do \
+	    name=$${case%%:*}; item=$${case##*:}; log=$(BLOCK_BUILD)/check_floorplan_$$name.log; \
+	    if CHECK_SETTINGS=tests/cases/$$name.tcl $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $$log 2>&1; then \
+	        echo "check_floorplan passed on $$name"; exit 1; \
+	    fi; \
+	    grep "^MISS $$item" $$log || { echo "check_floorplan failed on $$name, but not on $$item"; tail -20 $$log; exit 1; }; \
+	    echo "check_floorplan failed on $$name, as it must"; \
+	done
 
 # static IR estimate on the placed design
 place_ir: $(BLOCK_BUILD)/3_place.odb

@@ -117,6 +117,7 @@ proc run_checks {} {
     set wanted [lmap value [list [expr {$centre_x - $half}] [expr {$centre_y - $half}] [expr {$centre_x + $half}] [expr {$centre_y + $half}]] {
         expr {round($value * $dbu)}
     }]
+    set keepout_box $wanted
     set found 0
     foreach blockage [$block getBlockages] {
         set box [box_of [$blockage getBBox]]
@@ -394,67 +395,137 @@ proc run_checks {} {
         foreach text [lrange $chain_misses 0 19] { miss scan_chains $text }
     }
 
-    # routing layers
+    # layer targets
     set limits [open $root/signoff/msc_slice.limits.toml]
     set text [read $limits]
     close $limits
     if {![regexp {top_layer\s*=\s*"(\w+)"} $text -> top_layer] || ![regexp {top_supply_layer\s*=\s*"(\w+)"} $text -> top_supply_layer]} {
         error "the limits name no routing layers"
     }
-    if {[lindex $signal_layers end] eq $top_layer && [lindex $strap_layers end] eq $top_supply_layer} {
-        pass layer_settings "signals [lindex $signal_layers 0] to $top_layer, grid on [join $strap_layers ,]"
-    } else {
-        miss layer_settings "settings give signals [join $signal_layers ,] and grid [join $strap_layers ,], the limits $top_layer and $top_supply_layer"
+    set levels [dict create]
+    set names [dict create]
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        dict set levels [$layer getName] [$layer getRoutingLevel]
+        dict set names [$layer getRoutingLevel] [$layer getName]
     }
-    # Supply shapes on a signal layer may only be the patches of via stacks,
-    # which stay under 1 um (0.62 um on M6 for a six-cut macro stack). A strap
-    # runs far longer.
-    set layer_misses {}
-    set strap_count 0
+    foreach name [list $top_layer $top_supply_layer M6] {
+        if {![dict exists $levels $name]} {
+            error "$name is no routing layer of the kit"
+        }
+    }
+    set top [dict get $levels $top_layer]
+    set supply_top [dict get $levels $top_supply_layer]
+    set target_signal [dict keys [dict filter $levels script {name level} { expr {$level <= $top} }]]
+    set target_grid [dict keys [dict filter $levels script {name level} { expr {$level > $top && $level <= $supply_top} }]]
+    if {$signal_layers eq $target_signal && $strap_layers eq $target_grid} {
+        pass layer_settings "signals on [join $signal_layers ,], grid on [join $strap_layers ,], as the limits ($top_layer, $top_supply_layer)"
+    } else {
+        miss layer_settings "settings give signals [join $signal_layers ,] and grid [join $strap_layers ,], the limits want [join $target_signal ,] and [join $target_grid ,]"
+    }
+
+    # routing settings
+    set setting_misses {}
+    set ranges [dict create]
+    foreach {kind range} [list signal $signal_routing_layers clock $clock_routing_layers] {
+        if {![regexp {^(\w+)-(\w+)$} $range -> low high] || ![dict exists $levels $low] || ![dict exists $levels $high]} {
+            error "cannot read the $kind routing layers $range"
+        }
+        set low [dict get $levels $low]
+        set high [dict get $levels $high]
+        dict set ranges $kind [list $low $high]
+        if {$low > $high || $high > $top} {
+            lappend setting_misses "$kind routing on $range reaches outside the signal layers [join $target_signal ,]"
+        }
+    }
+    lassign [dict get $ranges signal] signal_low signal_high
+    foreach {name adjustment} $grt_adjustments {
+        if {![dict exists $levels $name] || [dict get $levels $name] < $signal_low || [dict get $levels $name] > $signal_high} {
+            lappend setting_misses "an adjustment on $name, outside the signal routing layers $signal_routing_layers"
+        } elseif {$adjustment < 0.0 || $adjustment >= 1.0} {
+            lappend setting_misses "adjustment $adjustment on $name"
+        }
+    }
+    foreach name [concat $pin_layers_north_south $pin_layers_east_west] {
+        if {$name ni $target_signal} {
+            lappend setting_misses "pins on $name, outside the signal layers"
+        }
+    }
+    # The database records the layers and adjustments from global routing on;
+    # the placed database holds none yet.
+    if {[$block getMaxRoutingLayer] > 0} {
+        set recorded [list signal [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer]] \
+            clock [list [$block getMinLayerForClock] [$block getMaxLayerForClock]]]
+        foreach kind {signal clock} {
+            if {[dict get $recorded $kind] ne [dict get $ranges $kind]} {
+                lappend setting_misses "the database records $kind routing on levels [join [dict get $recorded $kind] -], the settings [join [dict get $ranges $kind] -]"
+            }
+        }
+        dict for {level name} $names {
+            set adjustment [expr {[dict exists $grt_adjustments $name] ? [dict get $grt_adjustments $name] : 0.0}]
+            set layer_adjustment [[$tech findLayer $name] getLayerAdjustment]
+            if {abs($layer_adjustment - $adjustment) > 0.001} {
+                lappend setting_misses [format "the database records adjustment %.2f on %s, the settings %.2f" $layer_adjustment $name $adjustment]
+            }
+        }
+        set recorded_text "as the database records them"
+    } else {
+        set recorded_text "none recorded in the database yet"
+    }
+    if {[llength $setting_misses] == 0} {
+        pass routing_settings "signals on $signal_routing_layers, clocks on $clock_routing_layers, adjustments [join $grt_adjustments { }], $recorded_text"
+    } else {
+        foreach text $setting_misses { miss routing_settings $text }
+    }
+
+    # keep-out layers
+    # The buses cross the keep-out on M6 and M7, so its routing blockage covers
+    # every signal layer below M6 and none above.
+    set target_keepout [lmap name $target_signal { expr {[dict get $levels $name] < [dict get $levels M6] ? $name : [continue]} }]
+    set obstruction_layers {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[overlaps [box_of $box] $keepout_box]} { lappend obstruction_layers [[$box getTechLayer] getName] }
+    }
+    set obstruction_layers [lsort -unique $obstruction_layers]
+    if {[lsort $keepout_layers] eq [lsort $target_keepout] && $obstruction_layers eq [lsort $target_keepout]} {
+        pass keepout_layers "routing blockage on [join $keepout_layers ,] in the settings and the database"
+    } else {
+        miss keepout_layers "settings block [join $keepout_layers ,], the database [join $obstruction_layers ,], wanted [join $target_keepout ,]"
+    }
+
+    # grid layers
+    # Supply wires on a signal layer other than the rails' M1 and M2 may only be
+    # the patches of via stacks, which stay under 1 um (0.62 um on M6 for a
+    # six-cut macro stack). A strap runs far longer.
+    set wires [dict create]
+    set long [dict create]
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            foreach swire [$net getSWires] {
-                foreach box [$swire getWires] {
-                    if {[$box isVia]} continue
-                    set layer [[$box getTechLayer] getName]
-                    if {$layer in $strap_layers} {
-                        incr strap_count
-                    } elseif {$layer ni {M1 M2} && max([$box getDX], [$box getDY]) > 1.0 * $dbu} {
-                        lappend layer_misses "[$net getName] has a strap on $layer"
-                    }
-                }
-            }
-        } else {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                set decoder [odb::dbWireDecoder]
-                $decoder begin $wire
-                while {[set opcode [$decoder next]] ne "END_DECODE"} {
-                    set layer [$decoder getLayer]
-                    if {$layer ne "NULL" && [$layer getName] ni $signal_layers} {
-                        lappend layer_misses "[$net getName] is routed on [$layer getName]"
-                        break
-                    }
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                set layer [[$box getTechLayer] getName]
+                dict incr wires $layer
+                if {$layer ni $strap_layers && $layer ni {M1 M2} && max([$box getDX], [$box getDY]) > $dbu} {
+                    dict incr long $layer
                 }
             }
         }
     }
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} continue
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                if {[[$box getTechLayer] getName] ni $signal_layers} {
-                    lappend layer_misses "pin [$bterm getName] is on [[$box getTechLayer] getName]"
-                }
-            }
-        }
+    set grid_misses [lmap {layer count} $long { format "%d supply wires over 1 um on %s, outside the grid layers" $count $layer }]
+    foreach layer [concat {M1 M2} $strap_layers] {
+        if {![dict exists $wires $layer]} { lappend grid_misses "no supply wires on $layer" }
     }
-    if {$strap_count == 0} { lappend layer_misses "no straps on [join $strap_layers ,]" }
-    if {[llength $layer_misses] == 0} {
-        pass routing_layers "signal wires and pins on [join $signal_layers ,], $strap_count straps on [join $strap_layers ,], none on M3 to M7"
+    set counts [join [lmap name [dict values $names] { expr {[dict exists $wires $name] ? "$name [dict get $wires $name]" : [continue]} }] ", "]
+    if {[llength $grid_misses] == 0} {
+        pass grid_layers "supply wires by layer $counts; rails on M1,M2, straps on [join $strap_layers ,], only via patches between"
     } else {
-        foreach text [lrange $layer_misses 0 19] { miss routing_layers $text }
+        foreach text $grid_misses { miss grid_layers $text }
     }
+
+    # The routed signal wires are left to sign-off's routing check. Decoding them
+    # all here did not finish in 2 h 15 min on route_13's final database.
 }
 
 if {[catch run_checks message]} {

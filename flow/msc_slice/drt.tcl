@@ -47,7 +47,7 @@ set_thread_count 14
 # alone.
 set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 0}]
 metric route_end_iteration $route_end_iteration
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 detailed_route -save_guide_updates -verbose 1 \
     -droute_end_iter $route_end_iteration \
     -output_drc $build/5_2_route.drc.rpt

@@ -221,7 +221,7 @@ if {[llength $reroute_nets] > 0} {
     }
 
     set_thread_count $eco_route_threads
-    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
     # The stage's log, where the router names the pins of DRT-1231.
     set eco_log $build/5_3_eco.log
     if {![file exists $eco_log]} {

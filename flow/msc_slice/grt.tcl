@@ -2,12 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/kit.tcl
 source $root/flow/lib/session.tcl
 
-# Global routing settings. The layer adjustments keep M2 and M3 lighter than
-# the layers above: at 0.10 on every layer the detailed router's first iteration
-# left 59,293 violations, 25,000 of them on M2 and 18,000 on M3 (run route_01),
-# where the cells' pins and the via stacks to the upper layers already crowd the
-# tracks. M4 to M7 carry what is taken off them.
-set grt_adjustments {M2 0.45 M3 0.30 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
+# global routing settings
 set grt_congestion_iterations 50
 set grt_repair_iterations 500
 # Margins for the error between the global-route estimate and the extraction
@@ -27,7 +22,7 @@ source $root/flow/msc_slice/rc_fitted.tcl
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 foreach {layer adjustment} $grt_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

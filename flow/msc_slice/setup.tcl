@@ -43,6 +43,16 @@ set strap_layers {M8 M9}
 set strap_width 1.6
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 
+# routing
+set signal_routing_layers M2-M7
+set clock_routing_layers M4-M7
+# The layer adjustments keep M2 and M3 lighter than the layers above: at 0.10 on
+# every layer the detailed router's first iteration left 59,293 violations,
+# 25,000 of them on M2 and 18,000 on M3 (run route_01), where the cells' pins and
+# the via stacks to the upper layers already crowd the tracks. M4 to M7 carry
+# what is taken off them.
+set grt_adjustments {M2 0.45 M3 0.30 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
+
 # placement
 set place_density 0.60
 set slvt_share_limit 0.28
