@@ -13,19 +13,17 @@ set eco_setup_iterations 200
 set eco_setup_margin_ps 5
 # What the ECO's detailed route starts from. "changed" keeps every wire but those
 # of the nets whose pins changed or moved and of the nets in the route stage's
-# violations. On route_09 and route_11 that route stopped in its first iteration
+# violations. "all" takes every signal wire off and routes the edited design
+# again from its guides: on route_09 (run record route_10) it took longer than
+# the route stage and converged worse.
+# On route_09 and route_11 the "changed" route stopped in its first iteration
 # with DRT-1231 ("Pin ... does not have access point") on two pins of nets that
-# the ECO had not touched (u_tracker.entry_hash[2110]/D and a return-line macro's
-# wdata_in[38]; flow/trials/eco_probe.tcl), and the router's -no_pin_access
-# stopped on the new cells. The sign-off command's closing notes (ASAP7, at
-# 20,000 cells and more) give the remedy that served there: take the wires of
-# those pins' nets off too and route again. The stage does that, up to
-# eco_route_attempts routes in all, each named in the log; the error's pins are
-# read from this stage's log. "all" takes every signal wire off and routes the
-# edited design again from its guides: on route_09 (run record route_10) it took
-# longer than the route stage and converged worse.
+# the ECO had not touched. A retry that took those nets' wires off and routed
+# again, up to three times, was added after route_11 and taken out after
+# route_13: the router did not stop there on route_12's or route_13's databases,
+# so the retry never ran, and no database that raises the error is left to try
+# it on. The stage now stops on any router error.
 set eco_route_scope changed
-set eco_route_attempts 3
 set eco_route_end_iteration 15
 # An ECO is for a route that has converged: above this many routing violations
 # the stage changes nothing, since its own detailed route would have to repair
@@ -222,61 +220,9 @@ if {[llength $reroute_nets] > 0} {
 
     set_thread_count $eco_route_threads
     set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
-    # The stage's log, where the router names the pins of DRT-1231.
-    set eco_log $build/5_3_eco.log
-    if {![file exists $eco_log]} {
-        error "eco: no stage log at $eco_log to read the router's errors from"
-    }
-    set attempt 1
-    while 1 {
-        set log_start [file size $eco_log]
-        puts "eco: route attempt $attempt"
-        if {![catch {detailed_route -save_guide_updates -verbose 1 \
-                        -droute_end_iter $eco_route_end_iteration \
-                        -output_drc $build/5_3_eco.drc.rpt} message]} {
-            break
-        }
-        if {![string match *DRT-1231* $message]} {
-            error "eco: detailed route stopped: $message"
-        }
-        # the pins that the router found without access point in this attempt
-        set handle [open $eco_log]
-        seek $handle $log_start
-        set text [read $handle]
-        close $handle
-        set access_nets {}
-        foreach line [split $text \n] {
-            if {![regexp {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} continue
-            set slash [string last / $pin]
-            set inst_name [string range $pin 0 [expr {$slash - 1}]]
-            set term_name [string range $pin [expr {$slash + 1}] end]
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} {
-                error "eco: DRT-1231 names instance $inst_name, which is not in the database"
-            }
-            set iterm [$inst findITerm $term_name]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                error "eco: DRT-1231 names pin $pin, which has no net"
-            }
-            lappend access_nets [$iterm getNet]
-        }
-        if {[llength $access_nets] == 0} {
-            error "eco: the router stopped with DRT-1231 but the log names no pin"
-        }
-        if {$attempt >= $eco_route_attempts} {
-            error "eco: DRT-1231 after $attempt routes: [lsort -unique [lmap net $access_nets {$net getName}]]"
-        }
-        foreach net [lsort -unique $access_nets] {
-            puts "eco: DRT-1231 on net [$net getName]; its wires come off"
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr unrouted
-            }
-        }
-        incr attempt
-    }
-    metric eco_route_attempts $attempt
+    detailed_route -save_guide_updates -verbose 1 \
+        -droute_end_iter $eco_route_end_iteration \
+        -output_drc $build/5_3_eco.drc.rpt
     metric eco_unrouted_nets $unrouted
     set_thread_count $threads
     metric eco_route_violations \
