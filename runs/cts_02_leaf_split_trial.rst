@@ -60,6 +60,10 @@ the clock-net repair; 29 port registers are over the 50 ps bar at SS, against
 from -32.4 to -56.6 ps before setup repair, since the split nets' registers
 capture one buffer later.
 
+``flow/trials/clock_leaf.tcl`` and ``flow/trials/scan_by_leaf.tcl`` (below)
+were later moved to ``flow/lib/``, when the hold stage took up the split and
+the ordering by clock leaf.
+
 =====================================  =============  ============  ==========================
 on the clock-tree database             pins > 60 ps   spread, SS    port registers > 50 ps, SS
 =====================================  =============  ============  ==========================

@@ -32,6 +32,12 @@ three 1x2 macro stacks 0.456 um apart  3.51%     4.28%      2.64%     2.91%
 five 1x2 macro stacks                  3.44%     4.10%      2.56%     2.51%
 =====================================  ========  =========  ========  =========
 
+``flow/trials/pdn_stacks.tcl`` was taken out of the repository after route_13.
+It looks for each supply net's rail stacks in a special wire of vias alone,
+and the grid of the current flow keeps the stacks' patches in that wire too,
+so on route_13's placed database the trial stops with ``VDD: no rail stacks
+or no grid``.
+
 The flow then asked pdngen for stacks of six cuts in one row (``-max_columns
 6``) in place of two, and route_05 ran from the floorplan with that grid and
 nothing else changed. On its own placement that gave less than the trial's

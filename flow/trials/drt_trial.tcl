@@ -12,6 +12,6 @@ source $root/flow/lib/session.tcl
 read_db $::env(IN_ODB)
 read_guides $::env(GUIDE)
 set_thread_count $::env(THREADS)
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 detailed_route -verbose 1 -droute_end_iter 0 -output_drc $::env(OUT_DIR)/5_2_route.drc.rpt
 write_db $::env(OUT_DIR)/5_2_route.odb

@@ -1,7 +1,8 @@
 # Trial: runs the ECO stage (flow/msc_slice/eco.tcl) up to its detailed route,
 # writes the edited database there and describes the pins that the router
 # reported without an access point (DRT-1231). Env: BLOCK_BUILD (a copy of the
-# route stage's database and violation report), PROBE_PINS (instance/pin names
+# route stage's database and violation report), ECO_EDITS=1 (without it the
+# stage makes no edits and reaches no route), PROBE_PINS (instance/pin names
 # as the database spells them, with their backslashes, separated by spaces).
 rename detailed_route eco_probe_real_detailed_route
 proc detailed_route {args} {

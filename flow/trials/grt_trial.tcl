@@ -8,8 +8,8 @@ set grt_args [expr {[info exists ::env(TRIAL_GRT)] ? $::env(TRIAL_GRT) : {}}]
 read_stage_built $odb $root/flow/msc_slice/func.sdc
 source $root/flow/msc_slice/rc_fitted.tcl
 unset_case_analysis [get_ports scan_en]
-set_routing_layers -signal M2-M7 -clock M4-M7
-foreach {layer adjustment} {M2 0.45 M3 0.30 M4 0.15 M5 0.10 M6 0.10 M7 0.10} {
+set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
+foreach {layer adjustment} $grt_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 30 -allow_congestion -verbose {*}$grt_args \
