@@ -172,3 +172,13 @@ read:
 
 The worst points stay at the same two macros. The grid is unchanged, so the
 drop is still over 3% at the Liberty's macro power (estimate).
+
+Floorplan check with the new routing-layers items
+-------------------------------------------------
+
+The routing-layers item of ``check_floorplan`` now reads the routing settings,
+the layers that the database records, the keep-out's obstruction layers and the
+supply wires, and leaves the routed signal wires to the sign-off routing check.
+On route_13's final database (``CHECK_ODB=build/msc_slice/6_final.odb make
+check_floorplan``) it took 17.3 s and every item passed. The supply wires
+counted by layer were M1 1,712, M2 1,712, M6 1,454, M8 13,399 and M9 88.
