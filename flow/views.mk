@@ -4,6 +4,8 @@ VIEWS_ODB ?= $(BLOCK_BUILD)/6_final.odb
 VIEWS_GDS ?= $(BLOCK_BUILD)/6_final.gds
 VIEWS_DIR ?= $(BLOCK_BUILD)/views
 VIEWS_THREADS ?= 2
+# name of the run in the manifest
+RUN_NAME ?= $(shell git rev-parse --abbrev-ref HEAD)-$(shell git rev-parse --short HEAD)
 
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
@@ -71,8 +73,15 @@ $(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES)
 	        echo "views: $$file has no line matching '$$pattern'"; exit 1; \
 	    fi; \
 	done
-	@{ \
+	@commit=$$(git rev-parse HEAD) || { echo "views: no git commit to record"; exit 1; }; \
+	changed=$$(git status --porcelain | wc -l); \
+	{ \
 	    echo "msc_slice hand-off views from $(VIEWS_ODB), written by make views"; \
+	    echo "run $(RUN_NAME), commit $$commit"; \
+	    if [ $$changed -gt 0 ]; then \
+	        echo "The tree was dirty, with $$changed files changed or untracked, so the views may differ from that commit:"; \
+	        git status --porcelain | sed 's/^/    /'; \
+	    fi; \
 	    echo "func_model.sdc is flow/msc_slice/func.sdc without its set_driving_cell line."; \
 	    for file in $^; do \
 	        name=$$(basename $$file); \
