@@ -17,7 +17,7 @@ VIEWS_ENV := VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREA
 VIEWS_OPENROAD := $(OPENROAD) -exit -no_init -threads $(VIEWS_THREADS)
 VIEWS_TIMING_SOURCES := flow/msc_slice/views_timing.tcl flow/msc_slice/setup.tcl flow/lib/kit.tcl flow/lib/session.tcl
 
-.PHONY: views
+.PHONY: views liberty_check liberty_check_bad pin_check pin_check_bad
 
 views: $(VIEWS_DIR)/manifest.txt
 
@@ -105,3 +105,55 @@ $(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES)
 	} > $@.new
 	@mv $@.new $@
 	@cat $@
+
+# Checks of the views. Their results go to VIEWS_CHECK_DIR, so that VIEWS_DIR may
+# name a folder of views that is only read.
+VIEWS_CHECK_DIR ?= $(BUILD)/views_check
+LIBERTY_CHECK_CORNERS ?= SS TT FF
+LIBERTY_CHECK_BOUND_PS := 2.0
+LIBERTY_CHECK = THREADS=$(VIEWS_THREADS) ODB=$(VIEWS_ODB) BOUND_PS=$(LIBERTY_CHECK_BOUND_PS) $(VIEWS_OPENROAD) -no_splash
+
+# Each corner's Liberty model against the block's own port timing, one session a
+# corner. A corner passes only on its closing line.
+liberty_check:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@status=0; \
+	for corner in $(LIBERTY_CHECK_CORNERS); do \
+	    log=$(VIEWS_CHECK_DIR)/liberty_check_$$corner.log; \
+	    start=$$SECONDS; \
+	    CORNER=$$corner LIBERTY=$(VIEWS_DIR)/msc_slice_$$corner.lib SPEF=$(VIEWS_DIR)/msc_slice_$$corner.spef \
+	        $(LIBERTY_CHECK) scripts/liberty_check.tcl > $$log 2>&1; \
+	    grep -m 20 '^MISS' $$log; \
+	    grep -E '^(INFO|liberty_check)' $$log || tail -20 $$log; \
+	    echo "liberty_check $$corner took $$((SECONDS - start)) s"; \
+	    grep -q "^liberty_check $$corner: all within" $$log || status=1; \
+	done; \
+	exit $$status
+
+# The slow corner's model with one setup arc moved by 10 ps must fail, on that arc.
+liberty_check_bad:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	tclsh tests/cases/liberty_arc_shifted.tcl $(VIEWS_DIR)/msc_slice_SS.lib $(VIEWS_CHECK_DIR)/shifted_SS.lib 'mesh_req_wdata[5]' 10
+	@if CORNER=SS LIBERTY=$(VIEWS_CHECK_DIR)/shifted_SS.lib SPEF=$(VIEWS_DIR)/msc_slice_SS.spef \
+	    $(LIBERTY_CHECK) scripts/liberty_check.tcl > $(VIEWS_CHECK_DIR)/liberty_check_bad.log 2>&1; then \
+	    echo "liberty_check passed on a model with a moved arc"; exit 1; \
+	fi
+	@grep '^MISS SS mesh_req_wdata\[5\] setup rise: ' $(VIEWS_CHECK_DIR)/liberty_check_bad.log || \
+	    { echo "liberty_check failed, but not on the moved arc"; tail -20 $(VIEWS_CHECK_DIR)/liberty_check_bad.log; exit 1; }
+	@echo "liberty_check failed on the moved arc, as it must"
+
+# LEF pins, netlist ports and the integration notes' pin order
+pin_check:
+	@tclsh scripts/pin_check.tcl $(VIEWS_DIR)/msc_slice.lef $(VIEWS_DIR)/msc_slice.v doc/integration.rst
+
+# A LEF with two east pins traded must fail, on their order.
+pin_check_bad:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	tclsh tests/cases/lef_pins_swapped.tcl $(VIEWS_DIR)/msc_slice.lef $(VIEWS_CHECK_DIR)/swapped.lef
+	@if tclsh scripts/pin_check.tcl $(VIEWS_CHECK_DIR)/swapped.lef $(VIEWS_DIR)/msc_slice.v doc/integration.rst \
+	    > $(VIEWS_CHECK_DIR)/pin_check_bad.log 2>&1; then \
+	    echo "pin_check passed on a LEF with two pins traded"; exit 1; \
+	fi
+	@grep '^MISS east .*mem_req_data\[10[01]\]' $(VIEWS_CHECK_DIR)/pin_check_bad.log || \
+	    { echo "pin_check failed, but not on the traded pins"; cat $(VIEWS_CHECK_DIR)/pin_check_bad.log; exit 1; }
+	@echo "pin_check failed on the traded pins, as it must"
