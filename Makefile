@@ -120,6 +120,7 @@ own-checks:
 	$(MAKE) clock_report_bad SPEF_SS=$(FINAL_SPEF) || status=1; \
 	$(MAKE) bus_plan SPEF_SS=$(FINAL_SPEF) || status=1; \
 	$(MAKE) pin_order || status=1; \
+	$(MAKE) cell_census || status=1; \
 	for target in liberty_check liberty_check_bad pin_check pin_check_bad; do $(MAKE) $$target || status=1; done; \
 	CHECK_ODB=$(BLOCK_BUILD)/6_final.odb $(MAKE) check_floorplan || status=1; \
 	$(MAKE) check_floorplan_bad || status=1; \

@@ -18,9 +18,10 @@ Coordinating Way-Install and Way-Prediction", ISCA 2018, sections on
 probabilistic and ganged way-steering), with an 85% bias towards the preferred
 way.
 
-The slice is built flat in ASAP7 as one level, with about 50,000 cells and 19
-SRAM macros as placed. Every cell count in this document is an estimate until
-the first synthesis. The ports, the registers and every rule that the
+The slice is built flat in ASAP7 as one level, with 19 SRAM macros. The plan
+put it at about 50,000 placed cells, and as built it has about 86,000, as
+section Size explains. Cell counts in this document that are not taken from
+a run are estimates. The ports, the registers and every rule that the
 testbench checks are in the interface specification. The internal design as
 built is in the microarchitecture description.
 
@@ -402,8 +403,70 @@ synchronizer.
 We estimate about 11,000 flops on ``clk``: 3,380 port registers, about 3,500
 in the tracker, about 1,100 in the hit stations, about 1,500 in the write-data
 queue and the rest in the sequencer and predictor. That gives chains of about
-690 flops, and 6.9 us of shift at 100 MHz. The count is an estimate until the
-scan netlist exists.
+690 flops, and 6.9 us of shift at 100 MHz. The built design has 16,450 flops,
+as section Size gives.
+
+Size
+----
+
+The plan put the slice at about 50,000 placed cells. The final database of
+run route_13 holds 86,081 standard cells besides the 19 macros and the taps
+and fill, so the size of the slice is about 86,000 cells. ``make
+cell_census`` counts them and puts each cell in exactly one group. Flops are
+grouped by their unit's name, except port registers, which are found by
+their connection to a port through buffers and inverters alone. Buffers are
+grouped by where they sit: on a clock tree, behind a scan control port, on a
+scan chain connection (hold buffers), or at a port.
+
+.. csv-table:: Placed standard cells of route_13's final database
+   :header: "Group", "Cells", "Share"
+   :widths: 50, 14, 14
+
+   "flops of the tracker, 139 entries", "8,105", 9.4%
+   "flops of the holding queue (three 518-bit slots)", "1,564", 1.8%
+   "flops of the request, hit and install stations", "2,071", 2.4%
+   "port registers", "3,287", 3.8%
+   "other flops (sequencer, predictor, counters, APB, synchronizers)", "1,423", 1.7%
+   "clock gates", 326, 0.4%
+   "clock tree buffers", "2,836", 3.3%
+   "hold buffers, functional paths", "5,743", 6.7%
+   "hold buffers, scan chain connections", "1,426", 1.7%
+   "scan enable and test mode buffers", 638, 0.7%
+   "port buffers", "3,372", 3.9%
+   "timing and slew repair buffers", "7,176", 8.3%
+   "synthesized logic", "48,114", 55.9%
+   "all", "86,081", 100.0%
+
+The plan's 50,000 cells assumed about 11,000 flops and 39,000 other cells.
+The built design has 16,450 flops. The tracker alone has 8,105, about 58 an
+entry, where the plan counted 3,500 for 128 entries (27 an entry). Each
+entry holds its 16-bit hash, an 8-bit wait pointer, its 6-bit line, a 4-bit
+phase, a 4-bit age and ten state bits, and has one bit in each of nine
+vectors of the request pipeline. The port registers (3,287 against 3,380),
+the hit stations (1,040 against 1,100) and the holding queue (1,564 against
+1,500) came out as planned, but the request and install stations, 1,031
+flops, were not counted. The kit's flop has only an inverted output, so
+synthesis adds an inverter behind about half of the flops (7,711 of the
+synthesized cells). The remaining synthesized logic and the clock gates,
+about 40,700 cells, are close to the plan's 39,000.
+
+The rest of the growth, 21,191 cells, comes from the implementation, which
+the plan did not count: 7,169 hold buffers, 7,176 buffers of timing and slew
+repair, 3,372 port buffers, 2,836 clock tree buffers and 638 buffers of
+``scan_en`` and ``test_mode``. Scan swaps each flop for its scan twin and
+adds no cell by itself. Its cost is those 638 buffers and the 1,426 hold
+buffers on the chains, 2,064 cells in all (2.4%). The count grew through the
+flow as below (run record of route_13).
+
+.. csv-table::
+   :header: "Stage", "Cells"
+   :widths: 40, 20
+
+   synthesis, "69,073"
+   placement, "75,811"
+   clock tree and hold repair, "85,303"
+   global route, "86,053"
+   final, "86,081"
 
 Floorplan
 ---------

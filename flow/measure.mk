@@ -1,4 +1,4 @@
-# own measurements on a built database: clock trees, bus plan figures and pin order
+# own measurements on a built database: clock trees, bus plan figures, pin order and cell count
 
 MEASURE_BUILD ?= build/measure
 MEASURE_THREADS ?= 2
@@ -10,7 +10,7 @@ SPEF_TT ?=
 SPEF_FF ?=
 MEASURE = THREADS=$(MEASURE_THREADS) MEASURE_BUILD=$(MEASURE_BUILD) ODB=$(ODB) $(OPENROAD) -no_splash -exit -no_init
 
-.PHONY: clock_report clock_report_bad bus_plan pin_order
+.PHONY: clock_report clock_report_bad bus_plan pin_order cell_census
 
 # One session for each corner. A corner passes only on its closing line, so that
 # a crash or an early exit is a failure.
@@ -48,3 +48,9 @@ pin_order: $(ODB)
 	@$(MEASURE) scripts/pin_order.tcl > $(MEASURE_BUILD)/pin_order.rst 2> $(MEASURE_BUILD)/pin_order.log || \
 	    { cat $(MEASURE_BUILD)/pin_order.log; exit 1; }
 	@cat $(MEASURE_BUILD)/pin_order.rst
+
+cell_census: $(ODB)
+	@mkdir -p $(MEASURE_BUILD)
+	@$(MEASURE) scripts/cell_census.tcl > $(MEASURE_BUILD)/cell_census.rst 2> $(MEASURE_BUILD)/cell_census.log || \
+	    { cat $(MEASURE_BUILD)/cell_census.log; exit 1; }
+	@cat $(MEASURE_BUILD)/cell_census.rst
