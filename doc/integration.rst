@@ -14,9 +14,12 @@ Views
 
 ``make views`` writes the hand-off views into ``build/msc_slice/views/`` from
 the final database and its GDS, so that every view describes the same layout.
-The target fails when a view is missing, empty or lacks its leading statement,
-and ``manifest.txt`` lists each file with its MD5 sum and the command that
-wrote it.
+The target fails when a view is missing, empty or lacks its leading statement.
+``manifest.txt`` names the run (``RUN_NAME``, by default the branch and the
+short commit) and the commit that the views were built from. When the
+working tree differs from that commit, the manifest says so and lists the
+files that differ. It then lists each view with its MD5 sum and the command
+that wrote it.
 
 .. csv-table::
    :header: "View", "File", "Source"
@@ -47,8 +50,76 @@ have a setup arc only. The arcs are nominal at their corner, because
 applies its own. The model has no power data, lists VDD and VSS as plain
 inputs, and gives the cells' area rather than the outline's.
 
-Clocks and resets
------------------
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+Two checks hold the views to the layout and to these notes. Each is seen to
+fail on a bad input.
+
+.. csv-table::
+   :header: "Target", "Checks", "Bad input that must fail"
+   :widths: 22, 48, 30
+
+   ``make liberty_check``, "each corner's Liberty model against the block's own timing at its ports, on the final database with that corner's SPEF, one session a corner", "``make liberty_check_bad``: the SS model with the setup arc of ``mesh_req_wdata[5]`` moved by 10 ps"
+   ``make pin_check``, "the LEF's pins, the netlist's ports and the pin order of section Pins", "``make pin_check_bad``: a LEF in which ``mem_req_data[100]`` and ``mem_req_data[101]`` trade places"
+
+``make liberty_check`` times the block in OpenROAD with the same conditions
+as the model: no derates or uncertainty, ideal input edges at time 0, zero
+port delays and a 10 fF load on every output. From the worst slack through
+each port edge it takes the setup and hold time of every input and the
+clock-to-output of every output, and compares them with the model's arcs,
+reading the output tables at 10 fF. An arc on one side only is a miss, as is
+any difference above the bound.
+
+The bound is 2 ps. The chip closes the paths between the slice and its
+neighbours on these models, and the margin on those paths (the 30 ps setup
+and 8 ps hold uncertainty of the core clock) belongs to the clocks, not to
+our models. We
+therefore allow the model a small error only, a quarter of the hold
+uncertainty. Reading the output tables between their load points takes a
+fraction of it: the largest output difference at TT moved by 0.25 ps between
+10 fF and the table's point at 11.52 fF.
+
+The views of route_13 fail the check at every corner, on the outputs
+alone (``make liberty_check``, 2 threads):
+
+.. csv-table::
+   :header: "Corner", "Input arcs", "Largest input difference", "Output arcs", "Largest output difference", "Outputs over 2 ps", "Time"
+   :widths: 8, 10, 14, 10, 24, 12, 8
+
+   SS, "6,672", 0.00 ps, "3,406", "-14.57 ps, ``chan_cmd_wdata[100]`` rising", "2,853", 83 s
+   TT, "6,672", 0.00 ps, "3,406", "-10.11 ps, ``chan_cmd_wdata[100]`` rising", "2,590", 80 s
+   FF, "6,672", 0.00 ps, "3,406", "-7.57 ps, ``chan_cmd_wdata[100]`` rising", "2,227", 77 s
+
+Every setup and hold arc of the model equals the block's to 0.01 ps, and
+every port that has a path in the block has an arc in the model. Every
+clock-to-output arc of the model is early, by 4.3 ps on average at SS. The
+model leaves out the wire between the last buffer and the pin. At TT with
+11.52 fF, the path to ``chan_cmd_wdata[100]`` reaches the output buffer's pin
+at 379.3 ps and the port at 387.7 ps, and the model gives 377.4 ps. The
+wide data outputs show it most (``chan_cmd_wdata``, ``mesh_rsp_data`` and
+``mem_req_data``, 11.8 to 14.6 ps at SS). Until the model carries these wires, the chip must add the
+difference of each corner above to the clock-to-output of every output, or
+time the interface against the port budgets of section Clocks.
+
+The model has one clock-to-output arc per output, the late one, and the chip
+reads it for hold as well. The block's early clock-to-output lies up to
+26.2 ps below it at SS, 17.6 ps at TT and 12.5 ps at FF (at
+``mesh_req_ready``). A neighbour's hold check must therefore rest on the hold
+side of our port budget, which is met at every corner: no output changes
+before the mean clock arrival at our port registers plus the 8 ps hold
+uncertainty.
+
+``make liberty_check_bad`` moves one setup arc of the SS model by 10 ps, and
+the check fails on that arc, as it must.
+
+``make pin_check`` passed on route_13's views, with 3,500 signal pins in the
+LEF and as many port bits in the netlist, and ``make pin_check_bad`` fails on
+the traded pins. It runs in under a second. What it holds equal is given in
+section Pin order as built.
+
+Clocks
+------
 
 ``clk`` is the 1.0 GHz core clock and ``apb_pclk`` the 100 MHz APB clock,
 asynchronous to it. Each reaches the block at its own pin on the west edge,
@@ -58,17 +129,27 @@ held at 1 and ``rst_n`` held high, and the block has no test clock mux. The
 shift constraints hold ``rst_n`` at 1, so the tester must not pulse it while
 shifting.
 
-``rst_n`` and ``apb_presetn`` are asynchronous, active low, and synchronized
-inside the block. Each must be held for at least 3 cycles of its own clock.
-The chip must reset the mesh stop, the channel controller and the
-backing-memory path with the same ``rst_n`` as the slice, because credits and
-tags cannot be recovered otherwise. The backing-memory path must still
-complete every victim write that it had accepted.
+The port budgets count from the mean arrival of each clock at the block's
+port registers, which is the pin's arrival plus the insertion delay below.
+They assume that the chip clocks the neighbours' port registers at that same
+moment, so any skew that the chip leaves between the two trees comes out of
+the neighbour's share of the budget. Inside the block, every port register
+lies within 5% of the period (50 ps for ``clk``) of its clock's mean, at
+every corner. The figures are from ``make clock_report`` on the final
+database of route_13 with its SPEF.
 
-The port budgets count from the mean arrival of ``clk`` at the block's port
-registers, and the Liberty model carries the block's clock insertion delay.
-The clock skew among the port registers is held small against that mean. Each
-port is timed with a ``BUFx4`` driver and a 10 fF load.
+.. csv-table:: Insertion from the clock pin to the registers, route_13
+   :header: "Corner", "``clk`` min, mean, max (ps)", "``clk`` register skew", "``clk`` port registers, worst from the mean", "``apb_pclk`` min, mean, max (ps)", "``apb_pclk`` port registers, worst from the mean"
+   :widths: 8, 18, 12, 16, 18, 16
+
+   SS, "348.4, 404.8, 472.4", 124.0 ps, 48.5 ps, "191.5, 203.1, 218.4", 15.3 ps
+   TT, "253.3, 296.7, 348.5", 95.2 ps, 32.9 ps, "137.8, 146.3, 156.9", 10.5 ps
+   FF, "200.2, 237.0, 280.6", 80.4 ps, 25.3 ps, "108.3, 115.2, 123.4", 8.2 ps
+
+The Liberty models carry this insertion in their arcs, so a chip that times
+on them needs no figure from this table. The table is for a chip that
+budgets its paths by hand. Each port is timed with a ``BUFx4`` driver and a
+10 fF load.
 
 .. csv-table::
    :header: "Edge", "Ports", "Input and output delay"
@@ -79,6 +160,34 @@ port is timed with a ``BUFx4`` driver and a 10 fF load.
    east, ``mem_*``, 550 ps
    west, ``apb_*``, "5 ns"
    every edge, "every port in ``shift``", "5 ns"
+
+The hold side of every budget is 0 ps. An input may change at the mean
+clock arrival, and no output changes before it.
+
+Resets
+------
+
+``rst_n`` resets the core and ``apb_presetn`` the APB side. Both are
+asynchronous and active low, and each goes through its own synchronizer
+inside the block. Each must be held low for at least 3 cycles of its own
+clock. A domain's ports are in reset from the fourth rising edge of its
+clock after the reset falls until the fourth after it rises, and while they
+are in reset no port of that domain accepts a transfer. The chip must reset
+the mesh stop, the channel controller and the backing-memory path with the
+same ``rst_n`` as the slice, because credits and tags cannot be recovered
+otherwise.
+
+.. csv-table::
+   :header: "Reset alone", "Clears", "Keeps", "Afterwards"
+   :widths: 14, 34, 22, 30
+
+   ``rst_n``, "Every request in flight, without a response. The tracker, the line buffers, the credits, the counters and the port state. The predictor tables and the recent-install buffer are cleared in the 128 cycles after the reset.", "The APB registers. The cache content in the channel.", "The APB side sends the configuration again. ``mesh_req_ready`` rises no earlier than 128 cycles after the reset, once the tables are clear, the configuration has arrived and ``ENABLE`` is 1."
+   ``apb_presetn``, "``CTRL`` and ``BIAS``, back to their reset values. A counter read in progress.", "The core, its requests and its counters.", "The default configuration reaches the core within 16 ``apb_pclk`` cycles after the reset, and ``ENABLE`` = 0 then holds ``mesh_req_ready`` low. Requests already accepted complete."
+
+A write whose response had not left when ``rst_n`` fell may or may not have
+taken effect. An APB counter read while the core is in reset completes at
+once with ``apb_pslverr`` set. The exact behaviour at the ports is given in
+the interface specification, section Resets.
 
 Pins
 ----
@@ -107,7 +216,18 @@ Pin order as built
 ~~~~~~~~~~~~~~~~~~
 
 The tables are written by ``make pin_order`` from the database. Coordinates
-are the pin centres along the edge, from the block's south-west corner.
+are the pin centres along the edge, from the block's south-west corner. In
+an interleaved row the two buses alternate pin by pin, starting with the
+first.
+
+``make pin_check`` holds the views to these tables. On each edge, the LEF's
+signal pins sorted by their centres (west to east, or south to north) must
+be exactly the pins that the rows name, in the same order. Each row's first
+and last centre must match the LEF within 0.006 um, and its layers must be
+the pin layers of the LEF. The netlist's ports, taken bit by bit, must be the
+same set as the LEF's signal pins with the same directions, and the LEF's
+only supply pins must be VDD and VSS. The order of the netlist's port list is
+not compared, because it has no bearing on the layout.
 
 .. Generated by scripts/pin_order.tcl from 6_final.odb (make pin_order). Do not edit by hand.
 
@@ -205,10 +325,30 @@ Neighbour rules
 
 The interface specification, section Rules for the neighbours, states what
 the mesh stop, the channel controller, the backing-memory path and software
-must do, and the slice relies on every rule there. Two of them concern the
-chip rather than the neighbours' own design. The reset wiring is described
-above. The channel controller's initialization must zero every unit's
-metadata after power-up and before software sets ``ENABLE``.
+must do, and the slice relies on every rule there. Three of them keep the
+order of writes and reads to one address and the completion of writes across
+a core reset. The design review found the failing case of each, and the
+testbench's models keep each rule.
+
+.. csv-table::
+   :header: "Neighbour", "Must", "Case without the rule (design review)"
+   :widths: 18, 48, 34
+
+   "Channel controller", "Serve commands to one unit in acceptance order.", "S1: a read issued after a released write overtakes it and returns stale data."
+   "Backing-memory path", "Serve commands to one line address in acceptance order.", "S1, the same through the east port."
+   "Backing-memory path at ``rst_n``", "Complete every victim write that it accepted. Reset only its read tags and handshake state, and return no fill for a miss accepted before the reset.", "S2: a victim accepted east before the reset is lost after its install was written south."
+   "Channel controller at ``rst_n``", "Complete every write command that it accepted. Return no read unit for a read, and no credit for a command, accepted before the reset. Have room for 32 commands (``CHAN_CREDITS``) when the reset ends.", "P1: a write already acknowledged to the mesh is lost."
+
+In return, the neighbours may expect the following. The slice never sends a
+channel command without a credit, and never stalls ``chan_rd``, because it
+reserves room for every read before issuing it. ``mem_fill_ready`` is high
+whenever the core is out of reset, so the backing-memory path may make its
+own request acceptance depend on fills. An install is written south only
+after its dirty victim has been accepted east. The tags of reads and misses
+in flight are distinct, and every response carries its request's ID.
+
+The channel controller's initialization must zero every unit's metadata
+after power-up and before software sets ``ENABLE``.
 
 Enable and initialization
 -------------------------
@@ -245,6 +385,56 @@ process monitor, at x 51.1 to 66.1 um and y 73.5 to 88.5 um from the block's
 south-west corner. It has no cells and no routing on M1 to M5. The block
 routes M6 and M7 across it, and its power straps on M8 and M9 pass over it.
 
+The LEF does not show the keep-out. Its obstructions cover every layer in
+use over the whole outline, the keep-out included, so a chip router will not
+enter it. The monitor and its wiring have to be placed against the GDS, with
+the obstruction on M1 to M5 cut out over the keep-out.
+
+Layers
+------
+
+The block uses every routing layer of the kit, so the chip routes nothing
+across it. Only the pad layer above M9 is left free.
+
+.. csv-table::
+   :header: "Layer", "In the block", "In the LEF"
+   :widths: 14, 50, 36
+
+   M1, "cell pins and supply rails", "obstructed over the outline"
+   M2, "supply rails and signals", "obstructed over the outline"
+   M3, "signals, and the lane buses near their ends", "obstructed over the outline"
+   "M4, M6", "signals and clock nets, and the east and west pins", "pins at the edges, obstructed elsewhere"
+   "M5, M7", "signals and clock nets, the lane buses over the macros, and the north and south pins", "pins at the edges, obstructed elsewhere"
+   M8, "power straps, 0.4 um wide", "obstructed over the outline"
+   M9, "power straps, 1.6 um wide, 44 in all", "VDD and VSS pins along the straps, obstructed elsewhere"
+
+Power
+-----
+
+The power of route_13 comes from sign-off's power check on the final
+netlist, with the activity of the testbench's workload run (a correctly
+predicted hit stream at a 128-cycle round trip), in the functional mode at
+TT. Every figure is an estimate. The macros have only the kit's typical
+view, and the power in it is the kit's figure for a register file, not a
+measured one.
+
+.. csv-table:: Power of route_13 (estimate)
+   :header: "Part", "Power (mW)"
+   :widths: 60, 20
+
+   "cells: clock network", 9.17
+   "cells: registers", 9.42
+   "cells: logic", 6.36
+   "19 macros, by their Liberty (about 5.5 mW each)", 104.66
+   "cells and macros", 129.61
+   "macro power added by the limits then in force", 41.0
+   "total of route_13's check", 170.61
+
+The limits now take each macro's power from its Liberty alone, so the check
+would give the 129.6 mW of cells and macros for the same run. It has not been
+run again under them. The specification's estimate is about 80 mW, with
+41 mW in the macros at the 2 and 3 mW a macro that the IR analysis takes.
+
 Not yet delivered
 -----------------
 
@@ -255,6 +445,10 @@ sign-off run passed every check but the static IR drop. The pin order above is
 final, because the pins do not move after the floorplan. These items remain
 open:
 
+* the Liberty models' clock-to-output, which leaves out the wire from the
+  last buffer to the pin, up to 14.6 ps early at SS (section Checks of the
+  views),
+* a LEF that shows the keep-out free on M1 to M5 (section Monitor keep-out),
 * the bus plan's stations, which the placer does not follow (bus plan,
   Measured figures, from route_13),
 * a static IR drop within the limit (route_13: VDD 9.14% and VSS 7.45%, worst

@@ -130,6 +130,39 @@ Hand-off views and own checks
   ``check_floorplan_bad`` fails on the wrong aspect, as it must.
 - ``ir_rails_bad`` fails on the drop over the limit, as it must.
 
+Later checks of the views
+-------------------------
+
+Three own checks were written after the run and run on its views and final
+database as they stand, with 2 threads.
+
+- ``liberty_check`` (bound 2 ps): fails at every corner, on the outputs
+  alone. Every setup and hold arc of the three models equals the block's own
+  timing to 0.01 ps. Every clock-to-output arc is early, because the model
+  leaves out the wire from the last buffer to the pin:
+
+  ::
+
+      INFO SS output: 3406 arcs, mean difference 4.28 ps, largest -14.57 ps at chan_cmd_wdata[100] rise
+      liberty_check SS: 2853 misses, bound 2.0 ps
+      INFO TT output: 3406 arcs, mean difference 3.16 ps, largest -10.11 ps at chan_cmd_wdata[100] rise
+      liberty_check TT: 2590 misses, bound 2.0 ps
+      INFO FF output: 3406 arcs, mean difference 2.55 ps, largest -7.57 ps at chan_cmd_wdata[100] rise
+      liberty_check FF: 2227 misses, bound 2.0 ps
+
+  The corners took 83, 80 and 77 s. ``liberty_check_bad`` (one setup arc
+  moved by 10 ps) fails on that arc, as it must.
+- ``pin_check``: the LEF's 3,500 signal pins, the netlist's ports and the
+  pin order in the integration notes agree. ``pin_check_bad`` (two east pins
+  traded) fails on their order, as it must.
+- ``cell_census``: 86,081 cells, of which 16,450 flops (8,105 in the
+  tracker), 7,169 hold buffers and 2,836 clock tree buffers (specification,
+  section Size).
+
+``clock_report`` had also given the insertion at TT and FF, which the
+integration notes now quote: ``clk`` 253.3 to 348.5 ps (mean 296.7) at TT
+and 200.2 to 280.6 ps (mean 237.0) at FF.
+
 Utilization
 -----------
 
