@@ -87,9 +87,9 @@ alone (``make liberty_check``, 2 threads):
    :header: "Corner", "Input arcs", "Largest input difference", "Output arcs", "Largest output difference", "Outputs over 2 ps", "Time"
    :widths: 8, 10, 14, 10, 24, 12, 8
 
-   SS, "6,672", 0.00 ps, "3,406", "-14.57 ps, ``chan_cmd_wdata[100]`` rising", "2,853", 83 s
-   TT, "6,672", 0.00 ps, "3,406", "-10.11 ps, ``chan_cmd_wdata[100]`` rising", "2,590", 80 s
-   FF, "6,672", 0.00 ps, "3,406", "-7.57 ps, ``chan_cmd_wdata[100]`` rising", "2,227", 77 s
+   SS, "6,672", 0.00 ps, "3,406", "-14.57 ps, ``chan_cmd_wdata[100]`` rising", "2,853", 69 s
+   TT, "6,672", 0.00 ps, "3,406", "-10.11 ps, ``chan_cmd_wdata[100]`` rising", "2,590", 69 s
+   FF, "6,672", 0.00 ps, "3,406", "-7.57 ps, ``chan_cmd_wdata[100]`` rising", "2,227", 74 s
 
 Every setup and hold arc of the model equals the block's to 0.01 ps, and
 every port that has a path in the block has an arc in the model. Every

@@ -150,8 +150,8 @@ database as they stand, with 2 threads.
       INFO FF output: 3406 arcs, mean difference 2.55 ps, largest -7.57 ps at chan_cmd_wdata[100] rise
       liberty_check FF: 2227 misses, bound 2.0 ps
 
-  The corners took 83, 80 and 77 s. ``liberty_check_bad`` (one setup arc
-  moved by 10 ps) fails on that arc, as it must.
+  The corners took 69, 69 and 74 s. ``liberty_check_bad`` (one setup arc
+  moved by 10 ps) fails on that arc, as it must, in 67 s.
 - ``pin_check``: the LEF's 3,500 signal pins, the netlist's ports and the
   pin order in the integration notes agree. ``pin_check_bad`` (two east pins
   traded) fails on their order, as it must.

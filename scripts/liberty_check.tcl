@@ -148,8 +148,7 @@ proc run_check {} {
         set_case_analysis 0 [get_ports $port]
     }
     set pclk_side [get_ports $pclk_ports]
-    set inputs {}
-    set outputs {}
+    set ports {}
     foreach port [get_ports *] {
         set name [get_full_name $port]
         if {$name in [concat [dict values $clock_ports] $held_ports]} continue
@@ -158,11 +157,10 @@ proc run_check {} {
         set clock [expr {$port in $pclk_side ? "pclk" : "clk"}]
         if {$direction eq "input"} {
             set_input_delay -clock $clock 0 $port
-            lappend inputs [list $name $clock]
         } else {
             set_output_delay -clock $clock 0 $port
-            lappend outputs [list $name $clock]
         }
+        lappend ports [list $name $clock $direction]
     }
     set_load $load_ff [all_outputs]
 
@@ -185,37 +183,31 @@ proc run_check {} {
     # block figures: setup = period - slack, hold = -slack, output = period - slack
     set block {}
     set early {}
-    foreach entry $inputs {
-        lassign $entry name clock
+    foreach entry $ports {
+        lassign $entry name clock direction
         set port [get_ports $name]
         set period [dict get $periods $clock]
         foreach edge {rise fall} {
-            set setup_slack [port_slack $port $edge max]
-            if {$setup_slack ne ""} {
-                dict set block [list $name setup $edge] [list $clock [expr {$period - $setup_slack}]]
-            }
-            set hold_slack [port_slack $port $edge min]
-            if {$hold_slack ne ""} {
-                dict set block [list $name hold $edge] [list $clock [expr {-$hold_slack}]]
-            }
-        }
-    }
-    foreach entry $outputs {
-        lassign $entry name clock
-        set port [get_ports $name]
-        set period [dict get $periods $clock]
-        foreach edge {rise fall} {
-            set slack [port_slack $port $edge max]
-            if {$slack ne ""} {
-                dict set block [list $name output $edge] [list $clock [expr {$period - $slack}]]
-            }
+            set late_slack [port_slack $port $edge max]
             set early_slack [port_slack $port $edge min]
-            if {$early_slack ne ""} {
-                dict set early [list $name output $edge] $early_slack
+            if {$direction eq "input"} {
+                if {$late_slack ne ""} {
+                    dict set block [list $name setup $edge] [list $clock [expr {$period - $late_slack}]]
+                }
+                if {$early_slack ne ""} {
+                    dict set block [list $name hold $edge] [list $clock [expr {-$early_slack}]]
+                }
+            } else {
+                if {$late_slack ne ""} {
+                    dict set block [list $name output $edge] [list $clock [expr {$period - $late_slack}]]
+                }
+                if {$early_slack ne ""} {
+                    dict set early [list $name output $edge] $early_slack
+                }
             }
         }
     }
-    puts "block: [dict size $block] arcs from [llength $inputs] inputs and [llength $outputs] outputs"
+    puts "block: [dict size $block] arcs from [llength $ports] ports"
 
     # comparison
     set misses 0
