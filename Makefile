@@ -8,7 +8,7 @@ BUILD   := build
 SIGNOFF := signoff
 JOBS    ?= 4
 
-.PHONY: all test ci-function ci-flow bench mutants coverage model xcheck xcheck-bad early clean known-misses power_sources signoff signoff-run scan_shift scan_shift_bad own-checks ir_rails ir_rails_bad
+.PHONY: all test ci-function ci-flow bench mutants coverage model xcheck xcheck-bad early clean known-misses power_sources signoff signoff-run scan_shift scan_shift_bad own-checks ir_rails ir_rails_bad views-checks
 
 all: place
 
@@ -105,13 +105,19 @@ power_sources: $(BLOCK_BUILD)/3_place.odb
 signoff: gds
 	@mkdir -p $(BUILD)/logs
 	@status=0; \
-	$(MAKE) views > $(BUILD)/logs/views.log 2>&1 & views=$$!; \
+	{ $(MAKE) views && $(MAKE) views-checks; } > $(BUILD)/logs/views.log 2>&1 & views=$$!; \
 	$(MAKE) -k own-checks > $(BUILD)/logs/own_checks.log 2>&1 & own_checks=$$!; \
 	$(MAKE) signoff-run || status=1; \
-	wait $$views || { status=1; echo "signoff: make views failed"; }; \
+	wait $$views || { status=1; echo "signoff: make views or views-checks failed"; }; \
 	wait $$own_checks || { status=1; echo "signoff: make own-checks failed"; }; \
 	cat $(BUILD)/logs/views.log $(BUILD)/logs/own_checks.log; \
 	$(MAKE) ir_rails || status=1; \
+	exit $$status
+
+# hand-off checks on the views; each bad case must fail
+views-checks:
+	@status=0; \
+	for target in liberty_check liberty_check_bad pin_check pin_check_bad; do $(MAKE) $$target || status=1; done; \
 	exit $$status
 
 # Own checks on the final database and netlist; each bad case must fail. Every
@@ -126,7 +132,6 @@ own-checks:
 	$(MAKE) bus_plan SPEF_SS=$(FINAL_SPEF) || status=1; \
 	$(MAKE) pin_order || status=1; \
 	$(MAKE) cell_census || status=1; \
-	for target in liberty_check liberty_check_bad pin_check pin_check_bad; do $(MAKE) $$target || status=1; done; \
 	CHECK_ODB=$(BLOCK_BUILD)/6_final.odb $(MAKE) check_floorplan || status=1; \
 	$(MAKE) check_floorplan_bad || status=1; \
 	$(MAKE) check_floorplan_layers_bad || status=1; \
