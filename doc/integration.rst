@@ -229,13 +229,30 @@ IR drop between the levels
 --------------------------
 
 The slice holds its static IR drop within 3% per rail, measured from its
-supply feed points to its cells, with 2 mW for each 64x64 macro and 3 mW for
-each 128x64 macro. The feed points model the chip's bumps at a 50 um pitch,
-spread over each bump's landing pad. The chip's own drop, from the bumps
-through its grid to the block's M9 straps, adds to the block's. The chip team
-must therefore take its own share out of the chip's total and leave the
-block its 3%. If the chip's bump pitch or pad differs from our model, the
-block's estimate has to be run again with the chip's figures.
+supply feed points to its cells and macros. The feed points stand for the
+chip's bumps, and the block needs its supply there, as the array below
+describes. Its grid is sized for each macro's Liberty power, about 5.5 mW,
+and so also holds the specification's 2 mW for each 64x64 macro and 3 mW for
+each 128x64 macro.
+
+.. csv-table:: Supply feed that the block requires
+   :header: "Item", "Requirement"
+   :widths: 30, 70
+
+   bump array, "35 um square pitch, starting half a pitch inside the block's south-west corner"
+   nets, "VDD and VSS in a checkerboard, so each net's bumps stand 50 um apart on the diagonal"
+   landing pad, "16 um square, centred on the bump"
+   feed points, "on the net's M9 straps under each pad, every 4 um along the strap: 141 for VDD, 154 for VSS"
+   supply, "0.70 V at every feed point"
+
+The static IR estimate of the placed design at those points read at most
+2.30% on VDD and 2.10% on VSS with the macros' Liberty power, and 2.09% and
+1.73% at the specification's macro power (run record pdn_01, estimates). The
+chip's own drop, from the bumps through its grid to the block's M9 straps,
+adds to the block's. The chip team must therefore take its own share out of
+the chip's total and leave the block its 3%. If the chip's bump pitch or pad
+differs from this array, the block's estimate has to be run again with the
+chip's figures (``make place_ir``, whose feed points sign-off also reads).
 
 Monitor keep-out
 ----------------

@@ -502,54 +502,124 @@ Power
 -----
 
 The estimate at the typical corner is about 80 mW. The macros take 41 mW, at
-the 2 mW of each 64x64 macro and 3 mW of each 128x64 macro that the IR
-analysis uses (16 x 2 + 3 x 3). The cells take about 39 mW, which is the
-plan's estimate until the workload run gives the activity. A row of eight
-line-buffer macros puts 16 mW into about 97 x 28 um, which is
-16 mW / 2,716 um2 = 5.9 W/mm2, so the rows are where the drop is largest.
+the 2 mW of each 64x64 macro and 3 mW of each 128x64 macro budgeted here
+(16 x 2 + 3 x 3). The cells take about 39 mW, which is the plan's estimate
+until the workload run gives the activity. A row of eight line-buffer macros
+puts 16 mW into about 97 x 28 um, which is 16 mW / 2,716 um2 = 5.9 W/mm2, so
+the rows are where the drop is largest. Each macro's Liberty view gives about
+5.5 mW under the workload, 104.9 mW for the 19 macros, and sign-off's IR check
+takes that figure, so the grid is sized for it.
+
+Power grid
+~~~~~~~~~~
 
 The grid is the cells' M1 and M2 rails and straps on M8 and M9 only. M3 to
-M7 belong to signals. The M9 straps are 1.6 um wide, with one VDD and one VSS
-strap in every 4.8 um, so that a strap of one net or the other stands every
-2.4 um across the die, 44 in all. The plan had 16, a VDD and a VSS strap over
-each lane's macros, but the static IR estimates of the placed design needed
-the closer pitch (runs place_03b and place_04). Under each M9 strap a
-single-cut via stack drops to every rail of its net that it crosses, 17,113
-stacks in all. Each stack takes one track of M7 and one or two of M3 and M5,
-and its pads cut the M4 and M6 tracks that they meet. A stack that meets an M8
-strap of its own net ends on it, since pdngen's via array joins that strap to
-M9, and elsewhere its M8 pad is lengthened to 0.2 um, over the layer's minimum
-area. Before this, the stacks broke the deck's M8 area and V8 width and
-spacing rules at every rail (run route_06). The macros' M4 supply
-stripes get a stack of two cuts a level under each strap that crosses them. The M8 straps, 0.4 um wide, lie over every
-third rail of their net and carry the current sideways.
+M7 belong to signals, apart from the via stacks below. The M9 straps are
+1.6 um wide, with one VDD and one VSS strap in every 4.8 um, so that a strap
+of one net or the other stands every 2.4 um across the die, 44 in all. The
+plan had 16, a VDD and a VSS strap over each lane's macros, but the static IR
+estimates of the placed design needed the closer pitch (runs place_03b and
+place_04). The M8 straps, 0.4 um wide, lie over every third rail of their net
+and run across the whole core, over the macros too, so that they carry the
+current sideways over the macro rows as well as between them.
+
+Under each M9 strap a single-cut via stack drops to every rail of its net that
+it crosses, 17,001 stacks in all. Each stack takes one track of M7 and one or
+two of M3 and M5, and its pads cut the M4 and M6 tracks that they meet. A stack
+that meets an M8 strap of its own net ends on it, since pdngen's via array
+joins that strap to M9, and elsewhere its M8 pad is lengthened to 0.2 um, over
+the layer's minimum area (run route_06). In the two pin corners at the east
+edge, 8 um deep and 15 um high, the power grid stage lays no rail stack (156
+stacks), so that the signals of both edges can turn there (run route_12). The
+rails there reach the straps further in on M2.
+
+A macro cuts the rails of its rows short, and in the channel between two
+macros the straps of one net may stand only in the middle. Each rail end that
+lies more than 2.4 um from the rail's nearest stack, other than at the core's
+edge, gets a stack 0.3 um inside the end, up to the nearest M8 strap of its
+net, so that these rails are fed from both ends (1,142 stacks).
+
+Macro feed
+~~~~~~~~~~
+
+Each macro has horizontal supply stripes on M4, 0.096 um wide and 8.17 um
+long. Every stripe is joined to the nearest M8 strap of its net by five
+single-cut stacks (VIA45 to VIA78), spread evenly from 0.3 um inside one end to
+0.3 um inside the other, about 1.9 um apart. Where the strap does not lie over
+the stripe, the stack runs along its M7 track to it, at most 0.64 um. There are
+4,280 such stacks. A macro's current thus leaves its stripes at five points
+each and spreads on M8 to the M9 straps, instead of through one two-cut stack
+under the one M9 strap of its net that crosses the macro, as before.
+
+.. csv-table:: Macro current at the Liberty power (5.5 mW a macro) and, in brackets, at the budget
+   :header: "Macro", "Stripes a net", "Current a net (mA)", "A stripe (mA)", "A stack (mA)"
+   :widths: 14, 18, 22, 22, 22
+
+   64x64, "18 VDD, 19 VSS", 7.9 (2.9), 0.44 (0.16), 0.09 (0.03)
+   128x64, "44 VDD, 44 VSS", 7.9 (4.3), 0.18 (0.10), 0.04 (0.02)
+
+With sign-off's cut resistances (11.8 ohm for V4 and V5, 8.2 ohm for V6 and
+V7) and at most 0.64 um of M7, a stack has at most 50 ohm, and the five stacks
+of a stripe about 10 ohm. A 64x64 stripe therefore loses at most 4.4 mV in its
+stacks at the Liberty power and 1.6 mV at the budget. Between two stacks the
+M4 stripe, at about 5 ohm/um, adds about 0.1 mV.
+
+Drop budget
+~~~~~~~~~~~
 
 Static IR drop must stay within 3% on each rail, 21 mV of the 0.7 V nominal
-supply. We share it out as 10 mV in the M9 and M8 straps from the feed points,
-5 mV in the stacks, macro stripes and rails, and 6 mV of margin. The cells
-draw about 39 mW / 0.7 V = 56 mA over the roughly 19,000 um2 outside the
-macros, about 3 uA/um2, which is 0.8 uA for each um of a rail. The M1 and M2
-rails together have about 28 ohm/um, so midway between two stacks 4.8 um
-apart a rail drops 0.8 uA x 28 ohm/um x 4.8^2 / 8 = 0.06 mV. The stacks
-count for more than that suggests: keeping every other stack raised the
-placed design's estimated drop at the cells from 3.77% to 4.51% on VDD and
-from 2.41% to 4.62% on VSS (trial of run route_05). The supply is
-fed at points that model the chip's bumps, spread over each bump's landing pad
-and not along every strap, at the 50 um pitch that we assume until the chip
-team gives its bump map. A static IR estimate on the placed floorplan comes
-before the outline is fixed, so that the strap widths and pitch are set by it
-rather than found at sign-off. Every figure in this section is an estimate.
+supply. We share it out as follows, at the Liberty power of the macros.
 
-Sign-off's IR check reads the macro power of the limits as power to add to
-what each macro's Liberty view gives under the workload, which is 5.5 mW for
-either macro. It therefore draws 7.5 mW for each 64x64 macro and 8.5 mW for
-each 128x64 macro, 145.7 mW in all, against the 41 mW above, and its macro
-figures rest on about 3.6 times the macro current budgeted here. The limits
-state the macro power in a way that the check does not read as this section
-does, so the item stays open in ``signoff/pending``. The cells that the check
-finds over 3% on VDD (125 of them on route_07, worst 4.06%) stand in the 4 um
-gaps between the three 128x64 macros and at their east ends, where the lane
-buses' repeaters sit about 15 um east of the nearest VDD feed point.
+.. csv-table:: Drop budget of each rail
+   :header: "Part", "Budget (mV)", "Basis"
+   :widths: 40, 15, 45
+
+   "M9 and M8 straps, from the feed points", 12, "M8 and M9 over the macro rows"
+   "macro stacks and M4 stripes", 5, "10 ohm a stripe at 0.44 mA"
+   "rail stacks and M1 and M2 rails", 3, "30 uA through a rail stack's 98 ohm"
+   margin, 1, ""
+
+The static IR estimate of the placed design (``make place_ir``) read these
+worst drops on this grid, with 101.6 mW in the cells at a 20% input toggle
+rate (run record pdn_01). Every figure in this section is an estimate.
+
+.. csv-table:: Static IR estimate at placement, worst drop in % of 0.7 V
+   :header: "Macro power", "VDD cells", "VDD macros", "VSS cells", "VSS macros"
+   :widths: 28, 18, 18, 18, 18
+
+   "Liberty, 104.9 mW", 2.30, 1.66, 2.10, 1.76
+   "budget, 41 mW", 2.09, 0.82, 1.73, 0.77
+
+Tracks taken
+~~~~~~~~~~~~
+
+Each macro has ten columns of macro stacks, five for VDD and five for VSS, two
+M7 tracks apart. Each column takes one track of M7 and one or two of M5 over
+the macro's height, so a lane column loses ten of its M7 tracks and up to
+twenty of its M5 tracks where it crosses a macro row. The earlier two-cut
+stacks took three to four columns a macro with 0.17 um pads, about three M7
+and four M5 tracks each, so the buses over the macro rows keep about as many
+tracks as before. The pads on M6 lie at the stripes' heights, on the M6 tracks
+that the earlier stacks already cut. The rail end stacks stand 1.3 um from the
+macros' edges in the channels, a column at each end, one M3, M5 and M7 track
+each.
+
+Feed points and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply is fed at points that model the chip's bumps, spread over each
+bump's landing pad and not along every strap, at the 50 um pitch that we
+assume until the chip team gives its bump map (integration notes, IR drop
+between the levels). A static IR estimate on the placed floorplan comes before
+the outline is fixed, so that the strap widths and pitch are set by it rather
+than found at sign-off.
+
+Sign-off's IR check takes each macro's power from its Liberty view alone. On
+route_13's routed database, whose grid fed each stripe through one two-cut
+stack, it read 6.75% on VDD and 5.49% on VSS, both at macros, and its cells
+2.72% and 2.29%. ``make place_ir_budget`` gives the same estimate as
+``make place_ir`` at the budget of 2 and 3 mW a macro and fails above 3%, so
+that it stands for the specification's own figure.
 
 The chip's own drop, from its bumps to our feed points, adds to ours. The
 integration notes say how the limit is shared between the levels.

@@ -16,7 +16,7 @@ RC_FITTED := flow/msc_slice/rc_fitted.tcl
 # design.json also holds the bench runs, so synthesis follows the RTL files alone.
 SYNTH_SOURCES := $(if $(RTL_FILES),$(RTL_FILES),$(sort $(wildcard rtl/*.v rtl/*.sv)))
 
-.PHONY: place_checks synth floorplan place cts grt route eco final gds image check_floorplan check_floorplan_bad place_ir place_image FORCE
+.PHONY: place_checks synth floorplan place cts grt route eco final gds image check_floorplan check_floorplan_bad place_ir place_ir_budget place_image FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BLOCK_BUILD)/1_synth.v
@@ -78,9 +78,16 @@ check_floorplan_bad: $(BLOCK_BUILD)/3_place.odb
 	@grep '^MISS aspect' $(BLOCK_BUILD)/check_floorplan_bad.log || { echo "check_floorplan failed, but not on the aspect"; tail -20 $(BLOCK_BUILD)/check_floorplan_bad.log; exit 1; }
 	@echo "check_floorplan failed on the wrong aspect ratio, as it must"
 
-# static IR estimate on the placed design
+# static IR estimate on the placed design, with each macro's Liberty power as
+# sign-off takes it
 place_ir: $(BLOCK_BUILD)/3_place.odb
 	$(call run_stage,3_place_ir,$(OPENROAD) -exit -no_init flow/msc_slice/ir.tcl)
+
+# The same estimate at the specification's 2 and 3 mW a macro, against 3% of the
+# supply on each rail. It fails on route_13's grid (run record pdn_01).
+place_ir_budget: $(BLOCK_BUILD)/3_place.odb
+	$(call run_stage,3_place_ir_budget,IR_MACRO_POWER=budget $(OPENROAD) -exit -no_init flow/msc_slice/ir.tcl)
+	tclsh scripts/ir_per_rail.tcl $(BLOCK_BUILD)/3_place_ir_budget 0.70
 
 # picture of a stage's design for the run records
 IMAGE_STAGE ?= 3_place
@@ -128,7 +135,7 @@ $(BLOCK_BUILD)/5_1_grt.odb: $(BLOCK_BUILD)/5_1_grt.stamp
 ROUTE_END_ITERATION ?= 30
 export ROUTE_END_ITERATION
 $(BLOCK_BUILD)/5_2_route.stamp: $(BLOCK_BUILD)/5_1_grt.odb FORCE
-	$(call stamp,$(BLOCK_BUILD)/5_1_grt.odb flow/msc_slice/drt.tcl flow/lib/corner_stacks.tcl $(SETUP) flow/lib/session.tcl,route_end_iteration=$(ROUTE_END_ITERATION))
+	$(call stamp,$(BLOCK_BUILD)/5_1_grt.odb flow/msc_slice/drt.tcl $(SETUP) flow/lib/session.tcl,route_end_iteration=$(ROUTE_END_ITERATION))
 
 $(BLOCK_BUILD)/5_2_route.odb: $(BLOCK_BUILD)/5_2_route.stamp
 	$(call run_stage,5_2_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/drt.tcl)

@@ -23,19 +23,6 @@ if {$overflow > 0} {
 read_db $build/5_1_grt.odb
 read_guides $build/5_1_grt.guide
 
-# Rail stacks out of the pin corners (flow/lib/corner_stacks.tcl gives the
-# reason): corners where both edges have signal pins within 15 um of the corner,
-# 8 um deep from the east or west edge, which takes the three straps nearest the
-# east edge, and 15 um from the north or south edge, which holds route_09's and
-# route_11's violations (8.6 to 11.3 um below the north edge).
-source $root/flow/lib/corner_stacks.tcl
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set corner_boxes [pin_corner_boxes $block [expr {15 * $dbu}] [expr {8 * $dbu}] [expr {15 * $dbu}]]
-metric corner_boxes [llength $corner_boxes]
-set stack_vias {VIA23 VIA34 VIA45 VIA56 VIA67 VIA78 VIA89}
-metric vdd_corner_stacks_removed [remove_corner_stacks [$block findNet VDD] $corner_boxes $stack_vias M8]
-metric vss_corner_stacks_removed [remove_corner_stacks [$block findNet VSS] $corner_boxes $stack_vias M8]
 # Detailed routing is most of the flow's time and is the only stage that runs on
 # fourteen threads, pinned so that it repeats exactly.
 set_thread_count 14

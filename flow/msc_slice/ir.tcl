@@ -20,20 +20,34 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Cell power from a 20% toggle rate at the inputs and the clocks as constrained;
-# no clock tree yet. Macros take the specification's figures for IR analysis.
+# no clock tree yet. Each macro draws its Liberty power, as the sign-off check
+# does, or with IR_MACRO_POWER=budget the specification's 2 and 3 mW. The solver
+# adds a power set by set_pdnsim_inst_power to what the Liberty view gives, so
+# the budget is set as its difference from the Liberty power.
 set_power_activity -input -activity 0.2
-set macro_power {fakeregfile_64x64 0.002 fakeregfile_128x64 0.003}
-set macro_total 0.0
+set macro_mode [expr {[info exists ::env(IR_MACRO_POWER)] ? $::env(IR_MACRO_POWER) : "liberty"}]
+if {$macro_mode ni {liberty budget}} {
+    error "IR_MACRO_POWER must be liberty or budget, not $macro_mode"
+}
+set budget_power {fakeregfile_64x64 0.002 fakeregfile_128x64 0.003}
 set macro_names {}
+set macro_total 0.0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[dict exists $macro_power $master]} {
-        set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
-        dict set macro_names [$inst getName] 1
-        set macro_total [expr {$macro_total + [dict get $macro_power $master]}]
+    if {$master ni $macro_masters} continue
+    dict set macro_names [$inst getName] 1
+    set liberty_power [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
+    if {$macro_mode eq "budget"} {
+        set power [dict get $budget_power $master]
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power - $liberty_power}]
+    } else {
+        set power $liberty_power
     }
+    set macro_total [expr {$macro_total + $power}]
 }
-report_power > $build/3_place_ir.power.rpt
+set out $build/3_place_ir[expr {$macro_mode eq "budget" ? "_budget" : ""}]
+file mkdir $out
+report_power > $out/power.rpt
 # design_power gives internal, switching, leakage and total for the whole design,
 # then the sequential, combinational, clock, macro and pad groups
 set power [sta::design_power [sta::cmd_scene]]
@@ -51,7 +65,7 @@ set pad_size 16.0
 set point_step 4.0
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
-set sources_toml [open $build/3_place_ir.sources.toml w]
+set sources_toml [open $out/sources.toml w]
 foreach {net_name parity volts} [list VDD 0 $supply_volts VSS 1 0.0] {
     set net [$block findNet $net_name]
     set straps [net_straps $net M9 1000]
@@ -73,7 +87,7 @@ foreach {net_name parity volts} [list VDD 0 $supply_volts VSS 1 0.0] {
             }
         }
     }
-    set source_file $build/3_place_ir.$net_name.sources
+    set source_file $out/$net_name.sources
     set handle [open $source_file w]
     foreach point $points {
         puts $handle [format "%.3f,%.3f,%.3f,%.3f" {*}$point $strap_width $volts]
@@ -83,11 +97,11 @@ foreach {net_name parity volts} [list VDD 0 $supply_volts VSS 1 0.0] {
     metric ir_[string tolower $net_name]_feed_points [llength $points]
 
     set_pdnsim_net_voltage -net $net_name -voltage $volts
-    analyze_power_grid -net $net_name -vsrc $source_file -voltage_file $build/3_place_ir.$net_name.voltage.csv
+    analyze_power_grid -net $net_name -vsrc $source_file -voltage_file $out/$net_name.voltage.csv
     # The solver gives a macro no terminal on its M4 supply stripes and draws its
     # whole current at one node, so the macros are reported apart from the cells.
     set worst [dict create cell 0.0 macro 0.0]
-    set handle [open $build/3_place_ir.$net_name.voltage.csv]
+    set handle [open $out/$net_name.voltage.csv]
     gets $handle
     while {[gets $handle line] >= 0} {
         set fields [split $line ,]
@@ -106,4 +120,4 @@ foreach {net_name parity volts} [list VDD 0 $supply_volts VSS 1 0.0] {
     }
 }
 close $sources_toml
-write_metrics $build/3_place_ir.metrics
+write_metrics $out/metrics

@@ -8,10 +8,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # IR estimate at placement (6.4 um left the cells 0.4% of the supply worse), and
 # leaves a whole VDD and a whole VSS strap over every macro wherever it stands.
 # M9 stays under 1.805 um wide, where its vias would need two cuts.
-# M8 carries the current sideways from the bumps. Its straps, 0.4 um wide, sit
-# on every third rail of their own net, three rows from the other net's straps,
-# which leaves room for the stacks of the two rails in between, so every rail
-# still reaches an M9 strap.
+# M8 carries the current sideways from the bumps, over the macros too. Its
+# straps, 0.4 um wide, sit on every third rail of their own net, three rows from
+# the other net's straps, which leaves room for the stacks of the two rails in
+# between, so every rail still reaches an M9 strap.
 set m9_pitch 4.8
 set m8_pitch [expr {6 * $row_height}]
 set m8_width 0.400
@@ -26,11 +26,6 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$m9_pitc
     -pitch $m9_pitch -offset [expr {$m9_pitch / 4.0}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-# macro stacks, two cuts, from M9 to the macros' M4 supply stripes
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {0 0 0 0}
-add_pdn_connect -grid macros -layers {M4 M9} -fixed_vias {VIA45 VIA56 VIA67 VIA78 VIA89} \
-    -max_columns 2 -max_rows 1 -cut_pitch {0.114 0.114}
 
 # The rails have no strap layer next to them, so trimming would drop them as
 # floating; they are joined by the stacks below.
@@ -47,3 +42,37 @@ metric vdd_rail_stacks_skipped $skipped
 lassign [add_rail_stacks $vss $vdd M9 M2 M8 M7 $stack_vias] added skipped
 metric vss_rail_stacks $added
 metric vss_rail_stacks_skipped $skipped
+
+# Rail stacks out of the pin corners: at corners where both edges have signal
+# pins within 15 um, a box 8 um deep from the east or west edge, which takes the
+# three straps nearest the east edge, and 15 um from the north or south edge.
+set dbu [$block getDbUnitsPerMicron]
+set corner_boxes [pin_corner_boxes $block [expr {15 * $dbu}] [expr {8 * $dbu}] [expr {15 * $dbu}]]
+metric corner_boxes [llength $corner_boxes]
+metric vdd_corner_stacks_removed [remove_corner_stacks $vdd $corner_boxes $stack_vias M8]
+metric vss_corner_stacks_removed [remove_corner_stacks $vss $corner_boxes $stack_vias M8]
+
+# Rail ends beside the macros, fed from one side only, get stacks to M8 of
+# their own. The VDD and VSS stacks stand two M7 tracks apart.
+set rail_end_reach [expr {round(2.4 * $dbu)}]
+set rail_end_margin [expr {round(0.3 * $dbu)}]
+foreach net [list $vdd $vss] shift {0 2} {
+    metric [string tolower [$net getName]]_rail_end_stacks [add_rail_end_stacks $net M2 M8 M7 \
+        [lrange $stack_vias 0 end-1] $rail_end_reach $rail_end_margin $shift]
+}
+
+# Macro feed. The M8 and M9 straps run over the macros as over the cells, and
+# single-cut stacks join each of a macro's M4 supply stripes to the nearest M8
+# strap of its net at points spread along the stripe, from end to end. The VDD
+# and VSS stacks stand two M7 tracks apart.
+set macro_stack_points 5
+set macro_stack_margin [expr {round(0.3 * $dbu)}]
+set added 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} continue
+    foreach net [list $vdd $vss] shift {0 2} {
+        incr added [add_macro_stacks $inst $net M4 M8 M7 {VIA45 VIA56 VIA67 VIA78} \
+            $macro_stack_points $macro_stack_margin $shift]
+    }
+}
+metric macro_stacks $added
