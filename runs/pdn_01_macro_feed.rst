@@ -136,7 +136,9 @@ Open and unchecked
   four times the workload's 24.9 mW that sign-off uses, so the cell figures
   at placement are high. The macro figures of the route_13 grid agreed with
   sign-off's within 0.4 points.
-- Sign-off has not judged the new grid. It needs the full flow.
+- Sign-off has not judged the new grid. A run of its power and ir checks on
+  the placed database (``-D stage=3_place``) stopped with "extraction found
+  no routed net", so the check needs the routed design of the full flow.
 - No detailed route and no DRC run was made on the new grid. The stacks'
   cuts are single and stand at least 0.128 um apart between nets, more than
   the V6 spacing of 45 nm, and no M7 run of one net lies within 0.08 um of
