@@ -119,7 +119,7 @@ Buses
    :widths: 12, 10, 22, 12, 18, 12, 14
 
    "hit data north", "512, and 16 metadata bits to the middle band", "channel read register (y 5) to mesh response register (y 238)", "M5, M7, M3 at ends", "middle y 45 to 55, upper y 185 to 195", "y 120, and y 70 and 92 in lanes 4 and 5", "crosses on M7"
-   "request write data south", "512 and 3 control", "mesh request register (y 238) to the write-data queue (y 39 to 58) and the write lines", "M5, M7, M3 at ends", "none", "y 195 and 120, and y 70 and 92 in lanes 4 and 5", "partly M7, rest steps on M6"
+   "request write data south", "512 and 3 control", "mesh request register (y 238) to the write-data queue (y 39 to 58) and the write lines", "M5, M7, M3 at ends", "request station, at the north edge", "y 195 and 120, and y 70 and 92 in lanes 4 and 5", "partly M7, rest steps on M6"
    "install data south", "512", "return-line read (y 204 to 232) to channel write-data register (y 5)", "M5, M7, M3 at ends", "none", "y 195, 120 and 42, and y 70 and 92 in lanes 4 and 5", "steps on M6"
    "fill in", "512 and 20 control", "upper east pins to the fill register, the return-line write and the north output register", "M6, M4 off the macros", "none", "one at mid-width", "not crossed"
    "victim out", "512 and 56 control", "write-line read to the lower east pins", "M6, M4 off the macros", "none", "one at mid-width", "not crossed"
@@ -136,13 +136,69 @@ than evenly spaced, so that the centre of the middle band stays free for the
 tracker and the sequencer.
 
 The request write data and the install data have no fixed latency and need
-no station. The request data is registered at the north edge and reaches the
-write-data queue about 190 um away in one cycle, about 140 ps on M5 at SS.
+no station between the edges. The request data is registered at the north
+edge, in the mesh request register and then the request station, and reaches
+the write-data queue about 190 um away in one cycle, about 140 ps on M5 at SS.
 The install data leaves a return-line macro about 240 ps after the clock in
 the derated typical view, travels about 215 um in about 160 ps and is
 registered at the south edge. With its selection and setup the path takes
 about 450 ps of the 1,000 ps cycle. That figure rests on the typical-only SRAM
 view and is an estimate.
+
+Register positions
+------------------
+
+The floorplan as built is 107.7 x 269.2 um, with the write-line row at y 23.8
+to 51.8 um and the return-line row at y 217.4 to 245.4 um. The positions of
+the estimate carry over as offsets. A port register keeps its distance from
+its die edge, and a station keeps its distance from the macro row beside it.
+Every register of lane i stands in column i (x from 1.08 + 13.19 i um, 13.19 um
+wide), except the fill and victim registers, which serve the east buses.
+
+.. csv-table:: Register positions, y in um
+   :header: "Register", "Bus", "On the estimate", "Offset", "As built", "Columns"
+   :widths: 18, 14, 12, 26, 14, 16
+
+   "channel read register", "hit data north", "y 5", "5 above the south edge", "5.0", "own lane"
+   "middle station", "hit data north", "y 45 to 55", "6 to 16 above the write-line row", "57.8 to 67.8", "own lane"
+   "upper station", "hit data north", "y 185 to 195", "9 to 19 below the return-line row", "198.4 to 208.4", "own lane"
+   "mesh response register", "hit data north", "y 238", "5 below the north edge", "264.2", "own lane"
+   "mesh request register", "request write data south", "y 238", "5 below the north edge", "264.2", "own lane"
+   "request station", "request write data south", "not planned", "11 to 23 above the return-line row", "256.4 to 268.4", "own lane"
+   "holding queue", "request write data south", "y 39 to 58", "0 to 19 above the write-line row", "51.8 to 70.8", "own lane"
+   "channel write-data register", "install data south", "y 5", "5 above the south edge", "5.0", "own lane"
+   "fill register", "fill in", "not planned", "9 below to 10 above the return-line row", "208.4 to 255.4", "lanes 6 and 7"
+   "victim register", "victim out", "not planned", "11 below the write-line row to its top", "12.8 to 51.8", "lanes 5 to 7"
+
+The first plan gave the port registers as offsets from the macro rows. On the
+estimate that was the same as 5 um from the die edge, but as built the rows
+stand 23.8 um from the edges, and the port registers belong at their pins.
+Their port steps are among the tightest of their buses (135 ps for the mesh
+request data on route_13), so the plan now measures them from the die edge.
+
+The request station, the fill register and the victim register are in the RTL
+but were not in the first plan. The request station stays at the north edge
+with the mesh request register, so that the request data is registered there
+and crosses to the holding queue in one step, as planned. Placed freely, both
+followed the queue south, and the mesh request register then stood 195 um from
+its pins on average. The fill and victim registers stand in the east columns
+at the height of their pin groups, each bit in the order of its pin, since the
+port step was the tightest of either bus on route_13 (33.4 ps and 89.5 ps, with
+bit lengths of up to 114 um and 108 um). The install station is left to the
+placer, which keeps it beside the write-line row.
+
+The place stage finds each group by its instance names and spreads it evenly
+over the free sites of its box before global placement. In the strip above
+the write-line row, a bit's three queue slots and its middle-station register
+stand side by side, since the write-line data selects one of them. The
+registers are held through global placement, which places the other cells
+round them, and are then released, so that legalization and timing repair
+can still move them by a few sites. The boxes use at most 45% of their free
+sites, and the select logic, the repeaters and the control registers of the
+sequencer stand between the registers. We hold the registers rather than
+fence them in regions, because a fence keeps every other cell out,
+repair buffers included, and the queue's select logic needs to stand among
+its registers.
 
 Keep-out feedthrough
 --------------------
@@ -189,7 +245,9 @@ input step being the tightest. The RTL also has a request station and an
 install station that this plan does not name, and the victims leave through
 the install station. On route_07 the channel read register had stood near
 y = 50 um and the mesh request register at y = 35 um, before the placement saw
-the pins (run record route_08).
+the pins (run record route_08). The place stage now holds the stations at the
+positions given under Register positions, and the tables below are still those
+of route_13.
 
 .. code-block:: text
 

@@ -255,8 +255,10 @@ sign-off run passed every check but the static IR drop. The pin order above is
 final, because the pins do not move after the floorplan. These items remain
 open:
 
-* the bus plan's stations, which the placer does not follow (bus plan,
-  Measured figures, from route_13),
+* the bus plan's stations on the routed design. route_13's placer did not
+  follow them (bus plan, Measured figures). The place stage now holds them at
+  the plan's positions (bus plan, Register positions), which a full run has
+  yet to measure,
 * a static IR drop within the limit (route_13: VDD 9.14% and VSS 7.45%, worst
   at SRAM macros, an estimate), and the chip's bump pitch that it should use,
 * the path by which the monitor in the keep-out is wired, which the chip team

@@ -60,7 +60,7 @@ $(BLOCK_BUILD)/2_floorplan.odb: $(BLOCK_BUILD)/2_floorplan.stamp
 
 $(BLOCK_BUILD)/3_place.stamp: $(BLOCK_BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(BLOCK_BUILD)/2_floorplan.odb flow/msc_slice/place.tcl flow/msc_slice/func.sdc $(SETUP) \
-	    flow/lib/session.tcl flow/lib/scan.tcl $(RC_FITTED))
+	    flow/lib/session.tcl flow/lib/scan.tcl flow/lib/stations.tcl $(RC_FITTED))
 
 $(BLOCK_BUILD)/3_place.odb: $(BLOCK_BUILD)/3_place.stamp
 	$(call run_stage,3_place,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/place.tcl)

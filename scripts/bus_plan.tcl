@@ -11,22 +11,23 @@ set out [expr {[info exists ::env(MEASURE_BUILD)] ? $::env(MEASURE_BUILD) : "$ro
 
 # Stations by instance name, the bit being the pattern's first group. Only the
 # 512 data bits of each are counted. A planned position is a range of offsets
-# from one edge of a macro row, so that it carries over to the outline as built.
-# Neither the request station nor the install station is in the plan.
+# from one edge of a macro row, or from the die edge for a port register, so that
+# it carries over to the outline as built. The install station is not in the
+# plan, and the request station, fill and victim registers only as built.
 set register_bit {\\?\[(\d+)\\?\]\$}
 set slot {\\?\[\d+\\?\]}
 set stations [list \
-    [list hit "channel read register" "^read_data$register_bit" 512 {write_bottom -6 -6} "y 5"] \
+    [list hit "channel read register" "^read_data$register_bit" 512 {die_bottom 5 5} "y 5"] \
     [list hit "middle station" "^u_data_path\\.middle_data$register_bit" 512 {write_top 6 16} "y 45 to 55"] \
     [list hit "upper station" "^response_data$register_bit" 512 {return_bottom -19 -9} "y 185 to 195"] \
-    [list hit "mesh response register" "^mesh_rsp_data$register_bit" 512 {return_top 6 6} "y 238"] \
-    [list request "mesh request register" "^request_data$register_bit" 512 {return_top 6 6} "y 238"] \
-    [list request "request station" "^u_data_path\\.station_data$register_bit" 512 {} "none"] \
+    [list hit "mesh response register" "^mesh_rsp_data$register_bit" 512 {die_top -5 -5} "y 238"] \
+    [list request "mesh request register" "^request_data$register_bit" 512 {die_top -5 -5} "y 238"] \
+    [list request "request station" "^u_data_path\\.station_data$register_bit" 512 {return_top 11 23} "not planned"] \
     [list request "holding queue" "^u_data_path\\.g_slot$slot\\.data$register_bit" 1536 {write_top 0 19} "y 39 to 58"] \
     [list install "install station" "^install_data$register_bit" 512 {} "none"] \
-    [list install "channel write-data register" "^chan_cmd_wdata$register_bit" 512 {write_bottom -6 -6} "y 5"] \
-    [list fill "fill register" "^fill_data$register_bit" 512 {} "not stated"] \
-    [list victim "victim register" "^mem_req_data$register_bit" 512 {} "not stated"]]
+    [list install "channel write-data register" "^chan_cmd_wdata$register_bit" 512 {die_bottom 5 5} "y 5"] \
+    [list fill "fill register" "^fill_data$register_bit" 512 {return_bottom -9 38} "not planned"] \
+    [list victim "victim register" "^mem_req_data$register_bit" 512 {write_bottom -11 28} "not planned"]]
 
 set buses {
     hit "hit data north"
@@ -187,8 +188,14 @@ proc run_plan {} {
     set_wire_rc -clock -layer M5
     set_thread_count $threads
 
+    # Before the clock tree is built, the clock port drives the registers directly,
+    # and propagated clocks would time that net. Such a database is timed with ideal
+    # clocks, as its stage reports are.
+    set clock_loads [llength [[[$block findBTerm clk] getNet] getITerms]]
+    set ::clock_tree_built [expr {$clock_loads < 100}]
+    set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
+
     # The SPEF follows the constraints, because a load set after it is timed wrongly.
-    set ::clock_tree_built 1
     read_sdc $sdc
     if {$spef ne ""} {
         read_spef $spef
@@ -198,7 +205,9 @@ proc run_plan {} {
         set parasitics "parasitics estimated from placement"
     }
 
-    # macro rows as built
+    # macro rows and die edges as built
+    set edges(die_bottom) [um [[$block getDieArea] yMin]]
+    set edges(die_top) [um [[$block getDieArea] yMax]]
     set core [$block getCoreArea]
     set core_x0 [um [$core xMin]]
     set column_width [expr {[um [$core dx]] / $::lane_count}]
@@ -251,17 +260,19 @@ proc run_plan {} {
             set column_x0 [expr {$core_x0 + ($bit / 64) * $column_width}]
             if {$x < $column_x0 || $x > $column_x0 + $column_width} { incr off_lane }
         }
+        set off_plan "-"
         if {[llength $plan]} {
             lassign $plan edge low high
             set planned [expr {$low == $high ? [number [expr {$edges($edge) + $low}]] : \
                 "[number [expr {$edges($edge) + $low}]] to [number [expr {$edges($edge) + $high}]]"}]
+            set off_plan [number [expr {max(0.0, $edges($edge) + $low - $mean_y, $mean_y - $edges($edge) - $high)}]]
         } else {
             set planned "-"
         }
         lappend station_rows [list [dict get $buses $bus] $name [llength $entries] [number $mean_x] [number $mean_y] \
             "[number [tcl::mathfunc::min {*}$xs]] to [number [tcl::mathfunc::max {*}$xs]]" \
             "[number [tcl::mathfunc::min {*}$ys]] to [number [tcl::mathfunc::max {*}$ys]]" \
-            $off_lane $plan_text $planned]
+            $off_lane $plan_text $planned $off_plan]
     }
     if {$misses} {
         error "$misses stations not found"
@@ -317,13 +328,14 @@ proc run_plan {} {
     }
 
     set text [join [list \
-        ".. Generated by scripts/bus_plan.tcl (make bus_plan) from [file tail $odb] at $corner, [file tail $sdc], $parasitics." \
+        ".. Generated by scripts/bus_plan.tcl (make bus_plan) from [file tail $odb] at $corner, [file tail $sdc], $parasitics, $clocks." \
         "" \
         "Stations. Positions in um are instance centres, and off lane counts the bits outside their lane column." \
-        "The planned y is the bus plan's figure on its estimated outline, then the same offset from the macro rows as built" \
+        "Off plan is the distance of the mean y from the planned range." \
+        "The planned y is the bus plan's figure on its estimated outline, then the same offset from the macro rows or die edge as built" \
         "(write lines [number $edges(write_bottom)] to [number $edges(write_top)], return lines [number $edges(return_bottom)] to [number $edges(return_top)])." \
         "" \
-        [simple_table {Bus Station Bits "Mean x" "Mean y" "x range" "y range" "Off lane" "Planned y (plan)" "Planned y (built)"} $station_rows] \
+        [simple_table {Bus Station Bits "Mean x" "Mean y" "x range" "y range" "Off lane" "Planned y (plan)" "Planned y (built)" "Off plan"} $station_rows] \
         "" \
         "Steps. Worst setup slack in ps, and the bit length in um from source to destination (mean / max, Manhattan)." \
         "" \

@@ -16,12 +16,95 @@ unset_case_analysis [get_ports scan_en]
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 
+# bus registers at the bus plan's positions
+# Left to the placer, every register that faces a port went to that port's edge,
+# stations included. The planned registers are spread over free sites in their
+# boxes and held there through global placement, which places the rest round them.
+source $root/flow/lib/stations.tcl
+lassign [macro_row $block write] write_bottom write_top
+lassign [macro_row $block return] return_bottom return_top
+lassign [lmap value [[$block getCoreArea] ll] { expr {$value / 1000.0} }] core_x0 core_y0
+lassign [lmap value [[$block getCoreArea] ur] { expr {$value / 1000.0} }] core_x1 core_y1
+set column_width [expr {($core_x1 - $core_x0) / $lane_count}]
+set occupied [occupied_sites $block]
+set bit {\\?\[(\d+)\\?\]\$}
+set slot {\\?\[(\d+)\\?\]}
+set planned {}
+set uses {}
+
+# Each lane's queue slots and middle station share the strip above its write-line
+# macro, a bit's four registers side by side, as the write-line data selects one.
+set lane_registers {}
+foreach entry [concat [registers_matching $block "^u_data_path\\.g_slot$slot\\.data$bit"] \
+        [registers_matching $block "^u_data_path\\.middle_data$bit"]] {
+    set bit_index [lindex $entry end]
+    if {$bit_index < 512} {
+        dict lappend lane_registers [expr {$bit_index / 64}] [list [lindex $entry 0] $bit_index]
+    }
+}
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set x0 [expr {$core_x0 + $lane * $column_width}]
+    set insts [lmap entry [lsort -integer -index 1 [dict get $lane_registers $lane]] { lindex $entry 0 }]
+    lappend planned {*}$insts
+    lappend uses [place_in_box $block occupied [list $x0 $write_top [expr {$x0 + $column_width}] [expr {$write_top + 19.0}]] $insts]
+}
+
+# upper station below each lane's return-line macro
+set upper {}
+foreach entry [registers_matching $block "^response_data$bit"] {
+    dict lappend upper [expr {[lindex $entry 1] / 64}] [lindex $entry 0]
+}
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set x0 [expr {$core_x0 + $lane * $column_width}]
+    lappend planned {*}[dict get $upper $lane]
+    lappend uses [place_in_box $block occupied [list $x0 [expr {$return_bottom - 19.0}] [expr {$x0 + $column_width}] \
+        [expr {$return_bottom - 9.0}]] [dict get $upper $lane]]
+}
+
+# The mesh request register and the request station stay at the north edge over
+# each lane's pins. Free, they followed the queue south, 200 um from their port.
+set north {}
+foreach entry [concat [registers_matching $block "^request_data$bit"] \
+        [registers_matching $block "^u_data_path\\.station_data$bit"]] {
+    dict lappend north [expr {[lindex $entry 1] / 64}] $entry
+}
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set x0 [expr {$core_x0 + $lane * $column_width}]
+    set insts [lmap entry [lsort -integer -index 1 [dict get $north $lane]] { lindex $entry 0 }]
+    lappend planned {*}$insts
+    lappend uses [place_in_box $block occupied [list $x0 [expr {$return_top + 11.0}] [expr {$x0 + $column_width}] $core_y1] $insts]
+}
+
+# Fill and victim registers stand in the east lanes at the height of their pin
+# groups, each bit in the order of its pin, since the port step is the tightest
+# of either bus.
+set fill [lmap entry [registers_matching $block "^fill_data$bit"] {
+    list [lindex $entry 0] [port_pin_y $block mem_fill_data [lindex $entry 1]]
+}]
+set fill [lmap entry [lsort -integer -index 1 $fill] { lindex $entry 0 }]
+lappend planned {*}$fill
+lappend uses [place_in_box $block occupied [list [expr {$core_x0 + 6 * $column_width}] [expr {$return_bottom - 9.0}] \
+    $core_x1 [expr {$return_top + 10.0}]] $fill]
+set victim [lmap entry [registers_matching $block "^mem_req_data$bit"] {
+    list [lindex $entry 0] [port_pin_y $block mem_req_data [lindex $entry 1]]
+}]
+set victim [lmap entry [lsort -integer -index 1 $victim] { lindex $entry 0 }]
+lappend planned {*}$victim
+lappend uses [place_in_box $block occupied [list [expr {$core_x0 + 5 * $column_width}] [expr {$write_bottom - 11.0}] \
+    $core_x1 $write_top] $victim]
+metric planned_registers [llength $planned]
+metric planned_slot_use_max [format %.2f [tcl::mathfunc::max {*}$uses]]
+
 # global placement, timing driven, with the pins
 # Up to route_07 the placer ran with -skip_io, which leaves the pins out and turns
 # timing-driven mode off. The mesh request register then sat 35 um from the south
 # edge instead of at its north pins, and the upper station's select gates beside the
 # middle station, 200 um south of their registers, on the worst path.
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
+
+foreach inst $planned {
+    $inst setPlacementStatus PLACED
+}
 
 # scan chains by placement
 set lengths [scan_stitch $block $scan_chains_clk]
