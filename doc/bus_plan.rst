@@ -164,7 +164,7 @@ wide), except the fill and victim registers, which serve the east buses.
    "upper station", "hit data north", "y 185 to 195", "9 to 19 below the return-line row", "198.4 to 208.4", "own lane"
    "mesh response register", "hit data north", "y 238", "5 below the north edge", "264.2", "own lane"
    "mesh request register", "request write data south", "y 238", "5 below the north edge", "264.2", "own lane"
-   "request station", "request write data south", "not planned", "11 to 23 above the return-line row", "256.4 to 268.4", "own lane"
+   "request station", "request write data south", "not planned", "1 to 11 above the return-line row", "246.4 to 256.4", "own lane"
    "holding queue", "request write data south", "y 39 to 58", "0 to 19 above the write-line row", "51.8 to 70.8", "own lane"
    "channel write-data register", "install data south", "y 5", "5 above the south edge", "5.0", "own lane"
    "fill register", "fill in", "not planned", "9 below to 10 above the return-line row", "208.4 to 255.4", "lanes 6 and 7"
@@ -177,11 +177,11 @@ Their port steps are among the tightest of their buses (135 ps for the mesh
 request data on route_13), so the plan now measures them from the die edge.
 
 The request station, the fill register and the victim register are in the RTL
-but were not in the first plan. The request station stays at the north edge
-with the mesh request register, so that the request data is registered there
-and crosses to the holding queue in one step, as planned. Placed freely, both
-followed the queue south, and the mesh request register then stood 195 um from
-its pins on average. The fill and victim registers stand in the east columns
+but were not in the first plan. The request station stands just below the
+mesh request and response registers, so that the request data is registered at
+the north edge and crosses to the holding queue in one step, as planned. Placed
+freely, the request registers followed the queue south, and the mesh request
+register then stood 195 um from its pins on average. The fill and victim registers stand in the east columns
 at the height of their pin groups, each bit in the order of its pin, since the
 port step was the tightest of either bus on route_13 (33.4 ps and 89.5 ps, with
 bit lengths of up to 114 um and 108 um). The install station is left to the

@@ -22,7 +22,7 @@ set stations [list \
     [list hit "upper station" "^response_data$register_bit" 512 {return_bottom -19 -9} "y 185 to 195"] \
     [list hit "mesh response register" "^mesh_rsp_data$register_bit" 512 {die_top -5 -5} "y 238"] \
     [list request "mesh request register" "^request_data$register_bit" 512 {die_top -5 -5} "y 238"] \
-    [list request "request station" "^u_data_path\\.station_data$register_bit" 512 {return_top 11 23} "not planned"] \
+    [list request "request station" "^u_data_path\\.station_data$register_bit" 512 {return_top 1 11} "not planned"] \
     [list request "holding queue" "^u_data_path\\.g_slot$slot\\.data$register_bit" 1536 {write_top 0 19} "y 39 to 58"] \
     [list install "install station" "^install_data$register_bit" 512 {} "none"] \
     [list install "channel write-data register" "^chan_cmd_wdata$register_bit" 512 {die_bottom 5 5} "y 5"] \

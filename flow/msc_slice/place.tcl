@@ -61,18 +61,25 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
         [expr {$return_bottom - 9.0}]] [dict get $upper $lane]]
 }
 
-# The mesh request register and the request station stay at the north edge over
-# each lane's pins. Free, they followed the queue south, 200 um from their port.
+# The mesh request and response registers stay at the north edge over each
+# lane's pins, and the request station just below them. Free, the request
+# registers followed the queue south, 200 um from their port.
 set north {}
 foreach entry [concat [registers_matching $block "^request_data$bit"] \
-        [registers_matching $block "^u_data_path\\.station_data$bit"]] {
+        [registers_matching $block "^mesh_rsp_data$bit"]] {
     dict lappend north [expr {[lindex $entry 1] / 64}] $entry
+}
+set request_station {}
+foreach entry [registers_matching $block "^u_data_path\\.station_data$bit"] {
+    dict lappend request_station [expr {[lindex $entry 1] / 64}] [lindex $entry 0]
 }
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     set x0 [expr {$core_x0 + $lane * $column_width}]
     set insts [lmap entry [lsort -integer -index 1 [dict get $north $lane]] { lindex $entry 0 }]
-    lappend planned {*}$insts
+    lappend planned {*}$insts {*}[dict get $request_station $lane]
     lappend uses [place_in_box $block occupied [list $x0 [expr {$return_top + 11.0}] [expr {$x0 + $column_width}] $core_y1] $insts]
+    lappend uses [place_in_box $block occupied [list $x0 [expr {$return_top + 1.0}] [expr {$x0 + $column_width}] \
+        [expr {$return_top + 11.0}]] [dict get $request_station $lane]]
 }
 
 # Fill and victim registers stand in the east lanes at the height of their pin
