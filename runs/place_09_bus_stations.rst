@@ -141,7 +141,9 @@ Open
 - One net breaks the slew limit at placement: the output of _083563_, an
   INVx1 with 8 loads spread over 70 um near the west edge, at 390 ps against
   320 ps. It came up in the second trial too (361 ps) and not on route_13, and
-  repair_design in the stage left it. We did not find why. The global-route
+  repair_design in the stage left it. Run again on the placed database,
+  repair_design finds no net to repair while report_check_types still lists
+  the 9 pins, and we did not find why. The global-route
   stage's repair_design should fix it, which is unchecked.
 - The global route above is of the placed database, before the clock tree
   and the hold stage. The same trial was not run on route_13's placement for
