@@ -181,17 +181,18 @@ but were not in the first plan. The request station stands just below the
 mesh request and response registers, so that the request data is registered at
 the north edge and crosses to the holding queue in one step, as planned. Placed
 freely, the request registers followed the queue south, and the mesh request
-register then stood 195 um from its pins on average. The fill and victim registers stand in the east columns
-at the height of their pin groups, each bit in the order of its pin, since the
-port step was the tightest of either bus on route_13 (33.4 ps and 89.5 ps, with
-bit lengths of up to 114 um and 108 um). The install station is left to the
+register then stood 195 um from its pins on average. The fill and victim
+registers stand in the east columns at the height of their pin groups, each bit
+in the order of its pin, since the port step was the tightest of either bus on
+route_13 (33.4 ps and 89.5 ps, with bit lengths of up to 114 um and 108 um). The install station is left to the
 placer, which keeps it beside the write-line row.
 
 The place stage finds each group by its instance names and spreads it evenly
 over the free sites of its box before global placement. In the strip above
 the write-line row, a bit's three queue slots and its middle-station register
-stand side by side, since the write-line data selects one of them. The
-registers are held through global placement, which places the other cells
+stand side by side, since the write-line data selects one of them. The mesh
+request and response registers share the top 12 um of each column, over their
+interleaved pins. The registers are held through global placement, which places the other cells
 round them, and are then released, so that legalization and timing repair
 can still move them by a few sites. The boxes use at most 45% of their free
 sites, and the select logic, the repeaters and the control registers of the
