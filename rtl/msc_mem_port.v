@@ -24,6 +24,8 @@ module msc_mem_port (
   input      [17:0]  request_tag,
   input      [511:0] request_data,
   output             request_busy,
+  output reg         victim_accepted,
+  output reg [7:0]   victim_entry,
   output reg         fill_valid,
   output reg [17:0]  fill_tag,
   output reg [511:0] fill_data
@@ -57,9 +59,19 @@ module msc_mem_port (
 
   always @(posedge data_gated_clk) begin
     mem_req_data <= request_data;
+    victim_entry <= request_tag[17:10];
   end
 
   assign request_busy = mem_req_valid;
+
+  // Victim acceptance, one cycle late to keep mem_req_ready off the tracker's entries
+  always @(posedge clk) begin
+    if (reset) begin
+      victim_accepted <= 1'b0;
+    end else begin
+      victim_accepted <= mem_req_valid & mem_req_ready & mem_req_victim;
+    end
+  end
 
   // Fill register, ready whenever out of reset
   wire fill_accept = mem_fill_valid & mem_fill_ready;

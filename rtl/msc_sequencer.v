@@ -558,7 +558,7 @@ module msc_sequencer #(
           command_is_write = 1'b1;
           command_way = p3_way;
           command_dirty = 1'b1;
-          command_granted = credit_available & ~(p3_first_dirty & east_busy) & ~p3_stale;
+          command_granted = credit_available & ~p3_stale;
           next_release = command_granted;
           next_line_release = command_granted;
           next_line_released = p3_line;
@@ -778,6 +778,13 @@ module msc_sequencer #(
     end else begin
       hit_pulse <= hit_update;
       mispredict_pulse <= hit_update & (p3_phase == PH_WAIT_REISSUE);
+    end
+  end
+
+  // A write is granted only once backing memory has accepted its victim
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!(p3_valid && !p3_unit && (p3_phase == PH_WRITE) && p3_first_dirty));
     end
   end
 

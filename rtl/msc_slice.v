@@ -217,6 +217,8 @@ module msc_slice #(
   wire [34:0]  east_address;
   wire [17:0]  east_tag;
   wire         east_busy;
+  wire         victim_accepted;
+  wire [7:0]   victim_entry;
   wire         fill_valid;
   wire [17:0]  fill_tag;
   wire [511:0] fill_data;
@@ -241,6 +243,8 @@ module msc_slice #(
     .request_tag     (east_tag),
     .request_data    (install_data),
     .request_busy    (east_busy),
+    .victim_accepted (victim_accepted),
+    .victim_entry    (victim_entry),
     .fill_valid      (fill_valid),
     .fill_tag        (fill_tag),
     .fill_data       (fill_data)
@@ -474,6 +478,8 @@ module msc_slice #(
     .fill_line            (fill_line),
     .fill_update_valid    (fill_update_valid),
     .fill_update_phase    (fill_update_phase),
+    .victim_accepted      (victim_accepted),
+    .victim_entry         (victim_entry),
     .wake_valid           (wake_valid),
     .free_count           (entry_free_count)
   );

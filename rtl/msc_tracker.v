@@ -75,6 +75,10 @@ module msc_tracker #(
   input         fill_update_valid,
   input  [3:0]  fill_update_phase,
 
+  // victim taken by backing memory, one cycle late
+  input         victim_accepted,
+  input  [7:0]  victim_entry,
+
   output        wake_valid,
   output reg [7:0] free_count
 );
@@ -359,11 +363,13 @@ module msc_tracker #(
 
   // Decoded indexes
   wire [ENTRIES-1:0] fill_onehot;
+  wire [ENTRIES-1:0] accepted_onehot;
   reg  [ENTRIES-1:0] first_grant_onehot;
 
   generate
     for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_decode
       assign fill_onehot[entry] = (fill_index == entry);
+      assign accepted_onehot[entry] = victim_accepted & (victim_entry == entry);
     end
   endgenerate
 
@@ -399,9 +405,10 @@ module msc_tracker #(
       wire is_reader = (phase == PH_FIRST) | (phase == PH_REISSUE) | (phase == PH_VICTIM_READ)
                      | (phase == PH_VICTIM_SEND) | (phase == PH_MISS) | (phase == PH_FILL_RESPOND)
                      | (phase == PH_INSTALL) | (phase == PH_WRITE) | (phase == PH_COMPLETE);
-      // A write that sent a victim east installs only once the east register is empty again,
-      // which means that the victim has been accepted
-      wire needs_east = (phase == PH_VICTIM_SEND) | ((phase == PH_WRITE) & first_dirty);
+      // A write that sent a victim east keeps first_dirty until backing memory accepts the
+      // victim, and is no reader until then, because its install must follow that acceptance
+      wire victim_waiting = (phase == PH_WRITE) & first_dirty;
+      wire needs_east = (phase == PH_VICTIM_SEND);
       wire needs_miss = (phase == PH_MISS);
       wire needs_line = (phase == PH_REISSUE);
       wire resource_ready = (needs_east & east_available)
@@ -421,7 +428,7 @@ module msc_tracker #(
       assign entry_first_dirty[entry] = first_dirty;
       assign entry_line[6*entry +: 6] = line;
 
-      assign entry_reader[entry] = valid & is_reader;
+      assign entry_reader[entry] = valid & is_reader & ~victim_waiting;
       // The entry in the first grant stage is not yet busy
       assign entry_pickable[entry] = entry_reader[entry] & ~busy & ~first_grant_onehot[entry];
       assign entry_needs_east[entry] = needs_east;
@@ -435,6 +442,7 @@ module msc_tracker #(
       wire alloc_here = stage4_alloc & stage4_entry[entry];
       wire update_here = update_valid & update_onehot[entry];
       wire fill_here = fill_update_valid & fill_onehot[entry];
+      wire accepted_here = accepted_onehot[entry];
       wire successor_here = stage4_alloc & stage4_ordered
                           & (stage4_live_match[entry] | (stage4_match_ahead & (stage4_index_ahead == entry)));
       wire waiter_here = stage4_alloc & (stage4_phase == PH_BLOCKED)
@@ -538,7 +546,15 @@ module msc_tracker #(
 
         if (update_here) begin
           way <= update_way;
+        end
+      end
+
+      // Outside the gated group, whose phase would need a hold term for the victim's acceptance
+      always @(posedge clk) begin
+        if (update_here) begin
           first_dirty <= update_first_dirty;
+        end else if (accepted_here) begin
+          first_dirty <= 1'b0;
         end
       end
     end
@@ -560,12 +576,14 @@ module msc_tracker #(
   // holds the grant until a cycle without a read unit, which the pin tells one cycle ahead.
   // The old entries are gathered by the resource they need before the resource terms come in,
   // to keep those terms off the long OR
+  reg                old_held;
   wire [ENTRIES-1:0] old_pickable = entry_pickable & entry_old;
   wire               old_plain = |(old_pickable & ~entry_needs_east & ~entry_needs_miss & ~entry_needs_line);
   wire               old_east = |(old_pickable & entry_needs_east);
   wire               old_miss = |(old_pickable & entry_needs_miss);
   wire               old_line = |(old_pickable & entry_needs_line);
   wire               any_old = old_plain
+                             | old_held
                              | (old_east & east_available)
                              | (old_miss & east_available & return_available)
                              | (old_line & write_line_available);
@@ -575,6 +593,10 @@ module msc_tracker #(
   reg  [7:0]         first_grant_index;
   reg                grant_valid;
   reg  [ENTRIES-1:0] grant_onehot;
+
+  // A picked reader waits in the grant stages as long as read units arrive, and is busy there,
+  // so it is counted apart. Otherwise a lone reader behind a channel queue never starts the hold.
+  wire [ENTRIES-1:0] held_onehot = first_grant_onehot | (grant_onehot & {ENTRIES{grant_valid & ~action_go}});
   wire               grant_free = ~grant_valid | action_go;
   wire               first_grant_move = first_grant_valid & grant_free;
   wire               first_grant_free = ~first_grant_valid | first_grant_move;
@@ -624,10 +646,12 @@ module msc_tracker #(
       candidates <= {ENTRIES{1'b0}};
       hold_reads <= 1'b0;
       above_pointer <= {ENTRIES{1'b0}};
+      old_held <= 1'b0;
     end else begin
       candidates <= entry_eligible & (entry_old | {ENTRIES{~any_old}});
       hold_reads <= any_old;
       above_pointer <= first_grant_above;
+      old_held <= |(held_onehot & entry_old);
     end
   end
 
