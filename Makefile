@@ -37,8 +37,13 @@ xcheck-bad:
 	@echo "xcheck-bad: a run without reset fails, as it must"
 
 # Tests that fail on the current RTL and are listed as misses in the verification
-# document. Each must still fail here; one that passes is reported.
-KNOWN_MISSES := east_hold_write queue_lone_reader
+# document. Each must still fail here; one that passes is reported. An empty list
+# passes.
+KNOWN_MISSES :=
+ifeq ($(strip $(KNOWN_MISSES)),)
+known-misses:
+	@echo "known-misses: none listed"
+else
 known-misses:
 	@mkdir -p $(BUILD)/known_misses
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -55,6 +60,7 @@ known-misses:
 	    fi; \
 	    echo "known-misses: $$test fails, as listed:"; grep -m2 'FAIL\|fatal\|error' $(BUILD)/known_misses/$$test.log; \
 	done
+endif
 
 # scan shift through every chain of a netlist, and a broken chain that must fail
 SCAN_NETLIST ?= $(BLOCK_BUILD)/6_final.v

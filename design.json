@@ -66,7 +66,8 @@
       "+test=steering",
       "+test=core_reset",
       "+test=apb",
-      "+test=findings"
+      "+test=findings",
+      "+test=wait_bounds"
     ]
   },
   "spec": "doc/specification.rst",

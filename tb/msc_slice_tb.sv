@@ -204,6 +204,7 @@ module msc_slice_tb;
       "core_reset": test_core_reset();
       "apb": test_apb();
       "findings": test_findings();
+      "wait_bounds": test_wait_bounds();
       "east_hold_write": test_east_hold_write();
       "queue_lone_reader": test_queue_lone_reader();
       default: env.fatal($sformatf("unknown test %s", test_name));

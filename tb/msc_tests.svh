@@ -1331,9 +1331,16 @@ task automatic test_findings();
   wait_quiet();
 endtask
 
-// Known miss: a write miss whose dirty victim was accepted east waits for the
-// east register before its install, beyond the interface's install bound, while
-// mem_req_ready is held low. Not a bench run; make known-misses runs it.
+// Interface wait bounds, in one bench run. The east case comes first, so that
+// its bound uses its own 40-cycle round trip.
+task automatic test_wait_bounds();
+  test_east_hold_write();
+  test_queue_lone_reader();
+endtask
+
+// Write misses whose dirty victims were accepted east, while another request
+// holds the east register with mem_req_ready low. Each install must follow its
+// own victim's acceptance within the install bound.
 task automatic test_east_hold_write();
   address_t group [$];
   env.channel_latency_min = 20;
@@ -1362,9 +1369,8 @@ task automatic test_east_hold_write();
   env.check_bounds = 0;
 endtask
 
-// Known miss: a lone reserved completion behind a channel queue waits until the
-// hit stream ends, beyond the interface's response wait bound, because the
-// hold-back never starts for it. Not a bench run; make known-misses runs it.
+// A lone reserved completion behind a channel queue, which only the hold-back
+// can serve
 task automatic test_queue_lone_reader();
   env.credit_delay_min = 2;
   env.credit_delay_max = 2;
