@@ -750,6 +750,8 @@ package msc_bench;
         ready = record.fill_cycle;
       if (record.victim_cycle > ready)
         ready = record.victim_cycle;
+      if (trace)
+        $display("trace %0d: install of %h after %0d cycles", cycle, record.address, cycle - ready);
       if (check_bounds && cycle - ready > wait_bound() + 12)
         report_error($sformatf("install of %h waited %0d cycles (bound %0d)", record.address, cycle - ready,
                                wait_bound() + 12));
