@@ -113,7 +113,7 @@ for a grant. The others wait for an event.
    ``WAIT_FILL``, no, "the fill", "``INSTALL`` when the fill went north by the bypass, else ``FILL_RESPOND``"
    ``FILL_RESPOND``, yes, "a grant", "line north and install south, entry free"
    ``INSTALL``, yes, "a grant", "install south, entry free"
-   ``WRITE``, yes, "a grant, and for a write miss with a victim an empty east register", "write south, ``COMPLETE``"
+   ``WRITE``, "yes, a write miss with a victim once the victim is accepted", "a grant", "write south, ``COMPLETE``"
    ``COMPLETE``, yes, "a grant", "write response north, entry free"
 
 A read that hits frees its entry at the compare. A step whose command finds no
@@ -127,8 +127,17 @@ was not captured and is read again into the same capture line
 (``VICTIM_READ``). The miss goes east only after the victim register has
 emptied, and the install follows the fill, so an install is never written
 before its victim has been accepted east. A write miss has no fill, so its
-``WRITE`` step waits for the empty east register itself, which is the flag
-kept in ``first_dirty`` once the victim has been sent.
+``WRITE`` step waits for the acceptance itself. ``VICTIM_SEND`` sets
+``first_dirty``, and the entry is no reader while it is in ``WRITE`` with
+that bit set. The east port registers each victim's acceptance together with
+the entry index from the victim's tag (``victim_accepted`` and
+``victim_entry``), and one cycle later the tracker clears that entry's
+``first_dirty``. The write then waits for its payload slot like any reader,
+whatever the east register holds by then. A ``WRITE`` in P3 therefore never
+finds ``first_dirty`` set, which an assertion in the sequencer checks. The
+empty slot for this reader is still owed when the entry enters ``WRITE``, so
+after a long wait for the acceptance the slot may have passed, and the write
+is then served by a later gap or by the hold.
 
 Set order
 ---------
@@ -208,13 +217,22 @@ Each entry has a 4-bit wait age that counts 16-cycle epochs while the entry is
 a reader and restarts whenever its phase changes. An entry that has seen
 twelve epochs has waited between 177 and 192 cycles, so the hold starts no
 later than the specification's 192 cycles. While any such entry is
-pickable, ``hold_reads`` is set. It holds new requests back
-(``mesh_req_ready`` low) and turns reissues from the compare into ``REISSUE``
-readers, and the pick prefers the long-waiting entries. The first reads already
-in S1 to S4 and the reads of granted steps still go out, so no accepted request
-turns into a reader and a woken request is not held by its own wait. The reads
-in flight return within one round trip, the payload port falls idle and the
-waiting entry is served.
+pickable or waits in one of the two grant stages, ``hold_reads`` is set. It
+holds new requests back (``mesh_req_ready`` low) and turns reissues from the
+compare into ``REISSUE`` readers, and the pick prefers the long-waiting
+entries. The first reads already in S1 to S4 and the reads of granted steps
+still go out, so no accepted request turns into a reader and a woken request
+is not held by its own wait. The reads in flight return within one round
+trip, the payload port falls idle and the waiting entry is served.
+
+An entry in a grant stage is busy and no longer pickable, so it is counted
+apart. Otherwise a lone reader behind a channel queue would never start the
+hold: it is picked at once and then waits in the second grant stage for as
+long as a read unit arrives in every cycle. The flop ``old_held`` is set when
+an old entry is in the first grant stage, or in the second one without
+``action_go``. Being a flop, it keeps another OR over all entries off the
+hold's path, so the held entries join the hold one cycle later than the
+pickable ones. The 32-cycle allowance of the wait bounds covers that cycle.
 
 The threshold is above the normal wait of one round trip plus about 7 cycles,
 so at a 128-cycle round trip the hold only acts when the channel has squeezed

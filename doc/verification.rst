@@ -28,6 +28,7 @@ Testbench runs
    ``core_reset``, "``rst_n`` alone in mid-traffic, a 3-cycle reset between two ``pclk`` edges with the reload seen in STATUS, a reset just after a dirty victim was accepted east, counter reads during and across a reset, the first-cycle access after it and the ``test_mode`` reset bypass."
    ``apb``, "Every register and reset value, unmapped addresses, counters against the bench's own count, ENABLE cleared in mid-traffic, and ``apb_presetn`` alone in mid-traffic with an access in the first ``pclk`` cycle after it."
    ``findings``, "Each counterexample of the protocol models as a directed case."
+   ``wait_bounds``, "The interface's wait bounds in two cases that once failed (see Known misses). Write misses whose dirty victims were accepted east while another request holds the east register with ``mem_req_ready`` low, at a 40-cycle round trip, and then a lone reserved request behind a channel queue in a solid hit stream."
 
 Every run checks, in every cycle, that each accepted request gets exactly
 one response with its ID, that read data equals the reference model, that
@@ -40,9 +41,9 @@ while its domain is in reset. A watchdog ends a hung run with ``BENCH FAIL``.
 Results
 -------
 
-On the RTL of the trial netlist (``make bench``), all eleven runs pass in 32
-to 36 seconds of simulation, depending on the machine's load, and 342,965
-cycles in all. The figures are the following.
+On the current RTL (commit 8e00a0a, ``make bench JOBS=4``), all twelve runs
+pass in about 31 seconds of simulation, depending on the machine's load, and
+344,366 cycles in all. The figures are the following.
 
 .. csv-table::
    :header: "Figure", "Measured", "Bound"
@@ -57,41 +58,48 @@ cycles in all. The figures are the following.
    ``mixed_requests_per_cycle``, 0.98, "none (the bench fails below 0.95)"
    ``write_stream_requests_per_cycle``, 0.14, "none (printed only)"
 
-Coverage of the RTL is 100% of its 812 lines and 276 branches (``make
-coverage``), with no exclusion.
+Coverage of the RTL is 100% of its 827 lines and 283 branches (``make
+coverage JOBS=4`` on commit 8e00a0a), with no exclusion.
 
 Mutants
 -------
 
 ``make mutants`` draws 30 mutants over all modules and 20 more in control
-logic. On the current RTL (commit 303d595, unchanged since), the bench catches
-28 of 30 (the bar is 26) and 17 of 20 (the bar is 14). Mutant 28 is caught by
-the ``stress`` run's phase with a miss held at the east port, and mutant 108 by
-the ``steering`` run's phase on the recent-install buffer's oldest slots. Before
-those two phases were added the bench caught 27 of 30 and 16 of 20.
+logic. A second draw is the same check with ``--seed 1``. Both draws depend on
+the RTL, so a change to the RTL draws partly different mutants under the same
+numbers. On the current RTL (commit 8e00a0a) the bench catches the following.
 
-A second draw (the same check with ``--seed 1``) on the same RTL catches 27 of
-30 and 18 of 20. It first caught 26 of 30. Survivor 27 (``select_onehot[37]``
-stuck at 1 in ``read_install_known``) showed that the BIAS = 0 phase only ever
-put requests with an unknown install way into the tracker, and the burst of
-second lines in known regions now kills it. Survivor 104 (``old_plain`` stuck
-at 0) drops the hold-back for long-waiting readers that need no east port,
-write line or return line, and showed that no test needed that hold-back. The
-first phase of the ``hitstream`` run now does. The channel latency drops from
-128 to 8 cycles in a solid hit stream, so about 120 read units queue up in the
-channel and an empty issue slot no longer reaches the payload port. Three
-reserved completions and a woken read then wait, and the hold-back serves the
-completions after 333 cycles, within the bench's bound of 224 + R + 8 (about
-360). With the mutant they wait until the stream ends, 587 cycles, and the
-woken read 447 cycles. The phase uses three readers because the RTL never
-starts the hold-back for one or two (see Known misses). It adds 1,248 cycles to
-the bench, 0.4%, and runs from cycle 969 to cycle 2,158 of its run.
+.. csv-table::
+   :header: "Draw", "Command", "All modules (bar 26)", "Control logic (bar 14)"
+   :widths: 14, 40, 20, 20
 
-Both draws were run again on the current bench, and the figures above still
-hold. Ten mutants survive, five in each draw. None of them is caught by a test
-that fits the bench's time budget, for the reasons in the table. The mutants
-that we take for equivalent were given a proof where one could be set up (see
-Mutant proofs below).
+   first, "``make mutants JOBS=4``", "27 of 30", "17 of 20"
+   second, "``signoff run signoff/msc_slice.toml -j 4 --only lock,design,bench,mutants --seed 1``", "27 of 30", "18 of 20"
+
+On the RTL before it (commit 303d595) the figures were 28 and 17 of the first
+draw and 27 and 18 of the second. Two phases were added to the bench on that
+RTL to kill survivors. The ``stress`` run's phase with a miss held at the east
+port and the ``steering`` run's phase on the recent-install buffer's oldest
+slots raised the first draw from 27 and 16. In the second draw, the burst of
+second lines in regions with a known install way in the ``steering`` run
+killed ``select_onehot[37]`` stuck at 1 in ``read_install_known``, and the
+first phase of the ``hitstream`` run killed ``old_plain`` stuck at 0. In that
+phase the channel latency drops from 128 to 8 cycles in a solid hit stream,
+so about 120 read units queue up in the channel and an empty issue slot no
+longer reaches the payload port. Three reserved completions and a woken read
+then wait. The phase used three readers because the RTL of that time started
+the hold-back only for a third reader (see Known misses). The hold-back now
+serves the completions after 316 to 318 cycles and the woken read 181 cycles
+after its wake, within the bench's bound of 224 + R + 8 (about 360).
+
+Eleven mutants survive, six in the first draw and five in the second. Mutant
+23 of the first draw and mutant 103 of the second are new survivors of the
+current RTL. Mutant 103 is the ``old_plain`` mutant above, which the
+``hitstream`` phase no longer kills, because the readers in the grant stages
+now start the hold-back by themselves. None of the survivors is caught by a
+test that fits the bench's time budget, for the reasons in the table. The
+mutants that we take for equivalent were given a proof where one could be set
+up (see Mutant proofs below).
 
 .. csv-table::
    :header: "Mutant", "Draw", "Change", "Outcome"
@@ -102,11 +110,12 @@ Mutant proofs below).
    1, second, "the data path's station clock-gate enable stuck at 1", "Proved equal where the slice reads the data path. The gate only saves power. A bench check that it stays closed while the station is idle would have to look inside the slice, which the bench may not do, and nothing changes at the ports."
    17, first, "entry 68's ``live`` bit resets to 1", "Undecided. We take it for equivalent, because ``live`` is read only together with ``tail`` in the conflict match, ``tail`` resets to 0, and both are written when the entry is allocated. Neither proof on the tracker (see Mutant proofs) finished."
    92, first, "entry 90's ``successor_here`` fires in a cycle with no allocation", "Unproved. Without an allocation the allocate stage still holds the last allocated request, whose tail clears were applied when it was allocated. The argument needs the sequencer's rule that an entry is released no later than it is freed, so by our reading a proof on the tracker alone cannot hold, and one on the tracker with the sequencer was not set up."
-   98, second, "entry 124's ``first_dirty`` written at every allocation, fill and wake", "Unproved. The sequencer reads the field only in phases that an update entered and wrote it in. The tracker's ``p2_first_dirty`` output shows any selected entry, so by our reading the mutant differs at the tracker's own ports, and a proof needs the sequencer as well."
    91, first, "``~p1_unit`` stuck at 0 in the sequencer's ``p2_east`` flag", "Changes timing only, by our reading. Without the flag an east step can be granted behind another one in P2, finds the east register busy in P3 and is picked again later, which the compare stage already handles. The interface bounds no east step, and the install bound starts at the victim's acceptance, so there is no expected value to test."
-   95, first, "``send_reload`` not reset by ``apb_presetn``", "The interface leaves the difference open, by our reading. During an APB reset the bit then follows the inverted ``config_loaded`` as seen on ``pclk`` instead of 0. That matters only when the APB reset overlaps a core reset whose reload has not arrived and the toggle was 1 before the APB reset. The clearing flip then marks the core's configuration loaded during the APB reset, with the reset values that ``CTRL`` and ``BIAS`` hold. ``STATUS.CONFIG_LOADED`` still rises at the same edge, because the dirty flag holds it at 0 until the send after the reset is echoed. A counter read just after the APB reset completes normally instead of with ``apb_pslverr``. The interface states each reset alone and gives no outcome for that overlap."
-   20, second, "entry 55's wait age held in reset", "Too long to test. The entry never counts as long-waiting, which shows only when a reader in this entry must start the hold-back itself, because a hold-back started by any other reader serves it too. With the RTL as it is, that reader must also be the third of three that wait together (see Known misses). The ``hitstream`` phase above is the shortest way we know to make readers wait that long, and it takes 1,189 cycles. One such phase for each of the 139 entries would add about 165,000 cycles, almost half of the bench, against a growth budget of a tenth. The phase would also have to steer a request into each entry, which the interface leaves to the tracker."
-   105, second, "bit 1 of entry 39's wait age increment stuck at 1", "Too long to test, as for mutant 20. The age skips 12, so the entry never counts as long-waiting."
+   23, first, "``grant_phase[1]`` stuck at 0 in the ``VICTIM_SEND`` compare of ``east_available``", "Changes timing only, by our reading, as for mutant 91. A ``VICTIM_SEND`` in the cycle of its ``action_go`` no longer makes the east port unavailable, so a second east step can be picked behind it. That step finds the east register busy in P3 and waits again, or loads it if backing memory has taken the victim by then. No transfer changes, only its cycle, and the interface bounds no east step."
+   96, first, "``send_reload`` not reset by ``apb_presetn``", "The interface leaves the difference open, by our reading. During an APB reset the bit then follows the inverted ``config_loaded`` as seen on ``pclk`` instead of 0. That matters only when the APB reset overlaps a core reset whose reload has not arrived and the toggle was 1 before the APB reset. The clearing flip then marks the core's configuration loaded during the APB reset, with the reset values that ``CTRL`` and ``BIAS`` hold. ``STATUS.CONFIG_LOADED`` still rises at the same edge, because the dirty flag holds it at 0 until the send after the reset is echoed. A counter read just after the APB reset completes normally instead of with ``apb_pslverr``. The interface states each reset alone and gives no outcome for that overlap."
+   20, second, "entry 55's wait age held in reset", "Too long to test. The entry never counts as long-waiting, which shows only when a reader in this entry must start the hold-back itself, because a hold-back started by any other reader serves it too. The lone reader of the ``wait_bounds`` run is the shortest way we know to make a reader wait that long, and that case takes about 1,800 cycles. One such case for each of the 139 entries would add about 250,000 cycles, almost three quarters of the bench, against a growth budget of a tenth. The case would also have to steer its request into each entry, which the interface leaves to the tracker."
+   104, second, "bit 1 of entry 39's wait age increment stuck at 1", "Too long to test, as for mutant 20. The age skips 12, so the entry never counts as long-waiting."
+   103, second, "``old_plain`` stuck at 0", "Not caught yet. Readers that wait in a grant stage now start the hold-back through ``old_held``, and in every phase of the bench those readers start it in time. ``old_plain`` still matters when the round-robin pick passes an old reader over for younger ones, which then wait in both grant stages behind a channel queue. A trial phase added reserved requests behind a channel queue that paused for one cycle every 80 cycles, two requests per pause, for 2,500 requests. It served them in arrival order with and without the mutant (longest wait 255 cycles), because a hit stream allocates the entries in the same rotating order in which the pick visits them, and it was not kept. A test needs requests steered into entries against that order, which the interface leaves to the tracker."
 
 Mutant proofs
 ~~~~~~~~~~~~~
@@ -117,7 +126,8 @@ mutant is the RTL file with the one edit that the check reports, made by
 ``sed`` in the build folder. Every kit clock gate is turned into a clock enable
 first, so that the proof runs on one clock, and ``scan_en`` is held at 0 as
 the sign-off configuration holds it in functional mode. A proof that does not
-finish counts as undecided.
+finish counts as undecided. The proofs were run on the RTL before commit
+8e00a0a, which leaves the data path as it was but changes the tracker.
 
 .. csv-table::
    :header: "Name", "Mutant", "Compare", "Engine", "Result"
@@ -165,39 +175,54 @@ before it is released, and any entry's ``first_dirty`` can be selected onto
 Known misses
 ------------
 
-A probe outside the bench found one case where the RTL exceeds the interface's
-install wait bound. A write miss whose dirty victim has already been accepted
-east still waits for the east register to empty before its install. With
-another request loaded east and ``mem_req_ready`` held low, the install waited
-1,539 cycles, against the interface's 316 at a 40-cycle round trip. The cause is
-the ``needs_east`` term for a write with a dirty first unit and the ``east_busy``
-check in the sequencer's third stage. The case is not a bench run yet, because
-a failing run would stop the bench, mutant and coverage checks. Either the RTL
-or the interface's bound must change, and the RTL is frozen for this pass, so
-the case stays open.
+No test is listed as a known miss. ``make known-misses`` then says that none
+is listed and passes, and it still fails when a listed test passes (checked
+with ``make known-misses KNOWN_MISSES=east_hold_write``). Two misses were
+listed until the RTL change that fixed them, and both cases now run in the
+bench as ``wait_bounds``.
 
-A lone payload reader behind a channel queue is never held back. In the
-``queue_lone_reader`` test the channel latency drops from 128 to 8 cycles in a
-solid hit stream, so about 120 read units are due at once and one reaches the
-slice in every cycle. An empty issue slot then only shortens that queue. One
-reserved request arrives once the queue has formed, and its response left
-after 1,187 cycles, when the stream ended, against the interface's
-192 + R + 32 + 8 = 360 at R = 128. The tracker picks a ready reader at once and
-holds it in its grant stage until a cycle without a read unit comes. An entry
-held there is busy, so it is not counted among the long-waiting readers that
-start the hold-back (``old_pickable`` in the tracker). Only a third waiting
-reader, which stays pickable, starts it, so one or two readers wait as long as
-the stream lasts. An earlier form of the test, with a reserved request and a
-woken read, failed both (787 cycles for the response, and 635 cycles for the
-woken read against 192 + 2R + 32 + 12 = 492). That run used the mutant check's
-build of the RTL with no mutant on. The test runs under ``make known-misses``
-and is not a bench run. Either the RTL or the interface's bounds must change,
-so this case stays open too.
+The first was a write miss whose dirty victim had already been accepted east.
+Its install still waited for the east register to empty, because the tracker
+counted a ``WRITE`` with ``first_dirty`` set as a step that needs the east
+port (``needs_east``), and the sequencer's P3 refused its grant while
+``east_busy`` was set. With another request loaded east and ``mem_req_ready``
+held low, the install waited 1,539 cycles, against the interface's 316 at a
+40-cycle round trip. The east port now registers each victim's acceptance
+together with its entry, and one cycle later the tracker clears that entry's
+``first_dirty``. A ``WRITE`` with the bit set is no reader, and the P3 grant
+no longer looks at ``east_busy`` (see Microarchitecture, section Entry
+phases).
+
+The second was a lone payload reader behind a channel queue, which was never
+held back. The channel latency drops from 128 to 8 cycles in a solid hit
+stream, so about 120 read units are due at once and one reaches the slice in
+every cycle. A reserved request that arrives then is picked at once and waits
+in the tracker's second grant stage for a cycle without a read unit. An entry
+held there is busy, so it was not among the long-waiting readers
+(``old_pickable``) that start the hold. Only a third waiting reader, which
+stayed pickable, started it. The response left after 1,187 cycles, when the
+stream ended, against the interface's 192 + R + 32 + 8 = 360 at R = 128. A
+registered flag, ``old_held``, now counts old entries in either grant stage
+into the hold (see Microarchitecture, section Hold).
+
+Neither bound had to change. The same bench was run on the RTL before and
+after the change (commits a632a22 and 8e00a0a, ``bench +test=wait_bounds
++trace``, whose trace prints each install wait and each reserved completion).
+Before, the run fails with both errors. After, it passes with the figures
+below, and ``make bench`` passes with it in all twelve runs.
+
+.. csv-table::
+   :header: "Case", "Bound (cycles)", "Before", "After"
+   :widths: 34, 18, 12, 12
+
+   "install wait, write miss with its victim accepted", "316 (the bench's 276)", "1,539", 36
+   "reserved completion behind a channel queue", 360, "1,187", 333
 
 The bench's own bound on installs and woken requests (224 + R + 12 cycles) is
 tighter than the interface's (192 + 2R + 32 + 12), so it could fail a design
-that meets the interface. The kill of mutant 28 rests on the tracker filling,
-and three entries (0, 29 and 89) got no woken read in the run we looked at.
+that meets the interface. On commit 303d595 the kill of the first draw's
+mutant 28 by the ``stress`` run rested on the tracker filling, and three
+entries (0, 29 and 89) got no woken read in the run we looked at.
 
 Own checks
 ----------
