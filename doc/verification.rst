@@ -115,7 +115,7 @@ up (see Mutant proofs below).
    96, first, "``send_reload`` not reset by ``apb_presetn``", "The interface leaves the difference open, by our reading. During an APB reset the bit then follows the inverted ``config_loaded`` as seen on ``pclk`` instead of 0. That matters only when the APB reset overlaps a core reset whose reload has not arrived and the toggle was 1 before the APB reset. The clearing flip then marks the core's configuration loaded during the APB reset, with the reset values that ``CTRL`` and ``BIAS`` hold. ``STATUS.CONFIG_LOADED`` still rises at the same edge, because the dirty flag holds it at 0 until the send after the reset is echoed. A counter read just after the APB reset completes normally instead of with ``apb_pslverr``. The interface states each reset alone and gives no outcome for that overlap."
    20, second, "entry 55's wait age held in reset", "Too long to test. The entry never counts as long-waiting, which shows only when a reader in this entry must start the hold-back itself, because a hold-back started by any other reader serves it too. The lone reader of the ``wait_bounds`` run is the shortest way we know to make a reader wait that long, and that case takes about 1,800 cycles. One such case for each of the 139 entries would add about 250,000 cycles, almost three quarters of the bench, against a growth budget of a tenth. The case would also have to steer its request into each entry, which the interface leaves to the tracker."
    104, second, "bit 1 of entry 39's wait age increment stuck at 1", "Too long to test, as for mutant 20. The age skips 12, so the entry never counts as long-waiting."
-   103, second, "``old_plain`` stuck at 0", "Not caught yet. Readers that wait in a grant stage now start the hold-back through ``old_held``, and in every phase of the bench those readers start it in time. ``old_plain`` still matters when the round-robin pick passes an old reader over for younger ones, which then wait in both grant stages behind a channel queue. A trial phase added reserved requests behind a channel queue that paused for one cycle every 80 cycles, two requests per pause, for 2,500 requests. It served them in arrival order with and without the mutant (longest wait 255 cycles), because a hit stream allocates the entries in the same rotating order in which the pick visits them, and it was not kept. A test needs requests steered into entries against that order, which the interface leaves to the tracker."
+   103, second, "``old_plain`` stuck at 0", "Not caught yet. Readers that wait in a grant stage now start the hold-back through ``old_held``, and in every phase of the bench those readers start it in time. ``old_plain`` still matters when the round-robin pick passes an old reader over for younger ones, which then wait in both grant stages behind a channel queue. A trial phase added reserved requests behind a channel queue that paused for one cycle every 80 cycles, two requests per pause, for 2,500 requests. It served them in arrival order with and without the mutant (longest wait 255 cycles), because a hit stream allocates the entries in the same rotating order in which the pick visits them, and it was not kept. The queue that it kept up also stretched the longest round trip to 428 cycles, which raises the bound to 660 cycles. A test needs requests steered into entries against that order, which the interface leaves to the tracker."
 
 Mutant proofs
 ~~~~~~~~~~~~~
