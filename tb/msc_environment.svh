@@ -167,7 +167,10 @@ package msc_bench;
     int memory_queue_limit;
     bit memory_blocked_by_fill;
     int victim_extra_latency;
+    int memory_ready_after;
+    int victim_ready_after [$];
     bit check_bounds;
+    bit payload_two_trips;
     bit check_prediction;
     bit check_install_way;
 
@@ -206,7 +209,10 @@ package msc_bench;
     int misses_by_tag [bit [17:0]][$];
     line_t last_victim_data [address_t];
     int last_victim_cycle [address_t];
+    int unit_issued_cycle [bit [21:0]];
     bit memory_request_waiting;
+    int memory_request_age;
+    int memory_request_ready_after;
     bit memory_request_victim;
     bit [34:0] memory_request_address;
     bit [17:0] memory_request_tag;
@@ -243,6 +249,16 @@ package msc_bench;
     int max_writes_in_flight;
     int region_install_way [bit [28:0]];
     int region_install_count [bit [28:0]];
+    int dirty_overwrites;
+    int max_fill_wait;
+    int max_write_wait;
+    int max_reserved_wait;
+    int max_install_wait;
+    int max_woken_wait;
+    int first_read_cycles [$];
+    int accept_cycles [$];
+    int reserved_accepts [$];
+    int reserved_responses [$];
 
     // Setup
 
@@ -268,8 +284,11 @@ package msc_bench;
       memory_queue_limit = 1000000;
       memory_blocked_by_fill = 0;
       victim_extra_latency = 0;
+      memory_ready_after = -1;
+      victim_ready_after.delete();
       reset_quiet_after = 5;
       check_bounds = 0;
+      payload_two_trips = 0;
       check_prediction = 0;
       check_install_way = 0;
     endfunction
@@ -297,6 +316,8 @@ package msc_bench;
       bench_credits = CHANNEL_CREDITS;
       fill_presenting = 0;
       memory_request_waiting = 0;
+      memory_request_age = 0;
+      memory_request_ready_after = 0;
       memory_request_victim = 0;
       memory_request_address = 0;
       memory_request_tag = 0;
@@ -326,7 +347,21 @@ package msc_bench;
       window_accepts = 0;
       window_hit_lines = 0;
       pool_tags_per_set = 1;
+      dirty_overwrites = 0;
+      clear_wait_figures();
       default_neighbours();
+    endfunction
+
+    function void clear_wait_figures();
+      max_fill_wait = 0;
+      max_write_wait = 0;
+      max_reserved_wait = 0;
+      max_install_wait = 0;
+      max_woken_wait = 0;
+      first_read_cycles.delete();
+      accept_cycles.delete();
+      reserved_accepts.delete();
+      reserved_responses.delete();
     endfunction
 
     // Errors
@@ -384,6 +419,12 @@ package msc_bench;
 
     function int wait_bound();
       return WAIT_BOUND_BASE + max_round_trip;
+    endfunction
+
+    // The interface gives payload readers a second round trip; the bench's own
+    // bound leaves it out unless a test asks for the interface's
+    function int payload_bound();
+      return wait_bound() + (payload_two_trips ? max_round_trip : 0);
     endfunction
 
     function bit quiet();
@@ -601,6 +642,24 @@ package msc_bench;
       mem_req_ready = !memory_ready_low && environment_random.chance(memory_ready_percent)
                       && memory_pending.size() + fill_queue.size() < memory_queue_limit
                       && !(memory_blocked_by_fill && fill_presenting);
+
+      // Scripted acceptance: ready only once the request has been valid for a
+      // set number of cycles, victims from their own list first
+      if (memory_ready_after >= 0 || victim_ready_after.size() > 0) begin
+        if (!mem_req_valid) begin
+          mem_req_ready = 0;
+        end else begin
+          if (!memory_request_waiting) begin
+            memory_request_age = 0;
+            memory_request_ready_after = memory_ready_after < 0 ? 0 : memory_ready_after;
+            if (mem_req_victim && victim_ready_after.size() > 0)
+              memory_request_ready_after = victim_ready_after.pop_front();
+          end else begin
+            memory_request_age++;
+          end
+          mem_req_ready = !memory_ready_low && memory_request_age >= memory_request_ready_after;
+        end
+      end
     endfunction
 
     function void mesh_drive();
@@ -680,6 +739,8 @@ package msc_bench;
           latency = cycle - record.fill_cycle;
           if (latency > max_fill_to_line)
             max_fill_to_line = latency;
+          if (latency > max_fill_wait)
+            max_fill_wait = latency;
           if (trace)
           $display("trace %0d: fill response of %h after %0d cycles", cycle, record.address, latency);
         if (check_bounds && latency > wait_bound() + BOUND_FILL_TO_LINE)
@@ -690,11 +751,17 @@ package msc_bench;
                                  record.id));
         end
       end else if (record.opcode == OPCODE_WRITE) begin
+        if (record.written_south && cycle - record.written_cycle > max_write_wait)
+          max_write_wait = cycle - record.written_cycle;
         if (!record.written_south)
           report_error($sformatf("write of %h (ID %0d) answered before its south write", record.address, record.id));
         else if (check_bounds && cycle - record.written_cycle > wait_bound() + 8)
           report_error($sformatf("write response of %h waited %0d cycles", record.address, cycle - record.written_cycle));
       end else begin
+        if (cycle - record.accept_cycle > max_reserved_wait)
+          max_reserved_wait = cycle - record.accept_cycle;
+        reserved_accepts.push_back(record.accept_cycle);
+        reserved_responses.push_back(cycle);
         if (trace)
           $display("trace %0d: reserved-opcode response after %0d cycles", cycle, cycle - record.accept_cycle);
         if (check_bounds && cycle - record.accept_cycle > wait_bound() + 8)
@@ -750,9 +817,11 @@ package msc_bench;
         ready = record.fill_cycle;
       if (record.victim_cycle > ready)
         ready = record.victim_cycle;
-      if (check_bounds && cycle - ready > wait_bound() + 12)
+      if (cycle - ready > max_install_wait)
+        max_install_wait = cycle - ready;
+      if (check_bounds && cycle - ready > payload_bound() + 12)
         report_error($sformatf("install of %h waited %0d cycles (bound %0d)", record.address, cycle - ready,
-                               wait_bound() + 12));
+                               payload_bound() + 12));
     endfunction
 
     function void observe_channel_write(bit [21:0] unit, unit_t data);
@@ -850,8 +919,12 @@ package msc_bench;
                                  record.predicted));
         if (trace && set_release.exists(set) && set_release[set] >= record.accept_cycle)
           $display("trace %0d: request for %h woken after %0d cycles", cycle, record.address, cycle - set_release[set]);
+        first_read_cycles.push_back(cycle);
+        if (set_release.exists(set) && set_release[set] >= record.accept_cycle
+            && cycle - set_release[set] > max_woken_wait)
+          max_woken_wait = cycle - set_release[set];
         if (check_bounds && set_release.exists(set) && set_release[set] >= record.accept_cycle
-            && cycle - set_release[set] > wait_bound() + 12)
+            && cycle - set_release[set] > payload_bound() + 12)
           report_error($sformatf("request for %h woken %0d cycles after its set was released", record.address,
                                  cycle - set_release[set]));
       end else if (record.reads_issued == 2 && record.misses == 1) begin
@@ -864,6 +937,25 @@ package msc_bench;
       end
     endfunction
 
+    // A unit write that replaces another line, valid and dirty, must come
+    // strictly after backing memory took that line as a victim, and the victim
+    // must have left after the line was last written
+    function void check_dirty_overwrite(bit [21:0] unit, unit_t data);
+      unit_t old;
+      address_t victim;
+      int written;
+      old = issued_value(unit);
+      if (!unit_valid(old) || !unit_dirty(old) || unit_tag(old) == unit_tag(data))
+        return;
+      dirty_overwrites++;
+      victim = make_address(unit_tag(old), unit[21:1]);
+      written = unit_issued_cycle.exists(unit) ? unit_issued_cycle[unit] : 0;
+      if (!last_victim_cycle.exists(victim) || last_victim_cycle[victim] >= cycle || last_victim_cycle[victim] < written
+          || last_victim_data[victim] != unit_line(old))
+        report_error($sformatf("unit write to %h replaces dirty %h, which backing memory had not taken before",
+                               unit, victim));
+    endfunction
+
     function void observe_channel_command();
       if (!chan_cmd_valid)
         return;
@@ -874,8 +966,10 @@ package msc_bench;
       credit_due.push_back(cycle + environment_random.range(credit_delay_min, credit_delay_max));
 
       if (chan_cmd_write) begin
+        check_dirty_overwrite(chan_cmd_unit, chan_cmd_wdata);
         observe_channel_write(chan_cmd_unit, chan_cmd_wdata);
         dram_issued[chan_cmd_unit] = chan_cmd_wdata;
+        unit_issued_cycle[chan_cmd_unit] = cycle;
       end else begin
         observe_channel_read_command(chan_cmd_unit, chan_cmd_tag);
       end
@@ -1059,6 +1153,7 @@ package msc_bench;
       requests[record.serial] = record;
       serial_of_id[record.id] = record.serial;
       accepted_total++;
+      accept_cycles.push_back(cycle);
       if (serial_of_id.num() > max_in_flight)
         max_in_flight = serial_of_id.num();
       if (record.opcode == OPCODE_WRITE) begin
@@ -1191,6 +1286,7 @@ package msc_bench;
       end
       dram[unit] = make_unit(data, tag_of(address), 1, dirty);
       dram_issued[unit] = dram[unit];
+      unit_issued_cycle[unit] = cycle;
       touched[address] = 1;
     endfunction
 
@@ -1204,6 +1300,7 @@ package msc_bench;
         // tag and dirty of an invalid unit must be ignored
         dram[{set, 1'(way)}] = make_unit(stimulus_random.line(), 14'(stimulus_random.next()), 0, stimulus_random.chance(50));
         dram_issued[{set, 1'(way)}] = dram[{set, 1'(way)}];
+        unit_issued_cycle[{set, 1'(way)}] = cycle;
       end
     endfunction
 

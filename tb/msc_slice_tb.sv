@@ -174,6 +174,7 @@ module msc_slice_tb;
 
   `include "msc_apb.svh"
   `include "msc_tests.svh"
+  `include "msc_review_tests.svh"
 
   // Watchdog
   initial begin
@@ -207,6 +208,11 @@ module msc_slice_tb;
       "wait_bounds": test_wait_bounds();
       "east_hold_write": test_east_hold_write();
       "queue_lone_reader": test_queue_lone_reader();
+      "victim_order": test_victim_order();
+      "victim_reset": test_victim_reset();
+      "hold_release": test_hold_release();
+      "mispredict_backlog": test_mispredict_backlog();
+      "east_hold_rate": test_east_hold_rate();
       default: env.fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

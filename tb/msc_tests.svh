@@ -1329,13 +1329,21 @@ task automatic test_findings();
   for (int index = 0; index < 60; index++)
     env.send(OPCODE_READ, env.random_address(), 0);
   wait_quiet();
+
+  // victim acceptance cases of the install change
+  test_victim_order();
+  test_victim_reset();
 endtask
 
-// Interface wait bounds, in one bench run. The east case comes first, so that
-// its bound uses its own 40-cycle round trip.
+// Interface wait bounds, in one bench run. The bounds use the longest round
+// trip of the run so far, so the runs with short round trips come first and
+// the one whose channel pause lengthens it comes last.
 task automatic test_wait_bounds();
   test_east_hold_write();
   test_queue_lone_reader();
+  test_mispredict_backlog();
+  test_east_hold_rate();
+  test_hold_release();
 endtask
 
 // Write misses whose dirty victims were accepted east, while another request
@@ -1361,11 +1369,13 @@ task automatic test_east_hold_write();
   end
   foreach (group[index])
     env.send(index % 2 == 0 ? OPCODE_WRITE : OPCODE_READ, group[index], 3);
+  env.clear_wait_figures();
   wait_cycles(120);
   env.memory_ready_low = 1;
   wait_cycles(1500);
   env.memory_ready_low = 0;
   wait_quiet();
+  $display("FIGURE east_hold_install_wait_cycles %0d", env.max_install_wait);
   env.check_bounds = 0;
 endtask
 
@@ -1375,6 +1385,8 @@ task automatic test_queue_lone_reader();
   env.credit_delay_min = 2;
   env.credit_delay_max = 2;
   env.check_bounds = 1;
+  env.clear_wait_figures();
   queued_hit_stream(1500, 1, 0);
+  $display("FIGURE lone_reader_wait_cycles %0d", env.max_reserved_wait);
   env.check_bounds = 0;
 endtask

@@ -1,0 +1,503 @@
+// Victim acceptance and hold-back cases: write installs that wait for their
+// own victim, and readers held behind a channel queue
+
+task automatic configure(bit [31:0] control, bit [31:0] bias);
+  register_write(REG_CTRL, control);
+  register_write(REG_BIAS, bias);
+  repeat (20) @(posedge apb_pclk);
+  status_check(32'h2);
+endtask
+
+task automatic drain(int limit = 6000);
+  wait_quiet(limit);
+  wait_cycles(20);
+endtask
+
+function automatic address_t region_line(address_t base, int line);
+  return make_address(tag_of(base), {set_of(base)[20:6], set_of(base)[5:0] + 6'(line)});
+endfunction
+
+// A write miss whose first read finds a dirty line and whose install goes to
+// the other, clean way, so no victim leaves and the install must not wait for one
+task automatic write_miss_into_clean_way(address_t line, bit dirty_way);
+  int victims_before;
+  unit_t dirty_unit;
+  unit_t install_unit;
+  victims_before = env.victims_accepted;
+  env.clear_set(set_of(line));
+  env.preload(env.other_tag(line, 1), dirty_way, 1);
+  env.preload(env.other_tag(line, 2), !dirty_way, 0);
+  dirty_unit = env.dram_value(unit_address(line, dirty_way));
+  single(OPCODE_WRITE, line);
+  install_unit = env.dram_value(unit_address(line, !dirty_way));
+  if (env.victims_accepted != victims_before)
+    env.report_error($sformatf("write miss of %h into a clean way sent a victim east", line));
+  if (!unit_holds(install_unit, line) || !unit_dirty(install_unit))
+    env.report_error($sformatf("write miss of %h not installed dirty in the clean way %0d", line, !dirty_way));
+  if (env.dram_value(unit_address(line, dirty_way)) != dirty_unit)
+    env.report_error($sformatf("write miss of %h changed the dirty way %0d", line, dirty_way));
+endtask
+
+// Write misses that evict dirty lines, both ways dirty, sent back to back
+task automatic dirty_write_misses(int count);
+  address_t group [$];
+  int responses_before;
+  int installs_before;
+  for (int index = 0; index < count; index++) begin
+    address_t line;
+    line = env.random_address();
+    env.preload(env.other_tag(line, 1), 0, 1);
+    env.preload(env.other_tag(line, 2), 1, 1);
+    group.push_back(line);
+  end
+  responses_before = env.responses_total;
+  installs_before = env.installs_total;
+  foreach (group[index])
+    env.send(OPCODE_WRITE, group[index], 0);
+  drain();
+  if (env.responses_total - responses_before != count || env.installs_total - installs_before != count)
+    env.report_error($sformatf("%0d dirty write misses gave %0d responses and %0d installs", count,
+                               env.responses_total - responses_before, env.installs_total - installs_before));
+endtask
+
+// V1 and V2: a write waits for its own victim's acceptance and for nothing else
+task automatic test_victim_order();
+  int mispredicts_before;
+  int victims_before;
+  env.channel_latency_min = 20;
+  env.channel_latency_max = 40;
+  env.credit_delay_min = 1;
+  env.credit_delay_max = 3;
+  env.memory_latency_min = 30;
+  env.memory_latency_max = 60;
+  env.check_bounds = 1;
+  env.payload_two_trips = 1;
+
+  // write hits to dirty lines, predicted and mispredicted
+  mispredicts_before = env.mispredict_count;
+  for (int index = 0; index < 12; index++) begin
+    address_t line;
+    line = env.random_address();
+    env.preload(line, preferred_way(line), 1);
+    env.send(OPCODE_WRITE, line, 0);
+  end
+  drain();
+  for (int index = 0; index < 12; index++) begin
+    address_t line;
+    line = env.random_address();
+    env.preload(env.other_tag(line, 1), preferred_way(line), 1);
+    env.preload(line, !preferred_way(line), index % 2);
+    env.send(OPCODE_WRITE, line, 0);
+  end
+  drain();
+  if (env.mispredict_count - mispredicts_before != 12)
+    env.report_error($sformatf("%0d mispredicts for 12 write hits behind a dirty first way",
+                               env.mispredict_count - mispredicts_before));
+  check_counters();
+
+  // Region steering: the lookup table holds the dirty way and the install
+  // table the clean one, so the first read finds a dirty line that is not replaced
+  env.check_install_way = 1;
+  configure(32'h7, 0);
+  for (int region = 0; region < 4; region++) begin
+    address_t base;
+    bit preferred;
+    base = env.random_address();
+    preferred = preferred_way(base);
+    env.clear_set(set_of(region_line(base, 1)));
+    single(OPCODE_READ, region_line(base, 1));
+    if (env.region_install_way[region_of(base)] != !preferred)
+      env.report_error($sformatf("region %h: first install not in the other way at BIAS 0", region_of(base)));
+    env.preload(region_line(base, 2), preferred, 0);
+    single(OPCODE_READ, region_line(base, 2));
+    env.check_prediction = 1;
+    write_miss_into_clean_way(region_line(base, 3), preferred);
+    env.check_prediction = 0;
+  end
+
+  // without prediction or steering: preferred way read first, other way installed
+  configure(32'h1, 0);
+  for (int index = 0; index < 8; index++) begin
+    address_t line;
+    line = env.random_address();
+    write_miss_into_clean_way(line, preferred_way(line));
+  end
+  env.check_install_way = 0;
+
+  // dirty victims with mem_req_ready high, then low for 500 cycles
+  configure(32'h7, BIAS_RESET);
+  victims_before = env.victims_accepted;
+  dirty_write_misses(16);
+  begin
+    address_t group [$];
+    for (int index = 0; index < 16; index++) begin
+      address_t line;
+      line = env.random_address();
+      env.preload(env.other_tag(line, 1), 0, 1);
+      env.preload(env.other_tag(line, 2), 1, 1);
+      group.push_back(line);
+    end
+    env.memory_ready_low = 1;
+    foreach (group[index])
+      env.send(OPCODE_WRITE, group[index], 0);
+    wait_cycles(500);
+    if (env.victims_accepted != victims_before + 16)
+      env.report_error("a victim was accepted while mem_req_ready was low");
+    env.memory_ready_low = 0;
+    drain();
+  end
+  if (env.victims_accepted != victims_before + 32)
+    env.report_error($sformatf("%0d victims for 32 dirty write misses", env.victims_accepted - victims_before));
+
+  // V2: the victim taken at once, in its first valid cycle, or 1 to 3 cycles
+  // later. BIAS 0 installs in the reissued way and sends the captured unit,
+  // BIAS 255 mostly in the first way, whose victim is read again.
+  for (int mode = -1; mode <= 3; mode++) begin
+    env.memory_ready_after = mode;
+    for (int bias_index = 0; bias_index < 2; bias_index++) begin
+      configure(32'h7, bias_index == 0 ? 0 : 255);
+      for (int index = 0; index < 2; index++) begin
+        address_t line;
+        line = env.random_address();
+        env.preload(env.other_tag(line, 1), 0, 1);
+        env.preload(env.other_tag(line, 2), 1, 1);
+        single(OPCODE_WRITE, line);
+      end
+      dirty_write_misses(8);
+    end
+  end
+  env.memory_ready_after = -1;
+  configure(32'h7, BIAS_RESET);
+  $display("FIGURE dirty_overwrites_checked %0d", env.dirty_overwrites);
+  $display("FIGURE victim_order_install_wait_cycles %0d", env.max_install_wait);
+  env.check_bounds = 0;
+  env.payload_two_trips = 0;
+endtask
+
+// V3: two write misses with dirty victims live at once. The first victim is
+// taken at once, a miss right after it, and the second victim only after 300
+// cycles, while a core reset comes. The second victim's line must keep its
+// dirty data.
+task automatic test_victim_reset();
+  env.channel_latency_min = 30;
+  env.channel_latency_max = 30;
+  env.credit_delay_min = 1;
+  env.credit_delay_max = 2;
+  env.memory_latency_min = 40;
+  env.memory_latency_max = 60;
+  for (int round = 0; round < 6; round++) begin
+    address_t leading [$];
+    address_t first;
+    address_t miss;
+    address_t second;
+    int victims_before;
+    int misses_before;
+    int start;
+    configure(32'h7, round % 2 == 0 ? 0 : 255);
+
+    // leading read misses keep the low entries in use
+    for (int index = 0; index < 1 + round * 3; index++) begin
+      address_t line;
+      line = env.random_address();
+      env.clear_set(set_of(line));
+      leading.push_back(line);
+    end
+    first = env.random_address();
+    env.preload(env.other_tag(first, 1), 0, 1);
+    env.preload(env.other_tag(first, 2), 1, 1);
+    miss = env.random_address();
+    env.clear_set(set_of(miss));
+    second = env.random_address();
+    env.preload(env.other_tag(second, 1), 0, 1);
+    env.preload(env.other_tag(second, 2), 1, 1);
+
+    env.memory_ready_after = 0;
+    env.victim_ready_after.delete();
+    env.victim_ready_after.push_back(0);
+    env.victim_ready_after.push_back(300);
+    victims_before = env.victims_accepted;
+    foreach (leading[index])
+      env.send(OPCODE_READ, leading[index], 0);
+    env.send(OPCODE_WRITE, first, 2);
+    env.send(OPCODE_READ, miss, 2);
+    env.send(OPCODE_WRITE, second, 2);
+
+    // wait for the second victim to stand at the east port
+    misses_before = env.misses_accepted;
+    start = env.cycle;
+    while (!(env.memory_request_waiting && env.memory_request_victim)) begin
+      @(posedge clk);
+      if (env.cycle - start > 3000)
+        env.fatal("the second victim never reached the east port");
+    end
+    if (env.victims_accepted != victims_before + 1)
+      env.report_error($sformatf("round %0d: %0d victims taken before the second one waits", round,
+                                 env.victims_accepted - victims_before));
+    if (env.memory_request_address != env.other_tag(second, 1) && env.memory_request_address != env.other_tag(second, 2)
+        && env.memory_request_address != env.other_tag(first, 1) && env.memory_request_address != env.other_tag(first, 2))
+      env.report_error($sformatf("round %0d: the waiting victim %h is not a line of either write", round,
+                                 env.memory_request_address));
+    wait_cycles(150);
+    if (env.victims_accepted != victims_before + 1)
+      env.report_error("the second victim was taken before its 300 cycles");
+    core_reset_pulse(round % 3 == 2 ? 3 : 10);
+    env.memory_ready_after = -1;
+    env.victim_ready_after.delete();
+    wait_quiet();
+
+    // read everything back after the reload
+    env.send(OPCODE_READ, env.other_tag(second, 1), 0);
+    env.send(OPCODE_READ, env.other_tag(second, 2), 0);
+    env.send(OPCODE_READ, second, 0);
+    env.send(OPCODE_READ, env.other_tag(first, 1), 0);
+    env.send(OPCODE_READ, env.other_tag(first, 2), 0);
+    env.send(OPCODE_READ, first, 0);
+    env.send(OPCODE_READ, miss, 0);
+    drain();
+  end
+  configure(32'h7, BIAS_RESET);
+endtask
+
+// First reads that issue, and requests accepted, while a long-waiting reserved
+// completion holds back new reads. The window starts 192 cycles after the
+// reader was ready, with its 8-cycle port allowance and 8 cycles for reads
+// already picked when the hold began, and ends 6 cycles before the response,
+// where the reader's payload read lies at the latest.
+task automatic count_reads_in_hold(output int first_reads, output int accepts, output int readers);
+  first_reads = 0;
+  accepts = 0;
+  readers = 0;
+  foreach (env.reserved_accepts[index]) begin
+    int window_start;
+    int window_end;
+    window_start = env.reserved_accepts[index] + 192 + 8 + 8;
+    window_end = env.reserved_responses[index] - 6;
+    if (window_end <= window_start)
+      continue;
+    readers++;
+    foreach (env.first_read_cycles[position])
+      if (env.first_read_cycles[position] >= window_start && env.first_read_cycles[position] <= window_end) begin
+        first_reads++;
+        if (env.trace)
+          $display("trace: first read at %0d in the hold of the completion accepted at %0d", env.first_read_cycles[position],
+                   env.reserved_accepts[index]);
+      end
+    foreach (env.accept_cycles[position])
+      if (env.accept_cycles[position] >= window_start && env.accept_cycles[position] <= window_end)
+        accepts++;
+  end
+endtask
+
+// V5 and V6: a lone reserved request behind a channel backlog. In a hit stream
+// at R = 128 the channel latency drops to 8 cycles and the channel then pauses
+// for 100 cycles, so it returns one unit a cycle from a queue that new reads
+// keep full (a pause alone leaves a gap in the issue stream one round trip
+// later). After the completion and 1,000 idle cycles, one read must be taken
+// and issued within the accept-to-issue bound.
+task automatic test_hold_release();
+  address_t stream [$];
+  address_t last;
+  int accepted_before;
+  int sent;
+  int first_reads;
+  int accepts;
+  int readers;
+  int after_hold_issue;
+  env.channel_latency_min = 128;
+  env.channel_latency_max = 128;
+  env.credit_delay_min = 2;
+  env.credit_delay_max = 2;
+  env.check_bounds = 1;
+  env.clear_wait_figures();
+  after_hold_issue = 0;
+
+  for (int round = 0; round < 2; round++) begin
+    env.channel_latency_min = 128;
+    env.channel_latency_max = 128;
+    env.hit_stream(1200, stream);
+    accepted_before = env.accepted_total;
+    foreach (stream[index]) begin
+      if (index == 470)
+        env.send(round == 0 ? 2'd2 : 2'd3, stream[index], 0);
+      env.send(OPCODE_READ, stream[index], 0);
+    end
+    while (env.accepted_total - accepted_before < 300)
+      @(posedge clk);
+    env.channel_latency_min = 8;
+    env.channel_latency_max = 8;
+    while (env.accepted_total - accepted_before < 400)
+      @(posedge clk);
+    env.channel_paused = 1;
+    wait_cycles(100);
+    env.channel_paused = 0;
+    while (env.accepted_total - accepted_before < 472)
+      @(posedge clk);
+    if (env.channel_reads_due() < 64)
+      env.report_error($sformatf("only %0d read units queued in the channel at the reserved request",
+                                 env.channel_reads_due()));
+    wait_quiet();
+    env.channel_latency_min = 128;
+    env.channel_latency_max = 128;
+    wait_cycles(1000);
+
+    // the hold must be over: the read is taken at once and issues in time
+    last = env.random_address();
+    env.preload(last, preferred_way(last), 0);
+    sent = env.cycle;
+    env.send(OPCODE_READ, last, 0);
+    wait_quiet();
+    if (env.accept_cycles[$] - sent > 3)
+      env.report_error($sformatf("idle slice took %0d cycles to accept a read after the hold", env.accept_cycles[$] - sent));
+    if (env.first_read_cycles[$] - env.accept_cycles[$] > after_hold_issue)
+      after_hold_issue = env.first_read_cycles[$] - env.accept_cycles[$];
+    if (env.first_read_cycles[$] - env.accept_cycles[$] > BOUND_ACCEPT_TO_ISSUE)
+      env.report_error($sformatf("read after the hold issued %0d cycles after acceptance (bound %0d)",
+                                 env.first_read_cycles[$] - env.accept_cycles[$], BOUND_ACCEPT_TO_ISSUE));
+  end
+
+  $display("FIGURE hold_release_accept_to_issue_cycles %0d", after_hold_issue);
+  $display("FIGURE lone_reserved_wait_cycles %0d", env.max_reserved_wait);
+  $display("FIGURE lone_reserved_wait_bound %0d", env.wait_bound() + 8);
+  count_reads_in_hold(first_reads, accepts, readers);
+  $display("FIGURE hold_first_reads %0d", first_reads);
+  $display("FIGURE hold_accepts %0d", accepts);
+  if (readers == 0)
+    env.report_error("no reserved completion waited long enough to start the hold");
+  if (first_reads != 0)
+    env.report_error($sformatf("%0d first reads issued while a long-waiting completion held back new reads", first_reads));
+  env.check_bounds = 0;
+endtask
+
+// V7 and V6: reserved requests and fills in a read stream with a quarter
+// mispredicts, whose reissues keep coming, behind a channel backlog. Each
+// round starts a hit stream at R = 128 and drops the latency to 8 cycles,
+// which leaves a queue of about 120 units that new reads keep full, so R stays
+// near 128. From the 400th request on, a quarter of the reads mispredict, and
+// one to three reserved requests and a few double misses arrive behind the
+// queue. The hold-back drains the queue, so every round builds a new one.
+task automatic test_mispredict_backlog();
+  address_t stream [$];
+  int accepted_before;
+  int misses;
+  int reserved;
+  int first_reads;
+  int accepts;
+  int readers;
+  env.credit_delay_min = 2;
+  env.credit_delay_max = 2;
+  env.memory_latency_min = 60;
+  env.memory_latency_max = 100;
+  env.check_bounds = 1;
+  env.payload_two_trips = 1;
+  env.clear_wait_figures();
+  misses = 0;
+  reserved = 0;
+
+  for (int round = 0; round < 3; round++) begin
+    env.channel_latency_min = 128;
+    env.channel_latency_max = 128;
+    env.hit_stream(1000, stream);
+    for (int index = 400; index < stream.size(); index++) begin
+      if (index % 4 == 1)
+        env.preload(stream[index], !preferred_way(stream[index]), 0);
+      if (index % 40 == 6) begin
+        address_t line;
+        line = env.random_address();
+        env.clear_set(set_of(line));
+        stream[index] = line;
+        misses++;
+      end
+    end
+    accepted_before = env.accepted_total;
+    foreach (stream[index]) begin
+      if (index >= 400 && index < 400 + 12 * (round + 1) && index % 12 == 4) begin
+        env.send(index % 24 == 4 ? 2'd2 : 2'd3, stream[index], 0);
+        reserved++;
+      end
+      env.send(OPCODE_READ, stream[index], 0);
+    end
+    while (env.accepted_total - accepted_before < 300)
+      @(posedge clk);
+    env.channel_latency_min = 8;
+    env.channel_latency_max = 8;
+    while (env.accepted_total - accepted_before < 400)
+      @(posedge clk);
+    if (env.channel_reads_due() < 64)
+      env.report_error($sformatf("round %0d: only %0d read units queued in the channel when the readers began", round,
+                                 env.channel_reads_due()));
+    wait_quiet();
+  end
+  env.channel_latency_min = 128;
+  env.channel_latency_max = 128;
+  check_counters();
+
+  $display("mispredict backlog: %0d reserved requests, %0d double misses, longest round trip %0d", reserved, misses,
+           env.max_round_trip);
+  $display("FIGURE backlog_reserved_wait_cycles %0d", env.max_reserved_wait);
+  $display("FIGURE backlog_fill_wait_cycles %0d", env.max_fill_wait);
+  $display("FIGURE backlog_install_wait_cycles %0d", env.max_install_wait);
+  $display("FIGURE backlog_response_bound %0d", env.wait_bound() + 8);
+  $display("FIGURE backlog_install_bound %0d", env.payload_bound() + 12);
+  count_reads_in_hold(first_reads, accepts, readers);
+  $display("FIGURE backlog_hold_readers %0d", readers);
+  $display("FIGURE backlog_hold_first_reads %0d", first_reads);
+  $display("FIGURE backlog_hold_accepts %0d", accepts);
+  env.check_bounds = 0;
+  env.payload_two_trips = 0;
+endtask
+
+// V9: a hit stream at R = 64 with dirty-victim misses while mem_req_ready is
+// low, first throughout and then with one transfer every 250 cycles. Old
+// misses then take the east port when it frees. The rates are printed; the
+// interface bounds only the waits.
+task automatic test_east_hold_rate();
+  address_t stream [$];
+  int longest_gap;
+  env.channel_latency_min = 64;
+  env.channel_latency_max = 64;
+  env.credit_delay_min = 2;
+  env.credit_delay_max = 2;
+  env.memory_latency_min = 40;
+  env.memory_latency_max = 60;
+  env.check_bounds = 1;
+  env.payload_two_trips = 1;
+
+  for (int pulsed = 0; pulsed < 2; pulsed++) begin
+    env.hit_stream(2600, stream);
+    for (int index = 100; index < stream.size(); index += 150) begin
+      address_t line;
+      line = env.random_address();
+      env.preload(env.other_tag(line, 1), 0, 1);
+      env.preload(env.other_tag(line, 2), 1, 1);
+      stream[index] = line;
+    end
+    env.memory_ready_low = 1;
+    env.window_accepts = 0;
+    env.window_start = env.cycle + 400;
+    env.window_end = env.window_start + 2000;
+    env.accept_cycles.delete();
+    foreach (stream[index])
+      env.send(OPCODE_READ, stream[index], 0);
+    while (env.cycle < env.window_end) begin
+      wait_cycles(250);
+      if (pulsed) begin
+        env.memory_ready_low = 0;
+        wait_cycles(1);
+        env.memory_ready_low = 1;
+      end
+    end
+    longest_gap = 0;
+    for (int index = 1; index < env.accept_cycles.size(); index++)
+      if (env.accept_cycles[index] >= env.window_start && env.accept_cycles[index] < env.window_end
+          && env.accept_cycles[index] - env.accept_cycles[index - 1] > longest_gap)
+        longest_gap = env.accept_cycles[index] - env.accept_cycles[index - 1];
+    env.memory_ready_low = 0;
+    $display("FIGURE east_%0s_requests_per_cycle %0.4f", pulsed ? "pulsed" : "blocked",
+             real'(env.window_accepts) / real'(env.window_end - env.window_start));
+    $display("FIGURE east_%0s_longest_accept_gap %0d", pulsed ? "pulsed" : "blocked", longest_gap);
+    wait_quiet();
+  end
+  check_counters();
+  env.check_bounds = 0;
+  env.payload_two_trips = 0;
+endtask
