@@ -27,22 +27,74 @@ Testbench runs
    ``steering``, "The install way of every line of a streamed new region, the BIAS = 0 way with and without region steering, a burst of second lines in regions with a known install way, installs found in the recent-install buffer's two oldest slots, the preferred-way share over 1,100 choices, and ``PREDICT_EN`` = 0."
    ``core_reset``, "``rst_n`` alone in mid-traffic, a 3-cycle reset between two ``pclk`` edges with the reload seen in STATUS, a reset just after a dirty victim was accepted east, counter reads during and across a reset, the first-cycle access after it and the ``test_mode`` reset bypass."
    ``apb``, "Every register and reset value, unmapped addresses, counters against the bench's own count, ENABLE cleared in mid-traffic, and ``apb_presetn`` alone in mid-traffic with an access in the first ``pclk`` cycle after it."
-   ``findings``, "Each counterexample of the protocol models as a directed case."
+   ``findings``, "Each counterexample of the protocol models as a directed case, then the victim cases of the write install (see Victims and the hold-back below)."
+   ``wait_bounds``, "Write installs whose victims were accepted while another request holds the east port, a lone reserved completion behind a channel queue, and the hold-back cases of the section below, each against the interface's wait bounds."
 
 Every run checks, in every cycle, that each accepted request gets exactly
 one response with its ID, that read data equals the reference model, that
 no command leaves without a credit, that channel writes have the unit format,
 that every victim was dirty and carries its latest data, that an install
-follows its victim's acceptance, that ``mem_req`` holds until taken, that
+follows its victim's acceptance, that a unit write which replaces another
+valid dirty line comes strictly after backing memory took that line as a
+victim, that ``mem_req`` holds until taken, that
 idle outputs keep their stated values, and that no port accepts a transfer
 while its domain is in reset. A watchdog ends a hung run with ``BENCH FAIL``.
+
+Victims and the hold-back
+-------------------------
+
+A write miss that evicts a dirty line installs only after backing memory has
+taken its own victim, and waits for nothing else. The ``findings`` run works
+the cases where that wait could be left set or cleared too early:
+
+* write hits to dirty lines, in the predicted way and behind a dirty first way
+  (every such write must be a mispredict, and all 12 are),
+* write misses whose first read finds a dirty line while the install goes to
+  the other, clean way, once through region steering (lookup table on the
+  dirty way, install table on the clean one) and once with prediction and
+  steering off at ``BIAS`` = 0, with no victim allowed east,
+* write misses with dirty victims with ``mem_req_ready`` high, held low for
+  500 cycles, high only in a request's first valid cycle, and high after 1, 2
+  or 3 cycles, at ``BIAS`` 0 (the captured unit goes east) and 255 (the victim
+  is mostly read again),
+* two write misses with dirty victims live at once behind leading misses, the
+  first victim and a miss taken at once and the second victim held for 300
+  cycles, with a core reset 150 cycles into that wait. Every line of both sets
+  is read back after the reload, in six rounds.
+
+Every write must get its response, which the bench allows only after its
+south write. The hold-back cases are in the ``wait_bounds`` run:
+
+* A lone reserved request behind a channel queue that a latency drop from 128
+  to 8 cycles and a 100-cycle pause built. After its response and 1,000 idle
+  cycles one read must be taken at once and issue within 7 cycles.
+* For every reserved completion that waited past the hold-back threshold, the
+  bench counts the first reads and the acceptances on the ports from 208
+  cycles after its acceptance (192, its 8-cycle allowance and 8 cycles for
+  reads already picked) to 6 cycles before its response. The specification
+  allows none, and that run fails on any.
+* Reserved requests and double misses in a read stream with a quarter
+  mispredicts behind a channel queue at R = 128, in three rounds. Fills,
+  installs and completions are checked against the interface's bounds,
+  installs with the second round trip that the interface allows.
+* A hit stream at a 64-cycle round trip with a dirty-victim miss every 150
+  requests while ``mem_req_ready`` is low, first throughout and then with one
+  transfer every 250 cycles. Its request rates are printed and are not a pass
+  criterion.
+
+Each of these checks was seen to fail on a copy of the RTL in the build folder
+with one edit. With the victim-send step leaving ``first_dirty`` at 0, the
+``findings`` run reports a unit write that replaces a dirty line before its
+victim was taken. With ``old_held`` never cleared, the hold-back case never
+drains. With ``hold_reads`` dropped in every 16th cycle, it counts 16 first
+reads inside the hold.
 
 Results
 -------
 
-On the RTL of the trial netlist (``make bench``), all eleven runs pass in 32
-to 36 seconds of simulation, depending on the machine's load, and 342,965
-cycles in all. The figures are the following.
+On the RTL of commit 8e00a0a (``make bench JOBS=3``), all twelve runs pass
+in 48 seconds with the build, and 381,374 cycles in all. The figures are the
+following.
 
 .. csv-table::
    :header: "Figure", "Measured", "Bound"
@@ -56,7 +108,31 @@ cycles in all. The figures are the following.
    ``fill_to_line_cycles``, 3, 6
    ``mixed_requests_per_cycle``, 0.98, "none (the bench fails below 0.95)"
    ``write_stream_requests_per_cycle``, 0.14, "none (printed only)"
+   "``east_hold_install_wait_cycles``", 36, 316
+   "``lone_reader_wait_cycles``", 333, 360
+   "``victim_order_install_wait_cycles``", 29, "636 (R = 200)"
+   "``dirty_overwrites_checked``", 276, "none (each one checked)"
+   "``hold_release_accept_to_issue_cycles``", 5, 7
+   "``lone_reserved_wait_cycles``", 320, "460 (R = 228)"
+   "``hold_first_reads``, ``hold_accepts``", "0, 0", "0 (two readers)"
+   "``backlog_reserved_wait_cycles``", 329, "360 (R = 128)"
+   "``backlog_fill_wait_cycles``", 70, "358 (R = 128)"
+   "``backlog_install_wait_cycles``", 79, "492 (R = 128)"
+   "``backlog_hold_first_reads``, ``backlog_hold_accepts``", "0, 0", "none (printed only, six readers)"
+   "``east_blocked_requests_per_cycle``", 0.97, "none (printed only)"
+   "``east_pulsed_requests_per_cycle``", 0.75, "none (printed only)"
+   "``east_pulsed_longest_accept_gap``", 76, "none (printed only)"
 
+The last three rows measure the hold-back while a long-waiting miss or victim
+needs the east port. With ``mem_req_ready`` low throughout, no such step is
+picked and the stream loses only the entries that the misses hold. With one
+transfer every 250 cycles, each transfer frees the east port for the oldest
+step, the hold-back starts for it, and acceptance stops for up to 76 cycles,
+a little more than one round trip. By our reading of the tracker, a picked
+step that then finds the east port taken again keeps the hold on until it
+leaves the grant stages. At the ports that cannot be told apart from the
+hold-back that the step starts itself, and it costs throughput only, so the
+rates are printed and not judged.
 Coverage of the RTL is 100% of its 812 lines and 276 branches (``make
 coverage``), with no exclusion.
 
@@ -165,38 +241,24 @@ before it is released, and any entry's ``first_dirty`` can be selected onto
 Known misses
 ------------
 
-A probe outside the bench found one case where the RTL exceeds the interface's
-install wait bound. A write miss whose dirty victim has already been accepted
-east still waits for the east register to empty before its install. With
-another request loaded east and ``mem_req_ready`` held low, the install waited
-1,539 cycles, against the interface's 316 at a 40-cycle round trip. The cause is
-the ``needs_east`` term for a write with a dirty first unit and the ``east_busy``
-check in the sequencer's third stage. The case is not a bench run yet, because
-a failing run would stop the bench, mutant and coverage checks. Either the RTL
-or the interface's bound must change, and the RTL is frozen for this pass, so
-the case stays open.
+No test fails on the RTL of commit 8e00a0a, and ``make known-misses`` lists
+none.
 
-A lone payload reader behind a channel queue is never held back. In the
-``queue_lone_reader`` test the channel latency drops from 128 to 8 cycles in a
-solid hit stream, so about 120 read units are due at once and one reaches the
-slice in every cycle. An empty issue slot then only shortens that queue. One
-reserved request arrives once the queue has formed, and its response left
-after 1,187 cycles, when the stream ended, against the interface's
-192 + R + 32 + 8 = 360 at R = 128. The tracker picks a ready reader at once and
-holds it in its grant stage until a cycle without a read unit comes. An entry
-held there is busy, so it is not counted among the long-waiting readers that
-start the hold-back (``old_pickable`` in the tracker). Only a third waiting
-reader, which stays pickable, starts it, so one or two readers wait as long as
-the stream lasts. An earlier form of the test, with a reserved request and a
-woken read, failed both (787 cycles for the response, and 635 cycles for the
-woken read against 192 + 2R + 32 + 12 = 492). That run used the mutant check's
-build of the RTL with no mutant on. The test runs under ``make known-misses``
-and is not a bench run. Either the RTL or the interface's bounds must change,
-so this case stays open too.
+Two cases failed on the RTL before that commit. A write miss whose dirty
+victim had already been accepted east waited for the east register to empty
+before its install, 1,539 cycles against the interface's 316 at a 40-cycle
+round trip, while another request held the east register with
+``mem_req_ready`` low. A lone reserved request behind a channel queue waited
+1,187 cycles against 192 + R + 32 + 8 = 360 at R = 128, because a reader held
+in the grant stages was busy and did not count among the long-waiting readers
+that start the hold-back. Only a third waiting reader started it. Both cases
+are now part of the ``wait_bounds`` run, and they measure 36 and 333 cycles
+(``east_hold_install_wait_cycles`` and ``lone_reader_wait_cycles`` above).
 
 The bench's own bound on installs and woken requests (224 + R + 12 cycles) is
 tighter than the interface's (192 + 2R + 32 + 12), so it could fail a design
-that meets the interface. The kill of mutant 28 rests on the tracker filling,
+that meets the interface. The victim and hold-back cases above check the
+interface's bound instead. The kill of mutant 28 rests on the tracker filling,
 and three entries (0, 29 and 89) got no woken read in the run we looked at.
 
 Own checks
