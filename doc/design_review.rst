@@ -7,7 +7,12 @@ shows a fault. R1 to R13 come from the first review of the plan. S1 to S5 come
 from a second review of the revised ordering, reset and arbitration rules,
 W1 was found while working the first review's cases, and P1 and P2 were found
 by the protocol models. The fix of each is now
-part of the specification or the interface specification.
+part of the specification or the interface specification. V1 to V9 come from
+a review of the RTL change that fixed the two interface bounds broken by the
+frozen RTL (commit 8e00a0a), worked from the specification, the interface
+specification and the change alone before the change was built. Where a
+finding turned on a detail that the change does not show, the RTL was read
+afterwards and the result is given in the fix column.
 
 .. csv-table::
    :header: "Id", "Failing case", "Severity", "Fix, or reason for none", "Covered by"
@@ -34,6 +39,15 @@ part of the specification or the interface specification.
    W1,"A write holds a write line for about a round trip, so the 48 lines open to request data carry about 0.35 writes per cycle at a 128-cycle round trip, and a write stream cannot reach one request per cycle.",minor,"No design change. The specification states that one request per cycle holds on read streams, and derives the rate of streams with writes from the write lines and from the channel's single command slot per cycle.","bench run ``stress``, which prints ``write_stream_requests_per_cycle`` (0.14 on a write-miss stream; not a pass criterion)"
    P1, "Found by the message model. A write's response leaves when its south write is issued. A core reset before the channel has carried out that write loses data that the mesh has already seen acknowledged.", serious, "The interface specification requires the channel to complete every accepted write command across ``rst_n``, to return no credit for commands accepted before the reset, and to have room for 32 new commands after it.", "bench runs ``core_reset`` and ``findings`` (a write hit, its response, a core reset a few cycles later, then a read of the line), and the message model's counterexample without the rule"
    P2, "Found by the arbiter model. With reissues never held, a payload reader can find its gap taken once more after the hold-back starts, so it waits up to H + 2R + 5 cycles, above the stated 192 + R + 32 once R exceeds about 27 cycles.", minor, "The interface specification states 192 + 2R + 32 cycles for payload readers. The design holds compare-stage reissues during a hold-back, which the model does not cover.", "the arbiter model (tight bound, and one cycle less fails), and the bench runs ``stress`` and ``hitstream``, which measured every reader within 192 + R + 32 plus the port allowance"
+   V1, "``first_dirty`` now means that the entry's victim has not been accepted east. A ``WRITE`` that reaches its grant with the bit set and no victim sent (a write hit to a dirty line, a write miss installing in the clean way behind a dirty first read) would never install, and one cleared too early would overwrite a dirty line in the channel.", "serious if it occurred", "None needed. In the RTL every path into ``WRITE`` writes the bit to 0 except a granted victim send. An assertion in the sequencer holds that no ``WRITE`` reaches its grant with the bit set.", "bench run ``findings`` (``victim_order``: write hits to dirty lines, predicted and mispredicted, a write miss into the clean way, dirty victims with ``mem_req_ready`` high and low), and a check in every run that each channel write over a valid dirty line comes after backing memory took that line (276 checked)"
+   V2, "The tracker writes the victim send's update one cycle before the earliest acceptance clears the bit. With one more register on the update path, the update would overwrite the clear and the write would wait for ever.", "serious if the margin were lost", "None needed. The margin is one cycle by construction, and the run below covers every acceptance delay from 0 to 3 cycles.", "bench run ``findings`` (``victim_order``: ``mem_req_ready`` tied high, high only in the first valid cycle, and 1, 2 and 3 cycles late)"
+   V3, "The entry index of an accepted victim is taken from the east tag. A wrong index would clear another write's wait, so its install would go before its victim and a core reset would lose the dirty line.", "serious if it occurred", "None needed. The east tag is the entry index and the request ID, so bits 17 to 10 are the entry.", "bench run ``findings`` (``victim_reset``: two victims on entries other than 0, the second held 300 cycles, a core reset during the wait, each line read back)"
+   V4, "``first_dirty`` has no reset and no clear at allocation, and a second driver could remain in the gated group.", minor, "None needed. No second driver exists, and every path into ``WRITE`` writes the bit first.", "the four-state reset check (``make xcheck``) and lint in the bench build"
+   V5, "If the first grant stage's one-hot kept an index after its entry moved on, ``old_held`` would stay set and new reads would stop for good.", "serious if it occurred", "None needed. The one-hot is cleared when the stage empties.", "bench run ``wait_bounds`` (``hold_release``: 1,000 idle cycles after a hold, then a read issued in 5 cycles against 7)"
+   V6, "When an old reader is picked, ``old_held`` sees it only one cycle later, so the hold can drop for one cycle.", minor, "No change. No first read and no acceptance were seen inside 8 hold windows at the ports.", "bench run ``wait_bounds`` (``hold_release`` fails on any read inside a hold, and ``mispredict_backlog`` prints the count)"
+   V7, "Reissues that keep arriving during a hold could push reserved and fill responses past 192 + R + 32.", "serious for the interface, not from this change", "No change. Measured 329 cycles against 360 for reserved responses, 70 against 358 for fills and 79 against 492 for installs at R = 128 with about 25% mispredicts and a queueing channel.", "bench run ``wait_bounds`` (``mispredict_backlog``)"
+   V8, "If the hold also refused the held reader's own read, the reader could be held again without end.", "serious if it occurred", "None needed. ``hold_reads`` gates only request acceptance and the allocation path's immediate reissue.", "no own test. The hold-window counts of ``wait_bounds`` touch it"
+   V9, "The hold stays on while a picked step waits again for a busy east port, which costs throughput.", minor, "No change. The interface bounds no rate in that case.", "bench run ``wait_bounds`` (``east_hold_rate``: 0.97 requests a cycle with the east port blocked, 0.75 with one transfer every 250 cycles, printed only)"
 
 The first review also worked these through and found them sound: the field
 widths (the 35-bit address split, the 31-bit payload, the 23-bit region
