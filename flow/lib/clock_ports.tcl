@@ -260,3 +260,199 @@ proc port_inputs_subtrees {block exempt late_ps offset_ps leaf_master leaf_um le
     }
     return [list $mean [llength $pins] [llength $roots] $report]
 }
+
+# chain of count buffers from a tree net to a macro's clock buffer, all placed at
+# location; returns the cells, first to last
+proc macro_chain_build {block master net location buffer index count} {
+    set cells {}
+    for {set position 0} {$position < $count} {incr position} {
+        set cell [odb::dbInst_create $block $master "macro_clock_delay_${index}_$position"]
+        $cell setLocation {*}$location
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        set net [odb::dbNet_create $block "macro_clock_delay_${index}_$position"]
+        $net setSigType CLOCK
+        [$cell findITerm Y] connect $net
+        lappend cells $cell
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    return $cells
+}
+
+# the chain's buffer resized in a trim step: the second and third, or the first
+# where there are only two
+proc macro_chain_cell {cells position} {
+    return [lindex $cells [expr {$position < [llength $cells] ? $position : 0}]]
+}
+
+proc macro_chain_remove {cells} {
+    foreach cell $cells {
+        set net [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+    }
+}
+
+# Macro clock branches trimmed with delay buffers
+# Each macro's clock buffer (from the clock-tree stage) is driven again, through a
+# chain of delay buffers placed at a point of the ungated tree whose edge comes
+# before the target, the register mean less lead_ps. The tree's arrivals within
+# reach of a macro are too few to hit the target directly. The tap and the chain's
+# length are chosen from the measured delays so that the chain falls short of the
+# target by less than one buffer, and its second and third buffers are then
+# resized to slower buffers for the rest. The first buffer is resized only in a
+# chain of two, since its input loads the tree net, and a new size moves the tap
+# and the registers below it. The chain's last buffer drives the wire to the
+# macro, so the tree net sees one buffer input only.
+# Returns {mean report}, with {macro source buffers sizes arrival lead} in the report.
+proc macro_clocks_trimmed {block lead_ps chain_master trim_masters step_ps ps_per_um max_um rounds} {
+    set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set chain_cell [[ord::get_db] findMaster $chain_master]
+
+    # the macros' own clock buffers and their measured delay
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set net [[$inst findITerm wclk] getNet]
+        set buffer ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+        }
+        if {$buffer eq "" || [[$inst findITerm rclk] getNet] ne $net} {
+            error "macro $name has no clock buffer of its own"
+        }
+        set delay [expr {[clock_arrival_ps $name/wclk] - [clock_arrival_ps [$buffer getName]/A]}]
+        set box [$buffer getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        [$buffer findITerm A] disconnect
+        dict set macros $name [list $buffer $px $py $delay]
+    }
+    estimate_parasitics -placement
+    lassign [register_clock_arrivals $block clk] mean
+    set target [expr {$mean - $lead_ps}]
+
+    # inputs on the ungated tree, without the macros: {net x y arrival}
+    set candidates {}
+    foreach net [ungated_tree_nets $block clk] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            lassign [$iterm getAvgXY] ok x y
+            if {!$ok} continue
+            set arrival [clock_arrival_ps [$inst getName]/[[$iterm getMTerm] getName]]
+            lappend candidates [list $net [expr {$x / $dbu}] [expr {$y / $dbu}] $arrival]
+        }
+    }
+
+    # Tap and length: the nearest tap whose arrival leaves room for two buffers or
+    # more. The buffers' step and the delay beyond them (wire and macro buffer) are
+    # estimated at first and measured in later rounds.
+    set chains {}
+    set index 0
+    dict for {name entry} $macros {
+        lassign $entry buffer px py delay
+        dict set chains $name [list $index $buffer $px $py $step_ps [expr {$delay + $step_ps}] {} "" {}]
+        incr index
+    }
+    for {set round 0} {$round < $rounds} {incr round} {
+        set changed 0
+        dict for {name chain} $chains {
+            lassign $chain index buffer px py step rest cells tap late
+            if {[llength $cells]} {
+                set first [lindex $cells 0]
+                set last [lindex $cells end]
+                set start [clock_arrival_ps [$first getName]/A]
+                set step [expr {([clock_arrival_ps [$last getName]/A] - $start) / ([llength $cells] - 1)}]
+                set rest [expr {[clock_arrival_ps $name/wclk] - $start - ([llength $cells] - 1) * $step}]
+                set count [expr {int(floor(($target - $start - $rest) / $step)) + 1}]
+                if {$count >= 2 && $count == [llength $cells]} continue
+                if {$count >= 2} {
+                    set best [list [[$first findITerm A] getNet] {*}[lrange $tap 1 2] $count]
+                }
+            }
+            if {![llength $cells] || $count < 2} {
+                # A tap found too late once is not taken again, as the arrivals
+                # of the candidates are read before the chains load the tree.
+                if {[llength $cells]} {
+                    lappend late [[[lindex $cells 0] findITerm A] getNet]
+                }
+                set best ""
+                set best_cost 1e9
+                foreach candidate $candidates {
+                    lassign $candidate net x y arrival
+                    set distance [expr {abs($x - $px) + abs($y - $py)}]
+                    if {$distance > $max_um || $net in $late} continue
+                    set count [expr {int(floor(($target - $arrival - $rest) / $step)) + 1}]
+                    if {$count < 2} continue
+                    set cost [expr {$ps_per_um * $distance + $count}]
+                    if {$cost < $best_cost} {
+                        set best_cost $cost
+                        set best [list $net $x $y $count]
+                    }
+                }
+                if {$best eq "" && [llength $cells]} {
+                    puts "macro_clock $name: no earlier tap within $max_um um, the chain stays"
+                    continue
+                }
+                if {$best eq ""} {
+                    error "no ungated tree net early enough within $max_um um of $name"
+                }
+            }
+            lassign $best net x y count
+            macro_chain_remove $cells
+            set location [list [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]]
+            set cells [macro_chain_build $block $chain_cell $net $location $buffer $index $count]
+            dict set chains $name [list $index $buffer $px $py $step $rest $cells $best $late]
+            incr changed
+        }
+        puts "macro_clock round $round: $changed chains built again"
+        if {!$changed} break
+        estimate_parasitics -placement
+    }
+
+    # The chains are legalised before the trim, since moving a stack of buffers
+    # apart changes their delay by a few ps. Each size is tried on all chains at
+    # once, as a cell's new size is timed right only after the next estimate.
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [register_clock_arrivals $block clk] mean
+    dict for {name chain} $chains {
+        puts [format "macro_clock %s: %d buffers, %.1f ps before the registers untrimmed" $name \
+            [llength [lindex $chain 6]] [expr {$mean - [clock_arrival_ps $name/wclk]}]]
+    }
+    foreach position {1 2} {
+        set errors {}
+        foreach master_name $trim_masters {
+            set master [[ord::get_db] findMaster $master_name]
+            dict for {name chain} $chains {
+                [macro_chain_cell [lindex $chain 6] $position] swapMaster $master
+            }
+            estimate_parasitics -placement
+            dict for {name chain} $chains {
+                set error [expr {abs($mean - [clock_arrival_ps $name/wclk] - $lead_ps)}]
+                if {![dict exists $errors $name] || $error < [lindex [dict get $errors $name] 1]} {
+                    dict set errors $name [list $master $error]
+                }
+            }
+        }
+        dict for {name chain} $chains {
+            [macro_chain_cell [lindex $chain 6] $position] swapMaster [lindex [dict get $errors $name] 0]
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+
+    set report {}
+    dict for {name chain} $chains {
+        set cells [lindex $chain 6]
+        set arrival [clock_arrival_ps $name/wclk]
+        lappend report [list $name [[[[lindex $cells 0] findITerm A] getNet] getName] [llength $cells] \
+            [join [lmap cell [lrange $cells 0 1] { regsub {_ASAP7.*} [[$cell getMaster] getName] {} }] ,] \
+            $arrival [expr {$mean - $arrival}]]
+    }
+    return [list $mean $report]
+}

@@ -58,6 +58,28 @@ metric hold_port_roots $port_roots
 foreach entry $port_report {
     puts [format "port_clock %s: %d registers at %s ps from %s" {*}$entry]
 }
+
+# Macro clocks trimmed to the lead
+# The clock-tree stage hangs each macro's clock buffer on the tree net whose
+# arrival is nearest the lead, and few nets are within reach, so on route_13 the
+# leads spread from 13 to 109 ps at that stage. Here each buffer is driven again
+# through a chain of delay buffers from an earlier net, trimmed once the leaf split
+# and the port trees have set the register mean (flow/lib/clock_ports.tcl). The
+# lead is read at the late arrival, which carries the 5% derate of the
+# constraints, so 52.5 ps here is 50 ps without it.
+set macro_lead_ps 52.5
+set macro_trim_buffers {BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L \
+    BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+lassign [macro_clocks_trimmed $block $macro_lead_ps BUFx12f_ASAP7_75t_L $macro_trim_buffers \
+    20.0 1.0 50.0 6] macro_mean macro_report
+set leads {}
+foreach entry $macro_report {
+    puts [format "macro_clock %s from %s: %d buffers, first %s, %.1f ps, %.1f ps before the registers" {*}$entry]
+    lappend leads [lindex $entry end]
+}
+metric hold_macro_clock_lead_min_ps [format %.1f [tcl::mathfunc::min {*}$leads]]
+metric hold_macro_clock_lead_max_ps [format %.1f [tcl::mathfunc::max {*}$leads]]
+
 lassign [register_clock_arrivals $block clk] mean low high
 metric hold_clk_register_mean_ps [format %.1f $mean]
 metric hold_clk_register_spread_ps [format %.1f [expr {$high - $low}]]
