@@ -64,10 +64,17 @@ foreach entry $port_report {
 # arrival is nearest the lead, and few nets are within reach, so on route_13 the
 # leads spread from 13 to 109 ps at that stage. Here each buffer is driven again
 # through a chain of delay buffers from an earlier net, trimmed once the leaf split
-# and the port trees have set the register mean (flow/lib/clock_ports.tcl). The
-# lead is read at the late arrival, which carries the 5% derate of the
-# constraints, so 52.5 ps here is 50 ps without it.
-set macro_lead_ps 52.5
+# and the port trees have set the register mean (flow/lib/clock_ports.tcl).
+# The leads are read with the clock report's wire model, not the fitted one. On
+# route_13 the report's estimate on the hold stage's database came 0 to 12 ps
+# under the extracted leads of its final database, and the fitted estimate 22 ps
+# over to 10 ps under. The lead is read at the late arrival, which carries the 5%
+# derate of the constraints, so 47.5 ps here is 45 ps without it, about 50 ps
+# once extracted.
+source $kit/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set macro_lead_ps 47.5
 set macro_trim_buffers {BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L \
     BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 lassign [macro_clocks_trimmed $block $macro_lead_ps BUFx12f_ASAP7_75t_L $macro_trim_buffers \
@@ -79,6 +86,8 @@ foreach entry $macro_report {
 }
 metric hold_macro_clock_lead_min_ps [format %.1f [tcl::mathfunc::min {*}$leads]]
 metric hold_macro_clock_lead_max_ps [format %.1f [tcl::mathfunc::max {*}$leads]]
+source $root/flow/msc_slice/rc_fitted.tcl
+estimate_parasitics -placement
 
 lassign [register_clock_arrivals $block clk] mean low high
 metric hold_clk_register_mean_ps [format %.1f $mean]
