@@ -117,7 +117,7 @@ signoff: gds
 # hand-off checks on the views; each bad case must fail
 views-checks:
 	@status=0; \
-	for target in liberty_check liberty_check_bad pin_check pin_check_bad; do $(MAKE) $$target || status=1; done; \
+	for target in liberty_check liberty_check_bad pin_check pin_check_bad keepout_check keepout_check_bad; do $(MAKE) $$target || status=1; done; \
 	exit $$status
 
 # Own checks on the final database and netlist; each bad case must fail. Every

@@ -17,7 +17,7 @@ VIEWS_ENV := VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREA
 VIEWS_OPENROAD := $(OPENROAD) -exit -no_init -threads $(VIEWS_THREADS)
 VIEWS_TIMING_SOURCES := flow/msc_slice/views_timing.tcl flow/msc_slice/setup.tcl flow/lib/kit.tcl flow/lib/session.tcl
 
-.PHONY: views liberty_check liberty_check_bad pin_check pin_check_bad
+.PHONY: views liberty_check liberty_check_bad pin_check pin_check_bad keepout_check keepout_check_bad
 
 views: $(VIEWS_DIR)/manifest.txt
 
@@ -34,9 +34,14 @@ $(VIEWS_DIR)/msc_slice.gds: $(VIEWS_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# abstract, netlists and parasitics
-$(VIEWS_LAYOUT) &: $(VIEWS_ODB) flow/msc_slice/views.tcl flow/msc_slice/setup.tcl
+# abstract, netlists and parasitics, then the abstract opened over the keep-out
+VIEWS_ABSTRACT := $(VIEWS_DIR)/msc_slice_abstract.lef
+VIEWS_KEEPOUT_SOURCES := scripts/lef_keepout.tcl flow/lib/keepout.tcl flow/msc_slice/setup.tcl
+$(VIEWS_LAYOUT) $(VIEWS_ABSTRACT) &: $(VIEWS_ODB) flow/msc_slice/views.tcl $(VIEWS_KEEPOUT_SOURCES)
 	$(call run_view,layout,,flow/msc_slice/views.tcl)
+	@start=$$SECONDS; \
+	tclsh scripts/lef_keepout.tcl $(VIEWS_ABSTRACT) $(VIEWS_DIR)/msc_slice.lef && \
+	echo "lef_keepout $$((SECONDS - start)) s" | tee $(VIEWS_DIR)/lef_keepout.time
 
 # write_timing_model counts the driving cell of the clock port into every arc, so
 # the model is written from the functional constraints without the port drivers.
@@ -87,7 +92,9 @@ $(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES)
 	        name=$$(basename $$file); \
 	        case $$name in \
 	            *.gds) command="cp $(VIEWS_GDS) $$file" ;; \
-	            *.lef|*.v|*_SS.spef) command="$(VIEWS_ENV) $(VIEWS_OPENROAD) flow/msc_slice/views.tcl" ;; \
+	            *.lef) command="$(VIEWS_ENV) $(VIEWS_OPENROAD) flow/msc_slice/views.tcl"; \
+	                command="$$command; tclsh scripts/lef_keepout.tcl $(VIEWS_ABSTRACT) $$file" ;; \
+	            *.v|*_SS.spef) command="$(VIEWS_ENV) $(VIEWS_OPENROAD) flow/msc_slice/views.tcl" ;; \
 	            *.spef) command="copy of msc_slice_SS.spef by the same session (the kit has one set of extraction rules)" ;; \
 	            *.lib) corner=$${name#msc_slice_}; corner=$${corner%.lib}; \
 	                command="$(VIEWS_ENV) VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/func_model.sdc"; \
@@ -157,3 +164,19 @@ pin_check_bad:
 	@grep '^MISS east .*mem_req_data\[10[01]\]' $(VIEWS_CHECK_DIR)/pin_check_bad.log || \
 	    { echo "pin_check failed, but not on the traded pins"; cat $(VIEWS_CHECK_DIR)/pin_check_bad.log; exit 1; }
 	@echo "pin_check failed on the traded pins, as it must"
+
+# LEF obstructions open over the monitor keep-out on its layers, closed above
+keepout_check:
+	@tclsh scripts/keepout_check.tcl $(VIEWS_DIR)/msc_slice.lef
+
+# A LEF in which M3 and M6 trade their obstructions must fail, on both layers.
+keepout_check_bad:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	tclsh tests/cases/lef_obs_swapped.tcl $(VIEWS_DIR)/msc_slice.lef $(VIEWS_CHECK_DIR)/obs_swapped.lef M3 M6
+	@if tclsh scripts/keepout_check.tcl $(VIEWS_CHECK_DIR)/obs_swapped.lef > $(VIEWS_CHECK_DIR)/keepout_check_bad.log 2>&1; then \
+	    echo "keepout_check passed on a LEF with M3 and M6 traded"; exit 1; \
+	fi
+	@grep '^MISS M3: .* into the keep-out' $(VIEWS_CHECK_DIR)/keepout_check_bad.log && \
+	    grep '^MISS M6: .* do not cover the keep-out' $(VIEWS_CHECK_DIR)/keepout_check_bad.log || \
+	    { echo "keepout_check failed, but not on M3 and M6"; cat $(VIEWS_CHECK_DIR)/keepout_check_bad.log; exit 1; }
+	@echo "keepout_check failed on M3 and M6, as it must"

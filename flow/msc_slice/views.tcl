@@ -9,7 +9,27 @@ set_thread_count $threads
 # abstract
 # Every layer that the block uses is obstructed over the whole outline, so the
 # parent connects at the pins and routes nothing across the block.
-write_abstract_lef -bloat_occupied_layers $views/$design.lef
+# scripts/lef_keepout.tcl then opens the monitor keep-out on its layers, where
+# write_abstract_lef has no option to leave a hole.
+write_abstract_lef -bloat_occupied_layers $views/${design}_abstract.lef
+
+# The keep-out is opened where the settings place it, so the database's routing
+# blockage has to be that same box on every keep-out layer.
+source $root/flow/lib/keepout.tcl
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set keepout [keepout_box [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $dbu]
+foreach layer $keepout_layers {
+    set found 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq $layer && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $keepout} {
+            set found 1
+        }
+    }
+    if {!$found} { error "no routing blockage on $layer at the settings' keep-out $keepout" }
+}
+puts "keep-out $keepout matches the routing blockages on $keepout_layers"
 
 # netlists
 set physical_only {}
