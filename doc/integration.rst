@@ -26,7 +26,7 @@ that wrote it.
    :widths: 14, 30, 56
 
    GDS, ``msc_slice.gds``, "the final GDS, streamed with the kit's layer map; the register-file macros have no layout in the kit and stay empty cells"
-   LEF, ``msc_slice.lef``, "``write_abstract_lef -bloat_occupied_layers``: the outline, signal pins on M4 to M7, supply pins on M9, and every layer in use obstructed over the outline"
+   LEF, ``msc_slice.lef``, "``write_abstract_lef -bloat_occupied_layers``, with the obstructions on M1 to M5 split round the monitor keep-out. It holds the outline, signal pins on M4 to M7 and supply pins on M9, and every layer in use is obstructed over the outline, save M1 to M5 over the keep-out"
    netlist, ``msc_slice.v``, "``write_verilog`` without tap and fill cells, 17 scan chains stitched, macros as instances"
    netlist with supplies, ``msc_slice.pg.v``, "``write_verilog -include_pwr_gnd``, every cell"
    SPEF, "``msc_slice_SS.spef``, ``_TT``, ``_FF``", "one ``extract_parasitics`` run with the kit's rule file"
@@ -398,14 +398,37 @@ Monitor keep-out
 ----------------
 
 Each slice leaves a 15 x 15 um keep-out for the die's thermal diode and
-process monitor, at x 51.1 to 66.1 um and y 73.5 to 88.5 um from the block's
-south-west corner. It has no cells and no routing on M1 to M5. The block
+process monitor, at x 56.338 to 71.338 um and y 82.230 to 97.230 um from the
+block's south-west corner. It has no cells and no routing on M1 to M5. The block
 routes M6 and M7 across it, and its power straps on M8 and M9 pass over it.
+The floorplan places it from the block settings, 10 um east of the outline's
+centre line and at a third of its height, as a placement blockage and a
+routing blockage on each of M1 to M5.
 
-The LEF does not show the keep-out. Its obstructions cover every layer in
-use over the whole outline, the keep-out included, so a chip router will not
-enter it. The monitor and its wiring have to be placed against the GDS, with
-the obstruction on M1 to M5 cut out over the keep-out.
+The LEF shows the keep-out open on M1 to M5, so that a chip router may enter
+it there, and closed on M6 to M9. ``write_abstract_lef`` obstructs every layer
+in use over the whole outline and cannot leave a hole, so ``make views`` splits
+each obstruction on M1 to M5 into four rectangles round the keep-out
+(``scripts/lef_keepout.tcl``) and copies every other line of the abstract as
+written, the pins included. The split takes the keep-out from the same settings
+as the floorplan. The session that writes the abstract stops when the
+database's routing blockages are not that box, so the opening lies where the
+block's router was kept out.
+
+.. csv-table:: LEF obstructions from the final database of route_13
+   :header: "Layers", "Written by ``write_abstract_lef``", "In ``msc_slice.lef``"
+   :widths: 24, 30, 46
+
+   "M1 to M5", "0 0 107.676 269.19", "0 0 107.676 82.23, 0 97.23 107.676 269.19, 0 82.23 56.338 97.23 and 71.338 82.23 107.676 97.23"
+   "M6 to M9, LVTN, LVTP, SLVTN, SLVTP", "0 0 107.676 269.19", "0 0 107.676 269.19"
+
+``make keepout_check`` holds the LEF to this. It fails when an obstruction on
+M1 to M5 reaches into the keep-out, when M1 to M5 leave any other part of the
+outline open, or when M6 to M9 do not cover the keep-out.
+``make keepout_check_bad`` gives it a LEF in which M3 and M6 trade their
+obstructions, and the check must fail on both layers. On the views of
+route_13, written before the split, it fails on M1 to M5. On the LEF written
+again from the same database it passes.
 
 Layers
 ------
@@ -465,7 +488,9 @@ open:
 * the Liberty models' clock-to-output, which leaves out the wire from the
   last buffer to the pin, up to 14.6 ps early at SS (section Checks of the
   views),
-* a LEF that shows the keep-out free on M1 to M5 (section Monitor keep-out),
+* views of route_13 with the keep-out open in the LEF. ``make views`` now
+  opens it on M1 to M5 (section Monitor keep-out), but the views above were
+  written before that and obstruct it on every layer,
 * the bus plan's stations on the routed design. route_13's placer did not
   follow them (bus plan, Measured figures). The place stage now holds them at
   the plan's positions (bus plan, Register positions), which a full run has
