@@ -570,8 +570,10 @@ the 2 mW of each 64x64 macro and 3 mW of each 128x64 macro budgeted here
 until the workload run gives the activity. A row of eight line-buffer macros
 puts 16 mW into about 97 x 28 um, which is 16 mW / 2,716 um2 = 5.9 W/mm2, so
 the rows are where the drop is largest. Each macro's Liberty view gives about
-5.5 mW under the workload, 104.9 mW for the 19 macros, and sign-off's IR check
-takes that figure, so the grid is sized for it.
+5.5 mW under the workload, 104.9 mW for the 19 macros. Sign-off's IR and
+power checks take that figure, and they cannot be given the budget in its
+place, so the grid is sized for the Liberty's power. Both figures are
+estimates, since the macros have typical-only views.
 
 Power grid
 ~~~~~~~~~~
