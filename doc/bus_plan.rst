@@ -63,6 +63,13 @@ one track in four at each column, and long horizontal routes stay off those
 tracks. Over the keep-out the columns are interrupted, because no via may
 reach M1 to M5 there.
 
+Over the macros the grid also joins each macro's M4 supply stripes to the M8
+straps above them, at five points on every stripe (specification, section
+Power grid). That gives each macro ten stack columns, each taking one M7
+track and one or two M5 tracks over the macro only. The global route of the
+placed design saw 0.4% fewer M7 and 0.6% fewer M6 resources than with the
+earlier grid, and no overflow (run record pdn_01).
+
 .. csv-table:: Vertical tracks across the 97.2 um width, 40 stack columns
    :header: "Layer", "Tracks", "Taken by stacks", "Left", "Left per lane column"
    :widths: 10, 12, 18, 12, 20

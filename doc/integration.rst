@@ -53,8 +53,8 @@ inputs, and gives the cells' area rather than the outline's.
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-Two checks hold the views to the layout and to these notes. Each is seen to
-fail on a bad input.
+Three checks hold the views to the layout and to these notes. Each is seen to
+fail on a bad input, and ``make views-checks`` runs all three.
 
 .. csv-table::
    :header: "Target", "Checks", "Bad input that must fail"
@@ -62,6 +62,7 @@ fail on a bad input.
 
    ``make liberty_check``, "each corner's Liberty model against the block's own timing at its ports, on the final database with that corner's SPEF, one session a corner", "``make liberty_check_bad``: the SS model with the setup arc of ``mesh_req_wdata[5]`` moved by 10 ps"
    ``make pin_check``, "the LEF's pins, the netlist's ports and the pin order of section Pins", "``make pin_check_bad``: a LEF in which ``mem_req_data[100]`` and ``mem_req_data[101]`` trade places"
+   ``make keepout_check``, "the LEF leaves the monitor keep-out open on M1 to M5 and closed elsewhere, and M6 to M9 cover it (section Monitor keep-out)", "``make keepout_check_bad``: a LEF with the M3 and M6 obstructions swapped"
 
 ``make liberty_check`` times the block in OpenROAD with the same conditions
 as the model: no derates or uncertainty, ideal input edges at time 0, zero
@@ -440,12 +441,14 @@ across it. Only the pad layer above M9 is left free.
    :header: "Layer", "In the block", "In the LEF"
    :widths: 14, 50, 36
 
-   M1, "cell pins and supply rails", "obstructed over the outline"
-   M2, "supply rails and signals", "obstructed over the outline"
-   M3, "signals, and the lane buses near their ends", "obstructed over the outline"
-   "M4, M6", "signals and clock nets, and the east and west pins", "pins at the edges, obstructed elsewhere"
-   "M5, M7", "signals and clock nets, the lane buses over the macros, and the north and south pins", "pins at the edges, obstructed elsewhere"
-   M8, "power straps, 0.4 um wide", "obstructed over the outline"
+   M1, "cell pins and supply rails", "obstructed over the outline but the keep-out"
+   M2, "supply rails and signals", "obstructed over the outline but the keep-out"
+   M3, "signals, and the lane buses near their ends", "obstructed over the outline but the keep-out"
+   M4, "signals and clock nets, the east and west pins, the macros' supply stripes", "pins at the edges, obstructed elsewhere but the keep-out"
+   M5, "signals and clock nets, the lane buses over the macros, the north and south pins", "pins at the edges, obstructed elsewhere but the keep-out"
+   M6, "signals and clock nets, the east and west pins, the keep-out crossing", "pins at the edges, obstructed elsewhere"
+   M7, "signals and clock nets, the lane buses over the macros, the north and south pins, the keep-out crossing", "pins at the edges, obstructed elsewhere"
+   M8, "power straps, 0.4 um wide, over the macros too", "obstructed over the outline"
    M9, "power straps, 1.6 um wide, 44 in all", "VDD and VSS pins along the straps, obstructed elsewhere"
 
 Power
