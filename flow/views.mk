@@ -11,11 +11,13 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/msc_slice,.lef .v .pg.v $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef))
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/msc_slice_$(corner).lib)
+VIEWS_LIBERTY_MIN := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/msc_slice_$(corner)_min.lib)
 VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/msc_slice_$(mode).sdc)
-VIEWS_FILES := $(VIEWS_DIR)/msc_slice.gds $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(VIEWS_SDC)
+VIEWS_FILES := $(VIEWS_DIR)/msc_slice.gds $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(VIEWS_LIBERTY_MIN) $(VIEWS_SDC)
 VIEWS_ENV := VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS)
 VIEWS_OPENROAD := $(OPENROAD) -exit -no_init -threads $(VIEWS_THREADS)
-VIEWS_TIMING_SOURCES := flow/msc_slice/views_timing.tcl flow/msc_slice/setup.tcl flow/lib/kit.tcl flow/lib/session.tcl
+VIEWS_TIMING_SOURCES := flow/msc_slice/views_timing.tcl flow/msc_slice/views_port_tables.tcl flow/msc_slice/setup.tcl \
+    flow/lib/kit.tcl flow/lib/session.tcl
 
 .PHONY: views liberty_check liberty_check_bad pin_check pin_check_bad
 
@@ -46,9 +48,13 @@ $(VIEWS_DIR)/func_model.sdc: flow/msc_slice/func.sdc
 	@test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 1 \
 	    || { echo "views: func.sdc should have exactly one set_driving_cell line"; rm -f $@; exit 1; }
 
-# Liberty, one corner a session
-$(VIEWS_DIR)/msc_slice_%.lib: $(VIEWS_DIR)/msc_slice_%.spef $(VIEWS_DIR)/func_model.sdc $(VIEWS_ODB) $(VIEWS_TIMING_SOURCES)
+# Liberty, one corner a session, late and early model from the same session.
+# Static patterns, since msc_slice_%.lib would match the early models as well.
+$(VIEWS_LIBERTY): $(VIEWS_DIR)/msc_slice_%.lib: $(VIEWS_DIR)/msc_slice_%.spef $(VIEWS_DIR)/func_model.sdc $(VIEWS_ODB) $(VIEWS_TIMING_SOURCES)
 	$(call run_view,liberty_$*,VIEW_CORNER=$* VIEW_SDC=$(VIEWS_DIR)/func_model.sdc VIEW_SPEF=$< VIEW_OUTPUT=$@,flow/msc_slice/views_timing.tcl)
+
+$(VIEWS_LIBERTY_MIN): $(VIEWS_DIR)/msc_slice_%_min.lib: $(VIEWS_DIR)/msc_slice_%.lib
+	@test -s $@ || { echo "views: $@ is missing, remove $< to write both again"; exit 1; }
 
 # constraints of each mode after the tree, read at the slow corner
 $(VIEWS_DIR)/msc_slice_%.sdc: flow/msc_slice/%.sdc $(VIEWS_DIR)/msc_slice_SS.spef $(VIEWS_ODB) $(VIEWS_TIMING_SOURCES)
@@ -83,12 +89,17 @@ $(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES)
 	        git status --porcelain | sed 's/^/    /'; \
 	    fi; \
 	    echo "func_model.sdc is flow/msc_slice/func.sdc without its set_driving_cell line."; \
+	    echo "Each corner's Liberty models are write_timing_model's liberty_CORNER.model with the clock-to-output"; \
+	    echo "tables measured at the ports by flow/msc_slice/views_port_tables.tcl in the same session,"; \
+	    echo "the late figures in msc_slice_CORNER.lib and the early ones in msc_slice_CORNER_min.lib."; \
 	    for file in $^; do \
 	        name=$$(basename $$file); \
 	        case $$name in \
 	            *.gds) command="cp $(VIEWS_GDS) $$file" ;; \
 	            *.lef|*.v|*_SS.spef) command="$(VIEWS_ENV) $(VIEWS_OPENROAD) flow/msc_slice/views.tcl" ;; \
 	            *.spef) command="copy of msc_slice_SS.spef by the same session (the kit has one set of extraction rules)" ;; \
+	            *_min.lib) corner=$${name#msc_slice_}; corner=$${corner%_min.lib}; \
+	                command="written with msc_slice_$$corner.lib by the same session" ;; \
 	            *.lib) corner=$${name#msc_slice_}; corner=$${corner%.lib}; \
 	                command="$(VIEWS_ENV) VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/func_model.sdc"; \
 	                command="$$command VIEW_SPEF=$(VIEWS_DIR)/msc_slice_$$corner.spef VIEW_OUTPUT=$$file"; \
@@ -121,7 +132,8 @@ liberty_check:
 	for corner in $(LIBERTY_CHECK_CORNERS); do \
 	    log=$(VIEWS_CHECK_DIR)/liberty_check_$$corner.log; \
 	    start=$$SECONDS; \
-	    CORNER=$$corner LIBERTY=$(VIEWS_DIR)/msc_slice_$$corner.lib SPEF=$(VIEWS_DIR)/msc_slice_$$corner.spef \
+	    CORNER=$$corner LIBERTY=$(VIEWS_DIR)/msc_slice_$$corner.lib MIN_LIBERTY=$(VIEWS_DIR)/msc_slice_$${corner}_min.lib \
+	        SPEF=$(VIEWS_DIR)/msc_slice_$$corner.spef \
 	        $(LIBERTY_CHECK) scripts/liberty_check.tcl > $$log 2>&1; \
 	    grep -m 20 '^MISS' $$log; \
 	    grep -E '^(INFO|liberty_check)' $$log || tail -20 $$log; \
@@ -130,17 +142,28 @@ liberty_check:
 	done; \
 	exit $$status
 
-# The slow corner's model with one setup arc moved by 10 ps must fail, on that arc.
+# The slow corner's late model with one setup arc moved by 10 ps must fail, on that
+# arc. So must its late model given as the early one, on the clock-to-output.
 liberty_check_bad:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	tclsh tests/cases/liberty_arc_shifted.tcl $(VIEWS_DIR)/msc_slice_SS.lib $(VIEWS_CHECK_DIR)/shifted_SS.lib 'mesh_req_wdata[5]' 10
-	@if CORNER=SS LIBERTY=$(VIEWS_CHECK_DIR)/shifted_SS.lib SPEF=$(VIEWS_DIR)/msc_slice_SS.spef \
+	@if CORNER=SS LIBERTY=$(VIEWS_CHECK_DIR)/shifted_SS.lib MIN_LIBERTY=$(VIEWS_DIR)/msc_slice_SS_min.lib \
+	    SPEF=$(VIEWS_DIR)/msc_slice_SS.spef \
 	    $(LIBERTY_CHECK) scripts/liberty_check.tcl > $(VIEWS_CHECK_DIR)/liberty_check_bad.log 2>&1; then \
 	    echo "liberty_check passed on a model with a moved arc"; exit 1; \
 	fi
-	@grep '^MISS SS mesh_req_wdata\[5\] setup rise: ' $(VIEWS_CHECK_DIR)/liberty_check_bad.log || \
+	@grep '^MISS SS late mesh_req_wdata\[5\] setup rise: ' $(VIEWS_CHECK_DIR)/liberty_check_bad.log || \
 	    { echo "liberty_check failed, but not on the moved arc"; tail -20 $(VIEWS_CHECK_DIR)/liberty_check_bad.log; exit 1; }
 	@echo "liberty_check failed on the moved arc, as it must"
+	@if CORNER=SS LIBERTY=$(VIEWS_DIR)/msc_slice_SS.lib MIN_LIBERTY=$(VIEWS_DIR)/msc_slice_SS.lib \
+	    SPEF=$(VIEWS_DIR)/msc_slice_SS.spef \
+	    $(LIBERTY_CHECK) scripts/liberty_check.tcl > $(VIEWS_CHECK_DIR)/liberty_check_early_bad.log 2>&1; then \
+	    echo "liberty_check passed with the late model read for hold"; exit 1; \
+	fi
+	@grep -m 3 -E '^MISS SS early \S+ output (rise|fall): ' $(VIEWS_CHECK_DIR)/liberty_check_early_bad.log || \
+	    { echo "liberty_check failed, but not on an early clock-to-output"; tail -20 $(VIEWS_CHECK_DIR)/liberty_check_early_bad.log; exit 1; }
+	@grep -E '^(INFO SS early output|liberty_check)' $(VIEWS_CHECK_DIR)/liberty_check_early_bad.log
+	@echo "liberty_check failed on the early clock-to-output, as it must"
 
 # LEF pins, netlist ports and the integration notes' pin order
 pin_check:

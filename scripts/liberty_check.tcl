@@ -5,6 +5,7 @@ source $root/flow/lib/kit.tcl
 source $root/flow/lib/session.tcl
 set corner $::env(CORNER)
 set liberty $::env(LIBERTY)
+set min_liberty $::env(MIN_LIBERTY)
 set spef $::env(SPEF)
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build/6_final.odb"}]
 set bound_ps $::env(BOUND_PS)
@@ -36,7 +37,9 @@ proc numbers {text} {
 }
 
 # Arcs of the model as {port kind edge} -> {related_pin value}. Every line inside a
-# timing group must be understood, so that a format change stops the check.
+# timing group must be understood, so that a format change stops the check. An
+# output table is read where a parent reads it, at the load plus the capacitance
+# that the model gives the pin.
 proc read_model {file} {
     global load_ff
     set handle [open $file]
@@ -49,9 +52,15 @@ proc read_model {file} {
         set line [string trim $line]
         if {[regexp {^pin\("([^"]+)"\) \{$} $line -> pin]} {
             set group ""
+            set pin_ff 0.0
+            continue
+        }
+        if {[regexp {^bus\(} $line]} {
+            set pin ""
             continue
         }
         if {$pin eq ""} continue
+        if {$group eq "" && [regexp {^capacitance : ([-\d.]+);$} $line -> pin_ff]} continue
         if {$line eq "timing() \{"} {
             set group timing
             set related ""
@@ -87,7 +96,8 @@ proc read_model {file} {
                 if {[dict exists $arcs [list $pin {*}$key]]} {
                     error "$file:$line_number: second $key arc on $pin"
                 }
-                set value [expr {[llength $values] == 1 ? [lindex $values 0] : [table_value $index $values $load_ff]}]
+                set load [expr {[lindex $key 0] eq "output" ? $load_ff + $pin_ff : $load_ff}]
+                set value [expr {[llength $values] == 1 ? [lindex $values 0] : [table_value $index $values $load]}]
                 dict set arcs [list $pin {*}$key] [list $related $value]
             }
             continue
@@ -126,13 +136,63 @@ proc port_slack {port edge side} {
     return $slack
 }
 
+# One model against the block's figures. Counts, sums and the largest difference
+# of each kind go to the caller's summary.
+proc compare {label model block} {
+    global corner bound_ps clock_ports
+    upvar summary summary
+    set misses 0
+    foreach key [lsort -unique [concat [dict keys $block] [dict keys $model]]] {
+        lassign $key name kind edge
+        set where "$corner $label $name $kind $edge"
+        if {![dict exists $block $key]} {
+            puts "MISS $where: model arc [format %.2f [lindex [dict get $model $key] 1]] ps, the block has no path"
+            incr misses
+            continue
+        }
+        lassign [dict get $block $key] clock block_ps
+        if {![dict exists $model $key]} {
+            puts "MISS $where: block [format %.2f $block_ps] ps, the model has no arc"
+            incr misses
+            continue
+        }
+        lassign [dict get $model $key] related model_ps
+        if {$related ne [dict get $clock_ports $clock]} {
+            puts "MISS $where: model arc related to $related, the block's clock is $clock"
+            incr misses
+            continue
+        }
+        set difference [expr {$model_ps - $block_ps}]
+        if {abs($difference) > $bound_ps} {
+            puts [format "MISS %s: model %.2f ps, block %.2f ps, difference %+.2f ps, bound %.1f ps" \
+                $where $model_ps $block_ps $difference $bound_ps]
+            incr misses
+        }
+        set group "$label $kind"
+        if {![dict exists $summary $group]} {
+            dict set summary $group {0 0.0 0.0 none 0}
+        }
+        lassign [dict get $summary $group] count sum largest at over
+        incr count
+        set sum [expr {$sum + abs($difference)}]
+        if {abs($difference) > abs($largest)} {
+            set largest $difference
+            set at "$name $edge (model [format %.2f $model_ps] ps, block [format %.2f $block_ps] ps)"
+        }
+        if {abs($difference) > $bound_ps} { incr over }
+        dict set summary $group [list $count $sum $largest $at $over]
+    }
+    return $misses
+}
+
 proc run_check {} {
-    global corner liberty spef odb bound_ps load_ff clock_ports pclk_ports held_ports reset_ports
-    foreach file [list $liberty $spef $odb] {
+    global corner liberty min_liberty spef odb bound_ps load_ff clock_ports pclk_ports held_ports reset_ports
+    foreach file [list $liberty $min_liberty $spef $odb] {
         if {![file readable $file]} { error "cannot read $file" }
     }
     set model [read_model $liberty]
-    puts "model: [dict size $model] arcs in [file tail $liberty], outputs read at $load_ff fF"
+    set min_model [read_model $min_liberty]
+    puts "model: [dict size $model] arcs in [file tail $liberty], [dict size $min_model] in [file tail $min_liberty], outputs read at $load_ff fF and the pin's capacitance"
 
     read_timing_views $corner
     read_db $odb
@@ -202,76 +262,24 @@ proc run_check {} {
                     dict set block [list $name output $edge] [list $clock [expr {$period - $late_slack}]]
                 }
                 if {$early_slack ne ""} {
-                    dict set early [list $name output $edge] $early_slack
+                    dict set early [list $name output $edge] [list $clock $early_slack]
                 }
             }
         }
     }
     puts "block: [dict size $block] arcs from [llength $ports] ports"
 
-    # comparison
-    set misses 0
-    set largest 0.0
-    set largest_at "none"
-    set counts {setup 0 hold 0 output 0}
-    set sums {setup 0.0 hold 0.0 output 0.0}
-    set worst {setup {0.0 none} hold {0.0 none} output {0.0 none}}
-    foreach key [lsort -unique [concat [dict keys $block] [dict keys $model]]] {
-        lassign $key name kind edge
-        if {![dict exists $block $key]} {
-            puts "MISS $corner $name $kind $edge: model arc [format %.2f [lindex [dict get $model $key] 1]] ps, the block has no path"
-            incr misses
-            continue
-        }
-        lassign [dict get $block $key] clock block_ps
-        if {![dict exists $model $key]} {
-            puts "MISS $corner $name $kind $edge: block [format %.2f $block_ps] ps, the model has no arc"
-            incr misses
-            continue
-        }
-        lassign [dict get $model $key] related model_ps
-        if {$related ne [dict get $clock_ports $clock]} {
-            puts "MISS $corner $name $kind $edge: model arc related to $related, the block's clock is $clock"
-            incr misses
-            continue
-        }
-        set difference [expr {$model_ps - $block_ps}]
-        dict incr counts $kind
-        dict set sums $kind [expr {[dict get $sums $kind] + abs($difference)}]
-        if {abs($difference) > $bound_ps} {
-            puts [format "MISS %s %s %s %s: model %.2f ps, block %.2f ps, difference %+.2f ps, bound %.1f ps" \
-                $corner $name $kind $edge $model_ps $block_ps $difference $bound_ps]
-            incr misses
-        }
-        if {abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
-            dict set worst $kind [list $difference "$name $edge"]
-        }
-        if {abs($difference) > abs($largest)} {
-            set largest $difference
-            set largest_at "$name $kind $edge (model [format %.2f $model_ps] ps, block [format %.2f $block_ps] ps)"
-        }
+    # The late model against the block's late figures. The early model is read for
+    # hold, so its clock-to-output goes against the block's early arrival.
+    set block_early [dict merge [dict filter $block script {key value} { expr {[lindex $key 1] ne "output"} }] $early]
+    set summary {}
+    set misses [compare late $model $block]
+    incr misses [compare early $min_model $block_early]
+    dict for {group figures} $summary {
+        lassign $figures count sum largest at over
+        puts [format "INFO %s %s: %d arcs, mean difference %.2f ps, largest %+.2f ps at %s, %d over the bound" \
+            $corner $group $count [expr {$sum / $count}] $largest $at $over]
     }
-    # The model has one clock-to-output arc, the late one, and a parent reads it for
-    # hold as well. How far it lies above the block's early arrival is shown, not judged.
-    set early_gap 0.0
-    set early_at none
-    dict for {key early_ps} $early {
-        if {![dict exists $model $key]} continue
-        set gap [expr {[lindex [dict get $model $key] 1] - $early_ps}]
-        if {$gap > $early_gap} {
-            set early_gap $gap
-            set early_at "[lindex $key 0] [lindex $key 2]"
-        }
-    }
-    puts [format "INFO %s early output: the model's arc lies up to %.2f ps above the block's early clock-to-output, at %s" \
-        $corner $early_gap $early_at]
-    dict for {kind count} $counts {
-        set mean [expr {$count ? [dict get $sums $kind] / $count : 0.0}]
-        lassign [dict get $worst $kind] kind_largest kind_at
-        puts [format "INFO %s %s: %d arcs, mean difference %.2f ps, largest %+.2f ps at %s" \
-            $corner $kind $count $mean $kind_largest $kind_at]
-    }
-    puts [format "INFO %s largest difference %+.2f ps at %s" $corner $largest $largest_at]
     if {$misses} {
         puts "liberty_check $corner: $misses misses, bound $bound_ps ps"
         return 1

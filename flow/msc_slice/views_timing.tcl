@@ -22,7 +22,10 @@ report_parasitic_annotation
 set output $::env(VIEW_OUTPUT)
 switch -- [file extension $output] {
     .lib {
-        write_timing_model -library_name ${design}_$corner -cell_name $design $output
+        set model [file join [file dirname $output] liberty_$corner.model]
+        write_timing_model -library_name ${design}_$corner -cell_name $design $model
+        set output_min [file rootname $output]_min.lib
+        source $root/flow/msc_slice/views_port_tables.tcl
     }
     .sdc {
         write_sdc -no_timestamp $output
