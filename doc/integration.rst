@@ -30,7 +30,8 @@ that wrote it.
    netlist, ``msc_slice.v``, "``write_verilog`` without tap and fill cells, 17 scan chains stitched, macros as instances"
    netlist with supplies, ``msc_slice.pg.v``, "``write_verilog -include_pwr_gnd``, every cell"
    SPEF, "``msc_slice_SS.spef``, ``_TT``, ``_FF``", "one ``extract_parasitics`` run with the kit's rule file"
-   Liberty, "``msc_slice_SS.lib``, ``_TT``, ``_FF``", "``write_timing_model``, functional mode, one session a corner with that corner's SPEF"
+   Liberty, "``msc_slice_SS.lib``, ``_TT``, ``_FF``", "``write_timing_model``, functional mode, one session a corner with that corner's SPEF, with the late clock-to-output measured at the ports"
+   Liberty for hold, "``msc_slice_SS_min.lib``, ``_TT``, ``_FF``", "the same session's model with the early clock-to-output"
    SDC, "``msc_slice_func.sdc``, ``msc_slice_shift.sdc``", "``write_sdc`` of each mode after the tree, read at SS"
 
 Each Liberty model is written in a session of its own, with only that
@@ -50,6 +51,46 @@ have a setup arc only. The arcs are nominal at their corner, because
 applies its own. The model has no power data, lists VDD and VSS as plain
 inputs, and gives the cells' area rather than the outline's.
 
+Clock-to-output tables
+~~~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` ends each clock-to-output arc at the output buffer.
+Its table starts from the arrival at the buffer's pin and follows the
+buffer's own Liberty table over the load index, and the capacitance of the
+wire to the port is given to the model's output pin, which a parent adds to
+its load. The wire's capacitance is thus counted, but its resistance is lost.
+At TT, with 10 fF on ``chan_cmd_wdata[100]``, the buffer's pin rises at
+377.4 ps and the port at 384.9 ps. The tool's table holds 377.4 ps at
+11.52 fF, and a parent in OpenROAD reads it at 14.73 fF, the 10 fF and the
+pin's 4.73 fF, as 382.7 ps. The command has no option that changes this: it
+takes only ``-library_name``, ``-cell_name`` and ``-scene``.
+
+The views session therefore measures the output tables itself, after
+``write_timing_model`` and in the same session
+(``flow/msc_slice/views_port_tables.tcl``). It puts each load of the model's
+index on every output in turn and reads the SPEF again, since a load set
+after the parasitics does not reach a net's reduced model. At each load it
+takes the late and the early arrival and slew at every port, without
+derates. The late figures replace the clock-to-output and transition tables
+of ``msc_slice_<corner>.lib``, the early ones those of
+``msc_slice_<corner>_min.lib``, and both models give their output pins no
+capacitance, since the wire is now inside the tables. The tool's own model
+stays beside the views as ``liberty_<corner>.model``. The measurement adds
+4.5 to 6.5 minutes to each corner's session, which took 438, 431 and 531 s at
+SS, TT and FF on route_13's final database, against 161, 145 and 144 s for
+the tool's model alone.
+
+A parent reads the early model for its hold checks with
+``read_liberty -min``, next to the late model with ``-max``, both for the same
+corner. The two differ only in their output tables, so either gives the
+setup and hold arcs of the inputs. We give the hold side as a model and not
+as one figure because the early clock-to-output lies below the late one by a
+different amount at each port, up to 29.3 ps at SS (``mesh_req_ready``),
+and one figure would either grant some ports a margin that is not there or
+take from the others a margin that is. On a test top with route_13's TT pair,
+OpenROAD timed the rise of ``chan_cmd_wdata[100]`` into 10 fF at 384.9 ps
+late and 369.5 ps early, where the block itself gives 384.9 and 369.5 ps.
+
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
@@ -60,58 +101,54 @@ fail on a bad input.
    :header: "Target", "Checks", "Bad input that must fail"
    :widths: 22, 48, 30
 
-   ``make liberty_check``, "each corner's Liberty model against the block's own timing at its ports, on the final database with that corner's SPEF, one session a corner", "``make liberty_check_bad``: the SS model with the setup arc of ``mesh_req_wdata[5]`` moved by 10 ps"
+   ``make liberty_check``, "each corner's late and early Liberty model against the block's own timing at its ports, on the final database with that corner's SPEF, one session a corner", "``make liberty_check_bad``: the SS model with the setup arc of ``mesh_req_wdata[5]`` moved by 10 ps, and the late SS model given as the early one"
    ``make pin_check``, "the LEF's pins, the netlist's ports and the pin order of section Pins", "``make pin_check_bad``: a LEF in which ``mem_req_data[100]`` and ``mem_req_data[101]`` trade places"
 
 ``make liberty_check`` times the block in OpenROAD with the same conditions
-as the model: no derates or uncertainty, ideal input edges at time 0, zero
+as the models: no derates or uncertainty, ideal input edges at time 0, zero
 port delays and a 10 fF load on every output. From the worst slack through
-each port edge it takes the setup and hold time of every input and the
-clock-to-output of every output, and compares them with the model's arcs,
-reading the output tables at 10 fF. An arc on one side only is a miss, as is
-any difference above the bound.
+each port edge it takes the setup and hold time of every input and the late
+and early clock-to-output of every output. It compares the late model with
+the late figures and the early model with the early clock-to-output and the
+same input figures. An output table is read as a parent reads it, at 10 fF
+plus the capacitance that the model gives the pin. An arc on one side only
+is a miss, as is any difference above the bound.
 
 The bound is 2 ps. The chip closes the paths between the slice and its
 neighbours on these models, and the margin on those paths (the 30 ps setup
 and 8 ps hold uncertainty of the core clock) belongs to the clocks, not to
-our models. We
-therefore allow the model a small error only, a quarter of the hold
-uncertainty. Reading the output tables between their load points takes a
-fraction of it: the largest output difference at TT moved by 0.25 ps between
-10 fF and the table's point at 11.52 fF.
+our models. We therefore allow the models a small error only, a quarter of
+the hold uncertainty. Reading the output tables between their load points
+takes a fraction of it, because the tables are linear between the points and
+the port's arrival is not quite.
 
-The views of route_13 fail the check at every corner, on the outputs
-alone (``make liberty_check``, 2 threads):
+The tool's models of route_13 fail the check at every corner. With the
+measured tables, route_13's final database passes at every corner (``make
+views`` for the Liberty files and ``make liberty_check``, 2 threads):
 
-.. csv-table::
-   :header: "Corner", "Input arcs", "Largest input difference", "Output arcs", "Largest output difference", "Outputs over 2 ps", "Time"
-   :widths: 8, 10, 14, 10, 24, 12, 8
+.. csv-table:: Largest output difference against the block, route_13
+   :header: "Corner", "Tool's model, late", "Tool's model read for hold", "Measured late model", "Measured early model", "Check time"
+   :widths: 8, 22, 22, 14, 14, 10
 
-   SS, "6,672", 0.00 ps, "3,406", "-14.57 ps, ``chan_cmd_wdata[100]`` rising", "2,853", 69 s
-   TT, "6,672", 0.00 ps, "3,406", "-10.11 ps, ``chan_cmd_wdata[100]`` rising", "2,590", 69 s
-   FF, "6,672", 0.00 ps, "3,406", "-7.57 ps, ``chan_cmd_wdata[100]`` rising", "2,227", 74 s
+   SS, "-3.14 ps, 59 outputs over 2 ps", "+28.67 ps, 3,406 over", +0.32 ps, +0.33 ps, 76 s
+   TT, "-2.75 ps, 18 over", "+19.37 ps, 3,406 over", +0.33 ps, +0.33 ps, 65 s
+   FF, "-2.56 ps, 16 over", "+13.78 ps, 3,406 over", +0.32 ps, +0.32 ps, 74 s
 
-Every setup and hold arc of the model equals the block's to 0.01 ps, and
-every port that has a path in the block has an arc in the model. Every
-clock-to-output arc of the model is early, by 4.3 ps on average at SS. The
-model leaves out the wire between the last buffer and the pin. At TT with
-11.52 fF, the path to ``chan_cmd_wdata[100]`` reaches the output buffer's pin
-at 379.3 ps and the port at 387.7 ps, and the model gives 377.4 ps. The
-wide data outputs show it most (``chan_cmd_wdata``, ``mesh_rsp_data`` and
-``mem_req_data``, 11.8 to 14.6 ps at SS). Until the model carries these wires, the chip must add the
-difference of each corner above to the clock-to-output of every output, or
-time the interface against the port budgets of section Clocks.
-
-The model has one clock-to-output arc per output, the late one, and the chip
-reads it for hold as well. The block's early clock-to-output lies up to
-26.2 ps below it at SS, 17.6 ps at TT and 12.5 ps at FF (at
-``mesh_req_ready``). A neighbour's hold check must therefore rest on the hold
-side of our port budget, which is met at every corner: no output changes
-before the mean clock arrival at our port registers plus the 8 ps hold
-uncertainty.
+The tool's largest late difference is at the rise of ``mesh_rsp_data[489]``,
+and read for hold its late table lies furthest above the block at the fall
+of ``mesh_req_ready``. In the measured models the largest difference is at
+the fall of ``mem_req_data[469]`` at every corner, where 10 fF falls between
+two load points. The 6,672 setup and hold arcs of the inputs agree to
+0.00 ps in every model, and every port that has a path in the block has an
+arc in each model. Read at 10 fF without the pin's capacitance, as the check
+first did, the tool's models looked up to 14.57, 10.11 and 7.57 ps early at
+SS, TT and FF. The measured models give their pins no capacitance, so both
+readings agree on them.
 
 ``make liberty_check_bad`` moves one setup arc of the SS model by 10 ps, and
-the check fails on that arc, as it must.
+the check fails on that arc, as it must. Given the late SS model as the early
+one, it fails on the early clock-to-output of all 3,406 output arcs, by up to
+29.31 ps. Both cases took 144 s together.
 
 ``make pin_check`` passed on route_13's views, with 3,500 signal pins in the
 LEF and as many port bits in the netlist, and ``make pin_check_bad`` fails on
