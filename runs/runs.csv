@@ -27,3 +27,6 @@ route_12,route_12_corner_stacks.rst,69073,75811,107.676x269.190,49.95,"GDS; full
 route_12e,route_12_corner_stacks.rst,69073,75811,107.676x269.190,49.95,"GDS; sign-off of selected checks (ECO stage with edits)",1.9,0.0,3.9,0 (route_11's global route),"0 after the ECO route; DRC clean in 60 of 297 windows; LVS clean",13134.8,1.21,not run,not run,"ECO on route_12's route: 2 slew buffers, 8 threshold-voltage swaps, 26 hold buffers; ECO route clean after 6 iterations, wires kept, no DRT-1231; slack, electrical, lvs, structure, crossings, parasitics pass"
 route_13,route_13_rebuild.rst,69073,75811,107.676x269.190,49.95,"GDS from an empty build folder (commit 4aa282a's flow); full sign-off (SIGNOFF OPEN, 27 passed, ir open)",1.9,0.0,3.9,0,"0 router violations after 16 iterations, 0 after the ECO route; DRC clean in 60 of 297 windows; LVS clean",13134.8,1.21,not run,not run,"every stage's figures as route_11, route_12 and route_12e; flow 2 h 37 min; full run 45 min 51 s at 8 jobs: all checks pass but ir (VDD 9.14%, VSS 7.45%, estimate); views, scan shift, clock report (macro lead 18 of 38 outside), bus plan, pin order, xcheck, known misses"
 route_13ir,route_13_rebuild.rst,69073,75811,107.676x269.190,49.95,"sign-off of lock, ir and power on route_13 at the current limits (macro power from Liberty alone)",not run,not run,not run,0,not run,13134.8,1.21,not run,not run,"ir open: VDD 6.75% (47.3 mV), VSS 5.49% (38.4 mV), both at SRAM macros (estimate); power 129.61 mW; 9 min 39 s at 4 jobs"
+pdn_01,pdn_01_macro_feed.rst,69073,75811,107.676x269.190,49.95,placement (route_13's netlist with the new grid),1.4,0.0,not run,0 (global route trial),not run,not run,not run,2.30,2.10,"macro stripes fed at five points to M8 straps over the macros, rail ends beside macros stacked; place_ir at Liberty macro power: macros VDD 1.66%, VSS 1.76% (route_13's grid 6.57%, 5.11%); place_ir_budget 2.09% and 1.73%; estimate"
+place_09,place_09_bus_stations.rst,69073,75811,107.676x269.190,49.95,placement (route_13's netlist with held bus registers),0.4,0.0,not run,0 (global route trial),not run,not run,not run,not run,not run,"stations, holding queue, fill and victim registers held at the bus plan's positions through global placement; every station within 4.3 um of the plan; hit-path station step 145 um against 140 planned (route_13: 250)"
+cts_03,cts_03_macro_lead_trim.rst,69073,85355,107.676x269.190,49.95,clock tree and hold (route_13's placement),-0.3,not run,2.9,not run,not run,not run,not run,not run,not run,"macro clock buffers fed through trimmed delay chains from earlier tree nets: SS lead 36.9 to 45.4 ps on all 38 pins, estimated parasitics (route_13: 15.2 to 113.7, 17 outside)"
