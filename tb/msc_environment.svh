@@ -259,6 +259,10 @@ package msc_bench;
     int accept_cycles [$];
     int reserved_accepts [$];
     int reserved_responses [$];
+    int write_completion_ready [$];
+    int write_completion_responses [$];
+    int woken_releases [$];
+    int woken_first_reads [$];
 
     // Setup
 
@@ -362,6 +366,10 @@ package msc_bench;
       accept_cycles.delete();
       reserved_accepts.delete();
       reserved_responses.delete();
+      write_completion_ready.delete();
+      write_completion_responses.delete();
+      woken_releases.delete();
+      woken_first_reads.delete();
     endfunction
 
     // Errors
@@ -753,6 +761,10 @@ package msc_bench;
       end else if (record.opcode == OPCODE_WRITE) begin
         if (record.written_south && cycle - record.written_cycle > max_write_wait)
           max_write_wait = cycle - record.written_cycle;
+        if (record.written_south) begin
+          write_completion_ready.push_back(record.written_cycle);
+          write_completion_responses.push_back(cycle);
+        end
         if (!record.written_south)
           report_error($sformatf("write of %h (ID %0d) answered before its south write", record.address, record.id));
         else if (check_bounds && cycle - record.written_cycle > wait_bound() + 8)
@@ -922,6 +934,10 @@ package msc_bench;
         if (trace && set_release.exists(set) && set_release[set] >= record.accept_cycle)
           $display("trace %0d: request for %h woken after %0d cycles", cycle, record.address, cycle - set_release[set]);
         first_read_cycles.push_back(cycle);
+        if (set_release.exists(set) && set_release[set] >= record.accept_cycle) begin
+          woken_releases.push_back(set_release[set]);
+          woken_first_reads.push_back(cycle);
+        end
         if (set_release.exists(set) && set_release[set] >= record.accept_cycle
             && cycle - set_release[set] > max_woken_wait)
           max_woken_wait = cycle - set_release[set];

@@ -446,6 +446,129 @@ task automatic test_mispredict_backlog();
   env.payload_two_trips = 0;
 endtask
 
+// Acceptances while a long-waiting response or woken request holds back new
+// reads. A window opens 192 cycles after the waiter was ready on its port, plus
+// its port allowance and 8 cycles for reads already picked, and ends when the
+// waiter is served, less its path to the port. Only acceptances are counted,
+// because an old woken request may issue its own first read inside another
+// waiter's hold. The first acceptance of each window is let pass: a waiter
+// joins the hold one cycle late when it is picked, and one request can be
+// taken in that cycle.
+task automatic count_accepts_in_hold(output int windows, output int accepts);
+  int starts [$];
+  int ends [$];
+  windows = 0;
+  accepts = 0;
+  foreach (env.reserved_accepts[index]) begin
+    starts.push_back(env.reserved_accepts[index] + 192 + 8 + 8);
+    ends.push_back(env.reserved_responses[index] - 6);
+  end
+  foreach (env.write_completion_ready[index]) begin
+    starts.push_back(env.write_completion_ready[index] + 192 + 8 + 8);
+    ends.push_back(env.write_completion_responses[index] - 6);
+  end
+  foreach (env.woken_releases[index]) begin
+    starts.push_back(env.woken_releases[index] + 192 + 12 + 8);
+    ends.push_back(env.woken_first_reads[index] - 4);
+  end
+  foreach (starts[index]) begin
+    int in_window;
+    if (ends[index] <= starts[index])
+      continue;
+    windows++;
+    in_window = 0;
+    foreach (env.accept_cycles[position])
+      if (env.accept_cycles[position] >= starts[index] && env.accept_cycles[position] <= ends[index]) begin
+        in_window++;
+        if (env.trace)
+          $display("trace: request accepted at %0d in a hold from %0d to %0d", env.accept_cycles[position],
+                   starts[index], ends[index]);
+      end
+    if (in_window > 1)
+      accepts += in_window - 1;
+  end
+endtask
+
+// Readers that become ready out of the order of their requests. A write to a
+// line held in the other way waits for its write and then its completion about
+// two round trips after acceptance, and a second read of a line is woken when
+// the first releases the set. Each round streams hits at R = 128 and drops the
+// latency to 8 cycles, which leaves a queue of about 120 units that new reads
+// keep full, and the channel pauses for one cycle every 40 cycles, so that
+// waiting readers are served slowly. A reader that younger ones pass for 192
+// cycles must still stop acceptance until it is served.
+task automatic test_reader_order();
+  address_t stream [$];
+  int accepted_before;
+  int windows;
+  int accepts;
+  env.channel_latency_min = 128;
+  env.channel_latency_max = 128;
+  env.credit_delay_min = 2;
+  env.credit_delay_max = 2;
+  env.memory_latency_min = 60;
+  env.memory_latency_max = 100;
+  env.check_bounds = 1;
+  env.payload_two_trips = 1;
+  env.clear_wait_figures();
+
+  for (int round = 0; round < 2; round++) begin
+    int sent;
+    env.channel_latency_min = 128;
+    env.channel_latency_max = 128;
+    env.hit_stream(1500, stream);
+    sent = 0;
+    foreach (stream[index]) begin
+      int roll;
+      roll = env.stimulus_random.range(0, 99);
+      if (roll < 20) begin
+        env.preload(stream[index], !preferred_way(stream[index]), 0);
+        env.send(OPCODE_WRITE, stream[index], 0);
+      end else if (roll < 23) begin
+        env.send(2'd2, stream[index], 0);
+        env.send(OPCODE_READ, stream[index], 0);
+        sent++;
+      end else begin
+        env.send(OPCODE_READ, stream[index], 0);
+      end
+      sent++;
+      if (env.stimulus_random.chance(20)) begin
+        env.send(OPCODE_READ, stream[index], 0);
+        sent++;
+      end
+    end
+    accepted_before = env.accepted_total;
+
+    // latency step, then a one-cycle pause every 40 cycles
+    while (env.accepted_total - accepted_before < 300)
+      @(posedge clk);
+    env.channel_latency_min = 8;
+    env.channel_latency_max = 8;
+    while (env.accepted_total - accepted_before < sent) begin
+      wait_cycles(40);
+      env.channel_paused = 1;
+      wait_cycles(1);
+      env.channel_paused = 0;
+    end
+    wait_quiet();
+  end
+  env.channel_latency_min = 128;
+  env.channel_latency_max = 128;
+  check_counters();
+
+  count_accepts_in_hold(windows, accepts);
+  $display("FIGURE order_reserved_wait_cycles %0d", env.max_reserved_wait);
+  $display("FIGURE order_write_wait_cycles %0d", env.max_write_wait);
+  $display("FIGURE order_woken_wait_cycles %0d", env.max_woken_wait);
+  $display("FIGURE order_hold_windows %0d", windows);
+  $display("FIGURE order_hold_extra_accepts %0d", accepts);
+  if (accepts != 0)
+    env.report_error($sformatf("%0d requests accepted while a reader that had waited 192 cycles held back new reads",
+                               accepts));
+  env.check_bounds = 0;
+  env.payload_two_trips = 0;
+endtask
+
 // V9: a hit stream at R = 64 with dirty-victim misses while mem_req_ready is
 // low, first throughout and then with one transfer every 250 cycles. Old
 // misses then take the east port when it frees. The rates are printed; the

@@ -213,6 +213,7 @@ module msc_slice_tb;
       "hold_release": test_hold_release();
       "mispredict_backlog": test_mispredict_backlog();
       "east_hold_rate": test_east_hold_rate();
+      "reader_order": test_reader_order();
       default: env.fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1342,6 +1342,7 @@ task automatic test_wait_bounds();
   test_east_hold_write();
   test_queue_lone_reader();
   test_mispredict_backlog();
+  test_reader_order();
   test_east_hold_rate();
   test_hold_release();
 endtask
