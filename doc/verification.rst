@@ -28,7 +28,7 @@ Testbench runs
    ``core_reset``, "``rst_n`` alone in mid-traffic, a 3-cycle reset between two ``pclk`` edges with the reload seen in STATUS, a reset just after a dirty victim was accepted east, counter reads during and across a reset, the first-cycle access after it and the ``test_mode`` reset bypass."
    ``apb``, "Every register and reset value, unmapped addresses, counters against the bench's own count, ENABLE cleared in mid-traffic, and ``apb_presetn`` alone in mid-traffic with an access in the first ``pclk`` cycle after it."
    ``findings``, "Each counterexample of the protocol models as a directed case, then the victim cases of the write install (see Victims and the hold-back below)."
-   ``wait_bounds``, "Write installs whose victims were accepted while another request holds the east port, a lone reserved completion behind a channel queue, and the hold-back cases of the section below, each against the interface's wait bounds."
+   ``wait_bounds``, "Write installs whose victims were accepted while another request holds the east port, a lone reserved completion behind a channel queue, readers that become ready out of request order, and the hold-back cases of the section below, each against the interface's wait bounds."
 
 Every run checks, in every cycle, that each accepted request gets exactly
 one response with its ID, that read data equals the reference model, that
@@ -77,6 +77,20 @@ south write. The hold-back cases are in the ``wait_bounds`` run:
   mispredicts behind a channel queue at R = 128, in three rounds. Fills,
   installs and completions are checked against the interface's bounds,
   installs with the second round trip that the interface allows.
+* Readers that become ready out of the order of their requests, in two rounds
+  of 1,500 lines behind a channel queue at R = 128 that pauses for one cycle
+  every 40 cycles. A fifth of the lines are writes to a line held in the other
+  way, whose write and completion wait about two round trips after
+  acceptance. A fifth are read a second time, and that read is woken when the
+  first releases the set. One line in 33 carries a reserved request. Younger
+  readers can then be served ahead of an older one. For every write
+  completion, woken request and reserved completion that waited past the
+  hold-back threshold, the bench counts the acceptances from 192 cycles after
+  the waiter was ready on its port, plus its port allowance and 8 cycles, to
+  the cycle in which it was served, less its path to the port. One acceptance
+  in each window is let pass, because a waiter joins the hold one cycle late
+  when the pick moves it into the grant stages (see Microarchitecture, section
+  Hold). The run fails on any further one.
 * A hit stream at a 64-cycle round trip with a dirty-victim miss every 150
   requests while ``mem_req_ready`` is low, first throughout and then with one
   transfer every 250 cycles. Its request rates are printed and are not a pass
@@ -87,13 +101,23 @@ with one edit. With the victim-send step leaving ``first_dirty`` at 0, the
 ``findings`` run reports a unit write that replaces a dirty line before its
 victim was taken. With ``old_held`` never cleared, the hold-back case never
 drains. With ``hold_reads`` dropped in every 16th cycle, it counts 16 first
-reads inside the hold.
+reads inside the hold. The acceptance count of the out-of-order readers fails
+on mutant 103 of the second draw (``old_plain`` stuck at 0), see Mutants.
+
+That count allows one acceptance in each window because of a case seen on the
+current RTL. The phase also runs alone as ``bench +test=reader_order``, and
+with ``+seed=12`` and no acceptance allowed it failed with one acceptance in a
+window of 3 cycles, 7 cycles before the waiter's response. With one allowed,
+the current RTL passes with seeds 1 to 30, where 0 to 11 windows open in each
+run. A copy of the RTL with ``old_plain`` tied to 0 in the build folder
+fails with 24 of the 30 seeds, with up to 266 further acceptances in a run.
 
 Results
 -------
 
-On the RTL of commit 8e00a0a (``make bench JOBS=3``), all twelve runs pass
-in 48 seconds with the build, and 381,374 cycles in all. The figures are the
+On the RTL of commit 8e00a0a with the bench of commit 6bbf2e1 (``make bench
+JOBS=2``), all twelve runs pass in 66 seconds with the build, and 388,987
+cycles in all. The runs alone took 26.2 seconds. The figures are the
 following.
 
 .. csv-table::
@@ -113,12 +137,14 @@ following.
    "``victim_order_install_wait_cycles``", 29, "636 (R = 200)"
    "``dirty_overwrites_checked``", 276, "none (each one checked)"
    "``hold_release_accept_to_issue_cycles``", 5, 7
-   "``lone_reserved_wait_cycles``", 320, "460 (R = 228)"
+   "``lone_reserved_wait_cycles``", 323, "460 (R = 228)"
    "``hold_first_reads``, ``hold_accepts``", "0, 0", "0 (two readers)"
    "``backlog_reserved_wait_cycles``", 329, "360 (R = 128)"
    "``backlog_fill_wait_cycles``", 70, "358 (R = 128)"
    "``backlog_install_wait_cycles``", 79, "492 (R = 128)"
    "``backlog_hold_first_reads``, ``backlog_hold_accepts``", "0, 0", "none (printed only, six readers)"
+   "``order_reserved_wait_cycles``, ``order_write_wait_cycles``, ``order_woken_wait_cycles``", "205, 210, 219", "361, 361, 494 (R = 129)"
+   "``order_hold_windows``, ``order_hold_extra_accepts``", "1, 0", "0 (one acceptance in each window let pass)"
    "``east_blocked_requests_per_cycle``", 0.97, "none (printed only)"
    "``east_pulsed_requests_per_cycle``", 0.75, "none (printed only)"
    "``east_pulsed_longest_accept_gap``", 76, "none (printed only)"
@@ -143,14 +169,18 @@ Mutants
 ``make mutants`` draws 30 mutants over all modules and 20 more in control
 logic. A second draw is the same check with ``--seed 1``. Both draws depend on
 the RTL, so a change to the RTL draws partly different mutants under the same
-numbers. On the current RTL (commit 8e00a0a) the bench catches the following.
+numbers. On the current RTL (commit 8e00a0a), with the bench of commit
+6bbf2e1, the bench catches the following.
 
 .. csv-table::
    :header: "Draw", "Command", "All modules (bar 26)", "Control logic (bar 14)"
    :widths: 14, 40, 20, 20
 
-   first, "``make mutants JOBS=4``", "27 of 30", "17 of 20"
-   second, "``signoff run signoff/msc_slice.toml -j 4 --only lock,design,bench,mutants --seed 1``", "27 of 30", "18 of 20"
+   first, "``make mutants JOBS=2``", "27 of 30", "17 of 20"
+   second, "``signoff run signoff/msc_slice.toml -j 2 --only lock,design,bench,mutants --seed 1 --out build/signoff/mutants_seed1``", "28 of 30", "19 of 20"
+
+With the bench before commit 6bbf2e1 the same RTL gave 27 and 17 in the first
+draw and 27 and 18 in the second.
 
 On the RTL before it (commit 303d595) the figures were 28 and 17 of the first
 draw and 27 and 18 of the second. Two phases were added to the bench on that
@@ -168,14 +198,25 @@ the hold-back only for a third reader (see Known misses). The hold-back now
 serves the completions after 316 to 318 cycles and the woken read 181 cycles
 after its wake, within the bench's bound of 224 + R + 8 (about 360).
 
-Eleven mutants survive, six in the first draw and five in the second. Mutant
-23 of the first draw and mutant 103 of the second are new survivors of the
-current RTL. Mutant 103 is the ``old_plain`` mutant above, which the
+On the current RTL, mutant 23 of the first draw and mutant 103 of the second
+were new survivors. Mutant 103 is the ``old_plain`` mutant above, which the
 ``hitstream`` phase no longer kills, because the readers in the grant stages
-now start the hold-back by themselves. None of the survivors is caught by a
-test that fits the bench's time budget, for the reasons in the table. The
-mutants that we take for equivalent were given a proof where one could be set
-up (see Mutant proofs below).
+now start the hold-back by themselves. ``old_plain`` still matters when the
+pick passes an old reader over for younger ones, which then wait in the grant
+stages. A trial phase with reserved requests alone behind a channel queue
+that paused for one cycle every 80 cycles did not show it, because those
+readers are served in the order of their requests. The ``wait_bounds`` phase
+with readers out of request order (see Victims and the hold-back) kills the
+mutant. Its older woken reads and completions get passed over and no hold
+starts for them, so 105 requests beyond the first of each window are accepted
+in 21 hold windows, against none beyond the first in the one window that
+opens on the RTL. The same phase also kills mutant 20 of the second draw,
+entry 55's wait age held in reset, with 26 such acceptances in 2 windows.
+
+Nine mutants survive, six in the first draw and three in the second. None of
+them is caught by a test that fits the bench's time budget, for the reasons
+in the table. The mutants that we take for equivalent were given a proof
+where one could be set up (see Mutant proofs below).
 
 .. csv-table::
    :header: "Mutant", "Draw", "Change", "Outcome"
@@ -187,11 +228,9 @@ up (see Mutant proofs below).
    17, first, "entry 68's ``live`` bit resets to 1", "Undecided. We take it for equivalent, because ``live`` is read only together with ``tail`` in the conflict match, ``tail`` resets to 0, and both are written when the entry is allocated. Neither proof on the tracker (see Mutant proofs) finished."
    92, first, "entry 90's ``successor_here`` fires in a cycle with no allocation", "Unproved. Without an allocation the allocate stage still holds the last allocated request, whose tail clears were applied when it was allocated. The argument needs the sequencer's rule that an entry is released no later than it is freed, so by our reading a proof on the tracker alone cannot hold, and one on the tracker with the sequencer was not set up."
    91, first, "``~p1_unit`` stuck at 0 in the sequencer's ``p2_east`` flag", "Changes timing only, by our reading. Without the flag an east step can be granted behind another one in P2, finds the east register busy in P3 and is picked again later, which the compare stage already handles. The interface bounds no east step, and the install bound starts at the victim's acceptance, so there is no expected value to test."
-   23, first, "``grant_phase[1]`` stuck at 0 in the ``VICTIM_SEND`` compare of ``east_available``", "Changes timing only, by our reading, as for mutant 91. A ``VICTIM_SEND`` in the cycle of its ``action_go`` no longer makes the east port unavailable, so a second east step can be picked behind it. That step finds the east register busy in P3 and waits again, or loads it if backing memory has taken the victim by then. No transfer changes, only its cycle, and the interface bounds no east step."
+   23, first, "``grant_phase[1]`` stuck at 0 in the ``VICTIM_SEND`` compare of ``east_available``", "Changes timing only, by our reading, as for mutant 91, and no test that the interface supports was found. A ``VICTIM_SEND`` in the cycle of its ``action_go`` no longer makes the east port unavailable, so a second east step can be picked behind it. That step finds the east register busy in P3 and is picked again later, or loads it if backing memory has taken the victim by then. We built the mutant in the build folder and compared the runs with the RTL, and every run passes with it, as the mutant check finds too. In the ``wait_bounds`` run the install wait behind a held east port goes from 36 to 46 cycles (bound 316) and the pulsed east port's longest acceptance gap from 76 to 77 cycles. A probe on the compare stage, which was not kept, counted the east steps that met a busy east register: 50 with the RTL and 75 with the mutant in ``wait_bounds``, 307 and 384 in ``findings``, 320 and 323 in ``mixed`` with seed 1. The RTL itself repeats east steps, because a step granted in the cycle before meets the same busy register, so the repeats are no error. Each costs a payload slot and a gap in the first-read stream, which no bounded wait notices, and on ``mem_req`` both put two requests as close as two cycles apart. A test would need a bound on east steps, which the interface does not give."
    96, first, "``send_reload`` not reset by ``apb_presetn``", "The interface leaves the difference open, by our reading. During an APB reset the bit then follows the inverted ``config_loaded`` as seen on ``pclk`` instead of 0. That matters only when the APB reset overlaps a core reset whose reload has not arrived and the toggle was 1 before the APB reset. The clearing flip then marks the core's configuration loaded during the APB reset, with the reset values that ``CTRL`` and ``BIAS`` hold. ``STATUS.CONFIG_LOADED`` still rises at the same edge, because the dirty flag holds it at 0 until the send after the reset is echoed. A counter read just after the APB reset completes normally instead of with ``apb_pslverr``. The interface states each reset alone and gives no outcome for that overlap."
-   20, second, "entry 55's wait age held in reset", "Too long to test. The entry never counts as long-waiting, which shows only when a reader in this entry must start the hold-back itself, because a hold-back started by any other reader serves it too. The lone reader of the ``wait_bounds`` run is the shortest way we know to make a reader wait that long, and that case takes about 1,800 cycles. One such case for each of the 139 entries would add about 250,000 cycles, almost three quarters of the bench, against a growth budget of a tenth. The case would also have to steer its request into each entry, which the interface leaves to the tracker."
-   104, second, "bit 1 of entry 39's wait age increment stuck at 1", "Too long to test, as for mutant 20. The age skips 12, so the entry never counts as long-waiting."
-   103, second, "``old_plain`` stuck at 0", "Not caught yet. Readers that wait in a grant stage now start the hold-back through ``old_held``, and in every phase of the bench those readers start it in time. ``old_plain`` still matters when the round-robin pick passes an old reader over for younger ones, which then wait in both grant stages behind a channel queue. A trial phase added reserved requests behind a channel queue that paused for one cycle every 80 cycles, two requests per pause, for 2,500 requests. It served them in arrival order with and without the mutant (longest wait 255 cycles), because a hit stream allocates the entries in the same rotating order in which the pick visits them, and it was not kept. The queue that it kept up also stretched the longest round trip to 428 cycles, which raises the bound to 660 cycles. A test needs requests steered into entries against that order, which the interface leaves to the tracker."
+   104, second, "bit 1 of entry 39's wait age increment stuck at 1", "Not caught in the budget. The age skips 12, so the entry never counts as long-waiting, which shows only when a reader in this entry is passed over and must start the hold-back itself. The ``wait_bounds`` phase with readers out of request order kills mutant 20 in that way, so a reader in entry 55 is passed over there, but this mutant survives that run. The same phase run alone (``bench +test=reader_order``, from a copy of the RTL with this edit in the build folder) kills the mutant with seeds 1, 2, 11, 13 and 14 of the seeds 1 to 16, and not with the other eleven. Inside ``wait_bounds`` it still passed with three, four and five rounds instead of two (tried, not kept), where 4 to 6 hold windows opened and none took a further acceptance. Which entry a reader takes is left to the tracker by the interface, so a test that reaches each of the 139 entries on purpose cannot be written from it, and each further round costs about 3,800 cycles."
 
 Mutant proofs
 ~~~~~~~~~~~~~
