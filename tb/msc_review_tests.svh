@@ -497,7 +497,7 @@ endtask
 // keep full, and the channel pauses for one cycle every 40 cycles, so that
 // waiting readers are served slowly. A reader that younger ones pass for 192
 // cycles must still stop acceptance until it is served.
-task automatic test_reader_order();
+task automatic test_reader_order(bit report_figures = 1);
   address_t stream [$];
   int accepted_before;
   int windows;
@@ -557,11 +557,16 @@ task automatic test_reader_order();
   check_counters();
 
   count_accepts_in_hold(windows, accepts);
-  $display("FIGURE order_reserved_wait_cycles %0d", env.max_reserved_wait);
-  $display("FIGURE order_write_wait_cycles %0d", env.max_write_wait);
-  $display("FIGURE order_woken_wait_cycles %0d", env.max_woken_wait);
-  $display("FIGURE order_hold_windows %0d", windows);
-  $display("FIGURE order_hold_extra_accepts %0d", accepts);
+  if (report_figures) begin
+    $display("FIGURE order_reserved_wait_cycles %0d", env.max_reserved_wait);
+    $display("FIGURE order_write_wait_cycles %0d", env.max_write_wait);
+    $display("FIGURE order_woken_wait_cycles %0d", env.max_woken_wait);
+    $display("FIGURE order_hold_windows %0d", windows);
+    $display("FIGURE order_hold_extra_accepts %0d", accepts);
+  end else begin
+    $display("readers out of order: waits %0d, %0d and %0d cycles, %0d hold windows, %0d further acceptances",
+             env.max_reserved_wait, env.max_write_wait, env.max_woken_wait, windows, accepts);
+  end
   if (accepts != 0)
     env.report_error($sformatf("%0d requests accepted while a reader that had waited 192 cycles held back new reads",
                                accepts));

@@ -264,6 +264,9 @@ task automatic test_mixed();
   env.make_pool(2048, 3, 60, 50);
   env.random_traffic(600, 75, 20, 0, 100);
   wait_quiet();
+
+  // readers out of request order, from this run's own stimulus
+  test_reader_order(0);
 endtask
 
 // R1, R3 and same-address order at the neighbours
