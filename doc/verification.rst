@@ -20,7 +20,7 @@ Testbench runs
 
    ``workload``, "A correctly predicted read-hit stream at a 128-cycle round trip, distinct sets, measured over a 2,500-cycle window. Prints ``requests_per_cycle`` and ``hit_lines_per_cycle``, and is the power workload."
    ``latency``, "One request at a time: a predicted hit, a mispredict, double misses with an empty, clean and dirty victim, write hit, write mispredict and write miss. Prints the four latency figures and fails above 7, 5, 7 and 6 cycles."
-   "``mixed`` (seeds 1 and 2)", "Random traffic with reserved opcodes, slow credits, ``mem_req_ready`` low for 2,000 cycles, channel pauses, hot sets and a full tracker. Seed 2 is write-heavy."
+   "``mixed`` (seeds 1 and 2)", "Random traffic with reserved opcodes, slow credits, ``mem_req_ready`` low for 2,000 cycles, channel pauses, hot sets and a full tracker, then the phase of readers out of request order from ``wait_bounds`` on the run's own stimulus. Seed 2 is write-heavy."
    ``ordering``, "Back-to-back requests to one set and one line, writes meeting dirty-victim read units, victims followed by a refetch of the same line."
    ``stress``, "A write-miss stream to a fresh region, ``mem_req_ready`` low for long stretches with dirty victims, all return lines in use, credits at zero, 3,000 mixed requests with every wait checked, two passes that reuse every tracker entry, and woken reads and reserved completions filling the tracker while a miss holds the east port for 2,500 cycles, with every wait checked."
    ``hitstream``, "Three reserved completions and a woken read behind a channel queue, which forms when the channel latency drops from 128 to 8 cycles in a solid hit stream. Isolated misses and writes in a hit stream (prints ``mixed_requests_per_cycle``), fills and completions waiting behind hits, and a channel that pauses with a queue and then streams while installs wait."
@@ -90,7 +90,9 @@ south write. The hold-back cases are in the ``wait_bounds`` run:
   the cycle in which it was served, less its path to the port. One acceptance
   in each window is let pass, because a waiter joins the hold one cycle late
   when the pick moves it into the grant stages (see Microarchitecture, section
-  Hold). The run fails on any further one.
+  Hold). The run fails on any further one. Both ``mixed`` runs end with the
+  same phase, which there draws other lines and mixes from the run's own
+  stimulus and prints its figures as a plain line.
 * A hit stream at a 64-cycle round trip with a dirty-victim miss every 150
   requests while ``mem_req_ready`` is low, first throughout and then with one
   transfer every 250 cycles. Its request rates are printed and are not a pass
@@ -115,10 +117,12 @@ fails with 24 of the 30 seeds, with up to 266 further acceptances in a run.
 Results
 -------
 
-On the RTL of commit 8e00a0a with the bench of commit 6bbf2e1 (``make bench
-JOBS=2``), all twelve runs pass in 66 seconds with the build, and 388,987
-cycles in all. The runs alone took 26.2 seconds. The figures are the
-following.
+On the RTL of commit 8e00a0a with the bench of commit dd2bcee (``make bench
+JOBS=2``), all twelve runs pass in 61 seconds with the build, and 404,546
+cycles in all. The runs alone took 25.8 seconds. The figures are the
+following. The phase of readers out of request order at the end of the
+``mixed`` runs opened 3 hold windows with seed 1 and none with seed 2, and
+took no further acceptance.
 
 .. csv-table::
    :header: "Figure", "Measured", "Bound"
@@ -170,14 +174,14 @@ Mutants
 logic. A second draw is the same check with ``--seed 1``. Both draws depend on
 the RTL, so a change to the RTL draws partly different mutants under the same
 numbers. On the current RTL (commit 8e00a0a), with the bench of commit
-6bbf2e1, the bench catches the following.
+dd2bcee, the bench catches the following.
 
 .. csv-table::
    :header: "Draw", "Command", "All modules (bar 26)", "Control logic (bar 14)"
    :widths: 14, 40, 20, 20
 
    first, "``make mutants JOBS=2``", "27 of 30", "17 of 20"
-   second, "``signoff run signoff/msc_slice.toml -j 2 --only lock,design,bench,mutants --seed 1 --out build/signoff/mutants_seed1``", "28 of 30", "19 of 20"
+   second, "``signoff run signoff/msc_slice.toml -j 2 --only lock,design,bench,mutants --seed 1 --out build/signoff/mutants_seed1``", "28 of 30", "20 of 20"
 
 With the bench before commit 6bbf2e1 the same RTL gave 27 and 17 in the first
 draw and 27 and 18 in the second.
@@ -212,8 +216,15 @@ starts for them, so 105 requests beyond the first of each window are accepted
 in 21 hold windows, against none beyond the first in the one window that
 opens on the RTL. The same phase also kills mutant 20 of the second draw,
 entry 55's wait age held in reset, with 26 such acceptances in 2 windows.
+Mutant 104 of the second draw, in which entry 39's wait age skips 12, survived
+that run, and the same phase run alone (``bench +test=reader_order`` on a copy
+of the RTL with the edit in the build folder) killed it with 5 of the seeds 1
+to 16. Since commit dd2bcee both ``mixed`` runs end with the phase on their
+own stimulus, and the ``mixed`` run with seed 2 kills it with 18 such
+acceptances in 2 windows. With the bench of commit 6bbf2e1 the second draw
+gave 28 and 19.
 
-Nine mutants survive, six in the first draw and three in the second. None of
+Eight mutants survive, six in the first draw and two in the second. None of
 them is caught by a test that fits the bench's time budget, for the reasons
 in the table. The mutants that we take for equivalent were given a proof
 where one could be set up (see Mutant proofs below).
@@ -230,7 +241,6 @@ where one could be set up (see Mutant proofs below).
    91, first, "``~p1_unit`` stuck at 0 in the sequencer's ``p2_east`` flag", "Changes timing only, by our reading. Without the flag an east step can be granted behind another one in P2, finds the east register busy in P3 and is picked again later, which the compare stage already handles. The interface bounds no east step, and the install bound starts at the victim's acceptance, so there is no expected value to test."
    23, first, "``grant_phase[1]`` stuck at 0 in the ``VICTIM_SEND`` compare of ``east_available``", "Changes timing only, by our reading, as for mutant 91, and no test that the interface supports was found. A ``VICTIM_SEND`` in the cycle of its ``action_go`` no longer makes the east port unavailable, so a second east step can be picked behind it. That step finds the east register busy in P3 and is picked again later, or loads it if backing memory has taken the victim by then. We built the mutant in the build folder and compared the runs with the RTL, and every run passes with it, as the mutant check finds too. In the ``wait_bounds`` run the install wait behind a held east port goes from 36 to 46 cycles (bound 316) and the pulsed east port's longest acceptance gap from 76 to 77 cycles. A probe on the compare stage, which was not kept, counted the east steps that met a busy east register: 50 with the RTL and 75 with the mutant in ``wait_bounds``, 307 and 384 in ``findings``, 320 and 323 in ``mixed`` with seed 1. The RTL itself repeats east steps, because a step granted in the cycle before meets the same busy register, so the repeats are no error. Each costs a payload slot and a gap in the first-read stream, which no bounded wait notices, and on ``mem_req`` both put two requests as close as two cycles apart. A test would need a bound on east steps, which the interface does not give."
    96, first, "``send_reload`` not reset by ``apb_presetn``", "The interface leaves the difference open, by our reading. During an APB reset the bit then follows the inverted ``config_loaded`` as seen on ``pclk`` instead of 0. That matters only when the APB reset overlaps a core reset whose reload has not arrived and the toggle was 1 before the APB reset. The clearing flip then marks the core's configuration loaded during the APB reset, with the reset values that ``CTRL`` and ``BIAS`` hold. ``STATUS.CONFIG_LOADED`` still rises at the same edge, because the dirty flag holds it at 0 until the send after the reset is echoed. A counter read just after the APB reset completes normally instead of with ``apb_pslverr``. The interface states each reset alone and gives no outcome for that overlap."
-   104, second, "bit 1 of entry 39's wait age increment stuck at 1", "Not caught in the budget. The age skips 12, so the entry never counts as long-waiting, which shows only when a reader in this entry is passed over and must start the hold-back itself. The ``wait_bounds`` phase with readers out of request order kills mutant 20 in that way, so a reader in entry 55 is passed over there, but this mutant survives that run. The same phase run alone (``bench +test=reader_order``, from a copy of the RTL with this edit in the build folder) kills the mutant with seeds 1, 2, 11, 13 and 14 of the seeds 1 to 16, and not with the other eleven. Inside ``wait_bounds`` it still passed with three, four and five rounds instead of two (tried, not kept), where 4 to 6 hold windows opened and none took a further acceptance. Which entry a reader takes is left to the tracker by the interface, so a test that reaches each of the 139 entries on purpose cannot be written from it, and each further round costs about 3,800 cycles."
 
 Mutant proofs
 ~~~~~~~~~~~~~
