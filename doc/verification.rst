@@ -113,6 +113,12 @@ window of 3 cycles, 7 cycles before the waiter's response. With one allowed,
 the current RTL passes with seeds 1 to 30, where 0 to 11 windows open in each
 run. A copy of the RTL with ``old_plain`` tied to 0 in the build folder
 fails with 24 of the 30 seeds, with up to 266 further acceptances in a run.
+A later count with none allowed, on the phase as committed (a copy of the
+bench in the build folder, ``+test=reader_order`` with seeds 1 to 40), found
+no acceptance in any window, so the case of ``+seed=12`` came from an earlier
+form of the phase and was not seen again. The allowance stays, since the
+microarchitecture lets a waiter join the hold one cycle late when it is
+picked (design review, V6).
 
 Results
 -------
