@@ -264,6 +264,9 @@ task automatic test_mixed();
   env.make_pool(2048, 3, 60, 50);
   env.random_traffic(600, 75, 20, 0, 100);
   wait_quiet();
+
+  // readers out of request order, from this run's own stimulus
+  test_reader_order(0);
 endtask
 
 // R1, R3 and same-address order at the neighbours
@@ -1342,6 +1345,7 @@ task automatic test_wait_bounds();
   test_east_hold_write();
   test_queue_lone_reader();
   test_mispredict_backlog();
+  test_reader_order();
   test_east_hold_rate();
   test_hold_release();
 endtask
