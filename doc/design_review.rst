@@ -44,7 +44,7 @@ afterwards and the result is given in the fix column.
    V3, "The entry index of an accepted victim is taken from the east tag. A wrong index would clear another write's wait, so its install would go before its victim and a core reset would lose the dirty line.", "serious if it occurred", "None needed. The east tag is the entry index and the request ID, so bits 17 to 10 are the entry.", "bench run ``findings`` (``victim_reset``: two victims on entries other than 0, the second held 300 cycles, a core reset during the wait, each line read back)"
    V4, "``first_dirty`` has no reset and no clear at allocation, and a second driver could remain in the gated group.", minor, "None needed. No second driver exists, and every path into ``WRITE`` writes the bit first.", "the four-state reset check (``make xcheck``) and lint in the bench build"
    V5, "If the first grant stage's one-hot kept an index after its entry moved on, ``old_held`` would stay set and new reads would stop for good.", "serious if it occurred", "None needed. The one-hot is cleared when the stage empties.", "bench run ``wait_bounds`` (``hold_release``: 1,000 idle cycles after a hold, then a read issued in 5 cycles against 7)"
-   V6, "When an old reader is picked, ``old_held`` sees it only one cycle later, so the hold can drop for one cycle.", minor, "No change. No first read and no acceptance were seen inside 8 hold windows at the ports.", "bench run ``wait_bounds`` (``hold_release`` fails on any read inside a hold, and ``mispredict_backlog`` prints the count)"
+   V6, "When an old reader is picked, ``old_held`` sees it only one cycle later, so the hold can drop for one cycle.", minor, "No change. No first read and no acceptance were seen inside 8 hold windows at the ports.", "bench run ``wait_bounds`` (``hold_release`` fails on any read inside a hold, and ``mispredict_backlog`` prints the count), and its ``reader_order`` phase, which lets the first acceptance of each hold window pass for this case (a strict count on seeds 1 to 40 found none)"
    V7, "Reissues that keep arriving during a hold could push reserved and fill responses past 192 + R + 32.", "serious for the interface, not from this change", "No change. Measured 329 cycles against 360 for reserved responses, 70 against 358 for fills and 79 against 492 for installs at R = 128 with about 25% mispredicts and a queueing channel.", "bench run ``wait_bounds`` (``mispredict_backlog``)"
    V8, "If the hold also refused the held reader's own read, the reader could be held again without end.", "serious if it occurred", "None needed. ``hold_reads`` gates only request acceptance and the allocation path's immediate reissue.", "no own test. The hold-window counts of ``wait_bounds`` touch it"
    V9, "The hold stays on while a picked step waits again for a busy east port, which costs throughput.", minor, "No change. The interface bounds no rate in that case.", "bench run ``wait_bounds`` (``east_hold_rate``: 0.97 requests a cycle with the east port blocked, 0.75 with one transfer every 250 cycles, printed only)"
