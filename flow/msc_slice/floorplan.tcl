@@ -40,15 +40,10 @@ remove_buffers
 # synthesized area. The chains are stitched after global placement.
 metric scan_flops [scan_swap $block scan_en]
 
-# The die is W by 2.5 W on a 0.108 um step, so that its height stays on the
-# row grid, and the core is the die less a fixed margin.
-set core_needed [expr {($cell_area + $macro_area) / $core_utilization}]
-set step 0.108
-set units 1
-while {($units * $step - 2 * $core_margin_x) * ($units * $step * $die_height_per_width - 2 * $core_margin_y) < $core_needed} {
-    incr units
-}
-set die_width [expr {$units * $step}]
+# The outline is frozen: W by 2.5 W, with W as sized at RTL freeze from the
+# synthesized area at 50% utilization (run place_08). Sizing it again from a
+# later netlist moved the die by 0.2 um and every pin with it (run route_14).
+set die_width $frozen_die_width
 set die_height [expr {$die_width * $die_height_per_width}]
 set core [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site asap7sc7p5t

@@ -15,6 +15,7 @@ set macro_masters {fakeregfile_64x64 fakeregfile_128x64}
 # floorplan
 set core_utilization 0.50
 set die_height_per_width 2.5
+set frozen_die_width 107.676
 set core_margin_x 1.080
 set core_margin_y 1.080
 set keepout_size 15.0
