@@ -518,25 +518,22 @@ run again under them. The specification's estimate is about 80 mW, with
 Not yet delivered
 -----------------
 
-The views above were last built by ``make views`` from the final database of
-run route_13, whose detailed route is clean and whose timing is met in both
-modes at SS, TT and FF (setup +1.9 ps at SS, hold +3.9 ps at FF). Its full
-sign-off run passed every check but the static IR drop. The pin order above is
-final, because the pins do not move after the floorplan. These items remain
+The views and the pin order above come from the final database of run
+route_13, with its frozen outline and a clean route and LVS. The later run
+route_14 carries the RTL change, the new grid, the held bus stations and the
+trimmed macro clocks, and meets the IR limit (2.14% on VDD and 1.97% on VSS,
+an estimate), but it is not handed off. Its grid shorts VDD to VSS on M7
+beside the monitor keep-out, 20 pins miss the slew limit at SS, one hold path
+at FF misses by 2.0 ps, and its die grew to 107.892 x 269.730 um because the
+floorplan then still sized it from the synthesized area. These items remain
 open:
 
-* the Liberty models' clock-to-output, which leaves out the wire from the
-  last buffer to the pin, up to 14.6 ps early at SS (section Checks of the
-  views),
-* views of route_13 with the keep-out open in the LEF. ``make views`` now
-  opens it on M1 to M5 (section Monitor keep-out), but the views above were
-  written before that and obstruct it on every layer,
-* the bus plan's stations on the routed design. route_13's placer did not
-  follow them (bus plan, Measured figures). The place stage now holds them at
-  the plan's positions (bus plan, Register positions), which a full run has
-  yet to measure,
-* a static IR drop within the limit (route_13: VDD 9.14% and VSS 7.45%, worst
-  at SRAM macros, an estimate), and the chip's bump pitch that it should use,
+* the short, which the grid stage must avoid (run record route_14),
+* the slew and hold misses, for the ECO stage,
+* 5 of the 38 macro clock pins, which lead the registers by less than 35 ps at
+  SS on route_14,
+* the chip's bump pitch, which the IR figures assume to be 50 um (section IR
+  drop between the levels),
 * the path by which the monitor in the keep-out is wired, which the chip team
   has to give, since the block leaves only M1 to M5 free inside it,
 * sign-off of the block.
