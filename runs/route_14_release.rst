@@ -94,8 +94,10 @@ The die came out at 107.892 x 269.730 um (29,101.7 um2) against the frozen
 107.676 x 269.190 um. The floorplan stage sizes the core from the synthesized
 area at 50% utilization, and the RTL change added 468 cells, 0.4% of the
 area. The outline keeps its 1 : 2.5 aspect, but the locked goal of 28,985.0
-to 28,985.6 um2 is missed. The floorplan must take the frozen outline as
-given, which reruns the flow from the floorplan.
+to 28,985.6 um2 is missed. After this run the floorplan stage takes the
+frozen width as given (``frozen_die_width`` in the settings). Its floorplan in
+``make test`` gives 107.676 um and 50.14% starting utilization with the
+changed RTL, and the rest of the flow has not run on it yet.
 
 Slew
 ----

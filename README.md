@@ -59,8 +59,9 @@ notes, is in `runs/history.md`.
   which reruns the flow from the floorplan.
 - Slew at the 14 loads of one INVx1 and at a group of scan-enable inputs, which the ECO's `repair_design` does not
   see as violations.
-- The floorplan must take the frozen outline as given rather than size the die from the synthesized area; with the
-  RTL change it grew to 107.892 x 269.730 um. This reruns the flow from the floorplan.
+- route_14's die grew to 107.892 x 269.730 um, because the floorplan sized it from the synthesized area. The
+  floorplan now takes the frozen width as given (107.676 um, 50.14% starting utilization with the changed RTL, in the
+  floorplan stage of `make test`), and no full run has carried that yet.
 - Hold at FF from a fill register on an early port tree into the lane 6 return-line macro, 2.0 ps short.
 - 5 of the 38 macro clock pins lead the registers by less than 35 ps at SS.
 - Mutants 15, 17, 23, 91, 92 and 96 of the first draw and 1 and 10 of the second survive, each answered in the
