@@ -12,16 +12,22 @@ checks. Before the sign-off run began, the clone was brought to commit
 stages are those of b1bbf4d and the views, the bench and the sign-off run
 those of 55b57ff.
 
-The run gives **SIGNOFF FAIL**. Four checks fail on the layout and one on a
-stale pending row:
+The run gives **SIGNOFF FAIL msc_slice (not signed off): 21 passed; failed:
+routing, ir, lvs, slack, electrical, goals**. The run took 3 h 33 min in all,
+and the sign-off run 51 min of it. The failures are:
 
 * lvs and routing, one short between VDD and VSS on M7 at 71.888, 84.510 um,
   from the new grid's stacks beside the monitor keep-out (see Short below),
 * electrical, slew over 320 ps on 20 pins at SS (24 at TT, 17 at FF),
 * slack, hold at FF missed by 2.0 ps on one endpoint in func (two in shift),
-* goals (see Outline below), if its check fails as the outline predicts,
-* ir, only because its pending row still stood. Both rails now pass, with
-  2.14% on VDD and 1.97% on VSS against 3%.
+* goals, ``die_area_um2`` 29,102 against at most 28,986 (see Outline below),
+* ir, only because its pending row still stood. Both rails pass, with 2.14%
+  on VDD and 1.97% on VSS against 3% (an estimate).
+
+Every other check passed: size, structure, placement, design, crossings,
+coverage, bench, equiv, grid, parasitics, corners, macros, power (129.91 mW,
+an estimate), drc, gatesim, mutants, rtl, clocks, exceptions, constrained and
+sdc. lock was not applicable in the clone, which has no locked copy beside it.
 
 Stages
 ------
@@ -134,6 +140,13 @@ What the own checks gave
   lists none.
 * ``ir_rails`` passes (VDD 2.14%, VSS 1.97%), and ``ir_rails_bad`` fails as it
   must.
+* ``liberty_check`` passes at every corner within 2.0 ps on the new late and
+  early models, and both bad inputs fail as they must.
+* ``keepout_check`` passes (the LEF is open over the keep-out on M1 to M5
+  only), and its bad input fails.
+* ``pin_check`` fails with 60 misses, because the grown die moved the pins by
+  up to 0.13 um against the pin order of route_13 in the integration notes.
+  Its bad input fails as it must.
 
 What was not done
 -----------------

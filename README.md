@@ -10,7 +10,8 @@ let a predicted hit cost one channel access. The block is built flat in ASAP7 at
 <img src="runs/msc_slice_route14_final.png" width="160" alt="final msc_slice of route_14: write-line macros at the south edge, return-line macros at the north edge, the three 128x64 macros on the east side of the middle band, the holding queue and middle station in the rows above the write lines, the keep-out and the blocked strips east of the last lane in red">
 
 **Not signed off.** The last full run, route_14 (`make signoff` in a clean clone of commit `b1bbf4d`, run record
-`runs/route_14_release.rst`), reads **SIGNOFF FAIL**. The layout has one short between VDD and VSS on M7 beside the
+`runs/route_14_release.rst`), reads **SIGNOFF FAIL** with 21 checks passed and routing, ir, lvs, slack,
+electrical and goals failed. The layout has one short between VDD and VSS on M7 beside the
 monitor keep-out, 20 pins over the slew limit at SS, a hold miss of 2.0 ps at FF, and an outline 0.4% larger than
 the frozen one, because the floorplan still derives the die from the synthesized area. The static IR drop, the
 function checks, DRC and the other layout checks pass. The hand-off views and the pin order in the integration
@@ -42,6 +43,7 @@ the Liberty's macro power are estimates.
 | port-register spread | within 50 ps of the mean | 41.4 ps at SS, 32.3 ps at TT | `make clock_report` |
 | macro clock lead at SS | 35 to 65 ps | 27.3 to 55.6 ps, **5 of 38 pins outside** | `make clock_report` |
 | bus stations | at the bus plan's positions | every station within 2.7 um; tightest step +28.2 ps | `make bus_plan` |
+| power (estimate) | about 80 mW in the specification's budget | 129.91 mW, with the macros at their Liberty power | sign-off |
 | SLVT share | at most 28% of cells | 0.50% of 86,584 cells | final stage |
 | outline | frozen at 107.676 x 269.190 um (28,985.0 to 28,985.6 um2, 1 : 2.5) | **107.892 x 269.730 um (29,101.7 um2)**: the floorplan still sizes the die from the synthesized area, which the RTL change raised | floorplan stage |
 | global-route overflow | none | 0 | global route stage |
