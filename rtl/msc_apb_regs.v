@@ -8,11 +8,13 @@ module msc_apb_regs (
   input         apb_pclk,
   input         apb_reset,
   input         apb_psel,
-  // A transfer starts at psel and is answered in the following cycle, the access phase, so
-  // penable is not needed. Byte offsets and unused data bits are ignored.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // A transfer starts at psel and is answered in the following cycle, the access phase. CTRL
+  // and BIAS are written only at the edge that completes it (psel, penable and pready high), so a
+  // transfer that is cut off before its access phase has no effect. Byte offsets and unused data
+  // bits are ignored.
   input         apb_penable,
   input         apb_pwrite,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  [11:0] apb_paddr,
   input  [31:0] apb_pwdata,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -96,8 +98,11 @@ module msc_apb_regs (
 
   wire transfer_busy = count_waiting | count_issued;
   wire transfer_start = apb_psel & ~pready_register & ~transfer_busy & ~apb_reset;
+  // A counter read asks for its snapshot at the setup edge. A read that is cut off there only
+  // refreshes the snapshot, which every later counter read takes again before it answers.
   wire count_start = transfer_start & ~apb_pwrite & address_counter;
-  wire register_write = transfer_start & apb_pwrite & (address_ctrl | address_bias);
+  wire transfer_complete = apb_psel & apb_penable & pready_register & ~apb_reset;
+  wire register_write = transfer_complete & apb_pwrite & (address_ctrl | address_bias);
 
   wire core_unavailable = core_reset_synced | ~config_loaded_synced;
   wire count_idle = (count_request == count_ack_seen);

@@ -1,6 +1,6 @@
 // Way predictor and install steering. The lookup table holds the last hit way of a 4 KB region
 // and the install table its last install way, two entries a row in one macro each. Both are read
-// as a request arrives and compared two cycles later. A buffer of the eight most recent install
+// as a request arrives and compared two cycles later. A buffer of the last eight install
 // decisions covers the time before a table write can be read back, and a biased LFSR draw picks
 // the way of a region with no install way yet.
 
@@ -76,14 +76,12 @@ module msc_predictor (
   reg  stage3_recent_way;
   reg  compare_recent_hit;
   reg  compare_recent_way;
-  reg  [7:0] compare_recent_match;
 
   always @(*) begin
     stage3_recent_hit = 1'b0;
     stage3_recent_way = 1'b0;
     compare_recent_hit = 1'b0;
     compare_recent_way = 1'b0;
-    compare_recent_match = 8'd0;
     for (slot = 7; slot >= 0; slot = slot - 1) begin
       if (recent_valid[slot] && (recent_region[slot] == s3_region)) begin
         stage3_recent_hit = 1'b1;
@@ -92,7 +90,6 @@ module msc_predictor (
       if (recent_valid[slot] && (recent_region[slot] == compare_region)) begin
         compare_recent_hit = 1'b1;
         compare_recent_way = recent_way[slot];
-        compare_recent_match[slot] = 1'b1;
       end
     end
   end
@@ -147,18 +144,15 @@ module msc_predictor (
 
   assign install_way = decided_way;
 
-  // Recent-install update: a known region takes the new way in place, a new one goes in front
+  // Recent-install update: every install decision goes in front, so the buffer holds the last
+  // eight decisions, and the newest entry of a region (searched last above) is the one that counts
   always @(posedge clk) begin
     if (reset) begin
       recent_valid <= 8'd0;
       recent_way <= 8'd0;
     end else if (install_update) begin
-      if (compare_recent_hit) begin
-        recent_way <= (recent_way & ~compare_recent_match) | ({8{decided_way}} & compare_recent_match);
-      end else begin
-        recent_valid <= {recent_valid[6:0], 1'b1};
-        recent_way <= {recent_way[6:0], decided_way};
-      end
+      recent_valid <= {recent_valid[6:0], 1'b1};
+      recent_way <= {recent_way[6:0], decided_way};
     end
   end
 
@@ -166,7 +160,7 @@ module msc_predictor (
 
   msc_clock_gate u_recent_gate (
     .clk       (clk),
-    .enable    ((install_update & ~compare_recent_hit) | reset),
+    .enable    (install_update | reset),
     .scan_en   (scan_en),
     .gated_clk (recent_gated_clk)
   );

@@ -64,11 +64,6 @@ names = ["apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "
 reason = "every writable register is 8 bits wide or less, and writes ignore the unused bits (interface, APB registers)"
 
 [[allow]]
-what = "unread_input"
-names = ["apb_penable"]
-reason = "the slave follows the setup and access phases from apb_psel alone; an APB3 master raises apb_penable exactly one cycle after apb_psel"
-
-[[allow]]
 what = "constant_output"
 names = ["chan_cmd_wdata[528]", "chan_cmd_wdata[529]", "chan_cmd_wdata[530]", "chan_cmd_wdata[531]", "chan_cmd_wdata[532]", "chan_cmd_wdata[533]", "chan_cmd_wdata[534]", "chan_cmd_wdata[535]", "chan_cmd_wdata[536]", "chan_cmd_wdata[537]", "chan_cmd_wdata[538]", "chan_cmd_wdata[539]", "chan_cmd_wdata[540]", "chan_cmd_wdata[541]", "chan_cmd_wdata[542]", "chan_cmd_wdata[543]", "chan_cmd_wdata[544]", "chan_cmd_wdata[545]", "chan_cmd_wdata[546]", "chan_cmd_wdata[547]", "chan_cmd_wdata[548]", "chan_cmd_wdata[549]", "chan_cmd_wdata[550]", "chan_cmd_wdata[551]", "chan_cmd_wdata[552]", "chan_cmd_wdata[553]", "chan_cmd_wdata[554]", "chan_cmd_wdata[555]", "chan_cmd_wdata[556]", "chan_cmd_wdata[557]", "chan_cmd_wdata[558]", "chan_cmd_wdata[559]", "chan_cmd_wdata[560]", "chan_cmd_wdata[561]", "chan_cmd_wdata[562]", "chan_cmd_wdata[563]", "chan_cmd_wdata[564]", "chan_cmd_wdata[565]", "chan_cmd_wdata[566]", "chan_cmd_wdata[567]", "chan_cmd_wdata[568]", "chan_cmd_wdata[569]", "chan_cmd_wdata[570]", "chan_cmd_wdata[571]", "chan_cmd_wdata[572]", "chan_cmd_wdata[573]", "chan_cmd_wdata[574]", "chan_cmd_wdata[575]"]
 reason = "the channel word's bits 575 to 528 are zero on every write (interface, channel word format)"
