@@ -96,7 +96,7 @@ ci-function:
 ci-flow:
 	$(MAKE) place
 	$(MAKE) early
-	$(MAKE) check_floorplan check_floorplan_bad check_floorplan_layers_bad place_checks
+	$(MAKE) check_floorplan check_floorplan_bad check_floorplan_layers_bad grid_short_bad place_checks
 
 # The sign-off configuration's feed points come from the bump array of the IR
 # estimate on the placed grid, which the routing leaves unchanged.
@@ -138,6 +138,8 @@ own-checks:
 	$(MAKE) bus_plan SPEF_SS=$(FINAL_SPEF) || status=1; \
 	$(MAKE) pin_order || status=1; \
 	$(MAKE) cell_census || status=1; \
+	$(MAKE) slvt_share || status=1; \
+	$(MAKE) slvt_share_bad || status=1; \
 	CHECK_ODB=$(BLOCK_BUILD)/6_final.odb $(MAKE) check_floorplan || status=1; \
 	$(MAKE) check_floorplan_bad || status=1; \
 	$(MAKE) check_floorplan_layers_bad || status=1; \

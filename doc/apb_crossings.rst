@@ -31,8 +31,10 @@ side never sees an acknowledge before the ``config_loaded`` that goes with it.
 Configuration load
 ------------------
 
-A write to ``CTRL`` or ``BIAS`` updates the register at once and marks the
-configuration as dirty. When no send is on its way, the ``pclk`` side copies
+A write to ``CTRL`` or ``BIAS`` updates the register at the edge that
+completes the transfer (``apb_psel``, ``apb_penable`` and ``apb_pready`` high)
+and marks the configuration as dirty. A write that ``apb_presetn`` cuts off
+after its setup phase therefore changes nothing. When no send is on its way, the ``pclk`` side copies
 ``CTRL`` and ``BIAS`` into the send register and flips ``config_toggle`` at
 the same edge. The core sees the flip after its synchronizer, loads the send
 register into its copy (``cfg_enable``, ``cfg_predict_en``, ``cfg_steer_en``,
@@ -40,8 +42,8 @@ register into its copy (``cfg_enable``, ``cfg_predict_en``, ``cfg_steer_en``,
 send register until the echo is back, so a second write during a load waits
 and goes out as the next send.
 
-With no load on its way, the toggle flips at the edge that completes the
-write, and the core copy changes 2 to 3 ``clk`` cycles later. The echo takes
+With no load on its way, the toggle flips one edge after the write
+completes, and the core copy changes 2 to 3 ``clk`` cycles later. The echo takes
 3 to 4 ``pclk`` edges back, after which ``STATUS.CONFIG_LOADED`` reads 1
 again. ``CONFIG_LOADED`` is ``config_loaded`` as seen on ``pclk``, with no
 dirty configuration and no send outstanding.
@@ -69,7 +71,7 @@ a core reset gets its echo but no snapshot, and it always ends with
    "counter read", 4, "5 when a synchronizer resolves a cycle late"
    "counter read after an aborted read or an APB reset", "up to 7", "waits for the earlier request's echo before it sends its own"
    "counter read while ``config_loaded`` is 0", 0, "completes with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0"
-   "any access in the first cycle after ``apb_presetn`` rises", "up to 3", "while the synchronized APB reset ends, one more when its synchronizer resolves late"
+   "any access begun in the first four cycles after ``apb_presetn`` rises", "up to 3", "while the synchronized APB reset ends, one more when its synchronizer resolves late"
 
 Core reset
 ----------

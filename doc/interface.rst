@@ -58,7 +58,7 @@ scan shift mode every port is held to 5 ns against its clock instead.
    ``mem_fill_ready``, out, 1, ``clk``, 550 ps
    ``mem_fill_tag``, in, 18, ``clk``, 550 ps
    ``mem_fill_data``, in, 512, ``clk``, 550 ps
-   ``apb_pclk``, in, 1, , "100 MHz, asynchronous to ``clk``"
+   ``apb_pclk``, in, 1, , "100 MHz or slower, asynchronous to ``clk``"
    ``apb_presetn``, in, 1, , "asynchronous, active low"
    ``apb_psel``, in, 1, ``apb_pclk``, 5 ns
    ``apb_penable``, in, 1, ``apb_pclk``, 5 ns
@@ -132,6 +132,10 @@ a unit that holds a valid dirty line, that line is sent east as a victim write
 written south only after the victim has been accepted east. A clean line is
 overwritten without traffic east.
 
+When an install overwrites the unit of the first read and that unit held a
+valid dirty line, the slice first reads it again (a victim read), because a
+first read is not kept. No other read is made for an install.
+
 Opcodes 2 and 3 are reserved. Such a request is accepted, changes no state of
 the cache, the channel or backing memory, takes no part in the set ordering
 and is not counted. It is answered by one response with ``mesh_rsp_write`` = 1.
@@ -153,7 +157,9 @@ on every hit, and the install table with the install way on every install. The
 recent-install buffer holds the last 8 install decisions as region and way.
 Core reset clears both tables and the buffer. The tables are read when the
 request arrives, so an update made fewer than 16 cycles before the arrival may
-or may not be seen. A prediction never changes data or order, only the number
+or may not be seen. An update is made by the read unit on ``chan_rd`` that
+decides it (the hitting unit, or the second unit of a double miss), and the
+arrival is the request's transfer on ``mesh_req``. A prediction never changes data or order, only the number
 of south reads and the mispredict count.
 
 The install way of a double miss is the region's install way when it is known
@@ -194,6 +200,9 @@ write's response leaves only after its last south write has been issued.
 * the predictor tables are being cleared after a core reset (128 cycles),
 * the slice is short of tracker entries, write lines or room in its
   write-data queue for new requests.
+
+With no response leaving, the slice takes exactly ``TRACKER_ENTRIES`` requests,
+of which at most 48 writes, before ``mesh_req_ready`` stays low.
 
 South port (channel)
 --------------------
@@ -246,7 +255,8 @@ insert wait states until the core's snapshot has arrived, which takes at most
 only in the completing cycle of an aborted counter read. Offsets not in the
 table read 0 and ignore writes, with no error, and so do writes to read-only
 registers. Unused bits read 0. Only word-aligned addresses are used, and the
-result of any other is not specified.
+result of any other is not specified. A transfer that ``apb_presetn`` cuts off
+before it completes has no effect.
 
 .. csv-table::
    :header: "Offset", "Name", "Access", "Bits", "Reset"
@@ -266,14 +276,18 @@ Configuration
 
 ``CTRL`` and ``BIAS`` live on the APB side. Each write to either is carried to
 a core-side copy, which is what the core uses. ``STATUS.CONFIG_LOADED`` reads 1
-when the core copy holds the values now in ``CTRL`` and ``BIAS``. It falls
-with a write to either register and rises again when the copy is loaded,
+when the core copy has been loaded since the last write to ``CTRL`` or
+``BIAS``. It falls with every write to either register, also one that leaves
+the value unchanged, and rises again when the copy is loaded,
 within 8 ``apb_pclk`` cycles of the write's completion. It also reads 0 from a
 core or APB reset until the configuration has been sent again and loaded.
 After a core reset of any length, it reads 0 in at least 3 consecutive
 ``apb_pclk`` cycles before it reads 1 again.
 Every request accepted after ``CONFIG_LOADED`` reads 1 uses the new values.
 A request accepted while a load is on its way may use the old or the new ones.
+The install way of a double miss follows the values in force at its decision
+(its second read unit), so a request accepted before a load may use the new
+values for it.
 
 Clearing ``ENABLE`` stops the acceptance of new requests. Requests already
 accepted complete normally. Changes of ``PREDICT_EN``, ``STEER_EN`` and
@@ -315,6 +329,7 @@ meet.
    "Two requests to one set", "Served in acceptance order. The later one issues no south command to the set until the earlier one has released. A read hit releases at the compare of its hitting unit, and every other request after its last south write. The later request waits in its own entry, so the north port does not stall. Its latency is then outside the bounds below."
    "Two requests to one line", "As for one set. A read after a write returns the written data, a write after a write leaves the later data. Their responses may leave in either order."
    "Requests to different sets", "Order free, including the order of their south commands and responses."
+   "Requests to two sets with one set hash", "The set hash is ``set[15:0] ^ {set[20:16], set[20:16], set[20:16], set[16]}``. Such requests are ordered as one set, and the later one waits under the woken-request bound. No data changes."
    "Victim of line X and a later miss of X", "The miss goes east only after the victim has been accepted east, because both belong to one set. Backing memory then returns the victim's data."
    "Victim and the install that replaces it", "The install is written south only after the victim was accepted east."
    "Misses and victims on ``mem_req``", "Share one port. Order free between different lines."
@@ -378,7 +393,7 @@ pipeline between the port and the point where the waiter is ready.
    write completion, "the write's last south write on ``chan_cmd``", "response on ``mesh_rsp``", "192 + R + 32 + 8"
    reserved completion, "request accepted on ``mesh_req``", "response on ``mesh_rsp``", "192 + R + 32 + 8"
    install, "the latest of its last read unit on ``chan_rd``, its fill's acceptance and its victim's acceptance on ``mem_req``", "install write on ``chan_cmd``", "192 + 2R + 32 + 12"
-   woken request, "release of the request ahead in its set (its hitting read unit, or its last south write)", "first read command on ``chan_cmd``", "192 + 2R + 32 + 12"
+   woken request, "release of the request ahead in its set or with its set hash (its hitting read unit, or its last south write)", "first read command on ``chan_cmd``", "192 + 2R + 32 + 12"
 
 A victim read is covered through the install that waits for it. Both bounds
 must hold with a channel that queues commands and pauses. Streams with writes
@@ -395,7 +410,8 @@ edges later, and the registers take or leave their reset values at the next
 edge. A domain's ports are therefore in reset from the fourth rising edge of
 its clock after the reset input falls until the fourth after it rises. Before
 that edge the ports behave as before, and a transfer made there is an
-ordinary transfer. With ``test_mode`` = 1 the synchronized resets follow the
+ordinary transfer. The neighbours, reset by the same ``rst_n``, treat it as
+made before their reset. With ``test_mode`` = 1 the synchronized resets follow the
 inputs directly.
 
 Core reset alone
@@ -436,9 +452,9 @@ accepted. ``mesh_req_ready`` rises only once the tables are cleared, the
 configuration has been loaded and ``ENABLE`` is 1, so no earlier than 128
 cycles after the core leaves reset.
 
-An APB access in the first ``apb_pclk`` cycle after ``apb_presetn`` rises
-completes normally against the reset values, after at most 3 wait states while
-the synchronized reset ends.
+An APB access begun in the first four ``apb_pclk`` cycles after
+``apb_presetn`` rises completes normally against the reset values, after at
+most 3 wait states while the synchronized reset ends.
 
 An APB register access in the first ``apb_pclk`` cycle after ``rst_n`` rises
 completes normally. A counter read there completes with ``apb_pslverr`` = 1 if

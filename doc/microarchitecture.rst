@@ -320,8 +320,9 @@ predicted way in that order. The install-table result also goes into the entry
 (``install_known``, ``install_way``) for the install decision. At the reissue
 compare the decision looks in the recent-install buffer first, then at the
 entry's copy, and otherwise draws the LFSR (preferred way when
-``lfsr[7:0] < BIAS``). A decision for a region that is already in the buffer
-changes its way in place, and a new region goes in front, so that one region
+``lfsr[7:0] < BIAS``). Every decision goes in front of the buffer, also
+one for a region that is already there, and the newest entry of a region
+counts. The buffer thus holds exactly the last eight decisions, and one region
 streamed at a line per cycle keeps one way. The lookup table is written on
 every hit and the install table on every decision, one half-row with the
 write mask, from registers loaded at the compare. The recent-install buffer

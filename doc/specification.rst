@@ -71,9 +71,9 @@ bits. Two entries share a 64-bit row of the payload macro, and a write mask
 writes one half. Its 128 rows hold up to 256 entries, so every legal value of
 the parameter fits.
 
-The hash is ``set[15:0] ^ spread(set[20:16])``, which depends on the set
-alone, because the conflict check guards sets and not lines. The set is
-recovered from the hash and the five stored bits.
+The hash is ``set[15:0] ^ {set[20:16], set[20:16], set[20:16], set[16]}``,
+which depends on the set alone, because the conflict check guards sets and
+not lines. The set is recovered from the hash and the five stored bits.
 
 Pipeline
 --------

@@ -16,7 +16,7 @@ RC_FITTED := flow/msc_slice/rc_fitted.tcl
 # design.json also holds the bench runs, so synthesis follows the RTL files alone.
 SYNTH_SOURCES := $(if $(RTL_FILES),$(RTL_FILES),$(sort $(wildcard rtl/*.v rtl/*.sv)))
 
-.PHONY: place_checks synth floorplan place cts grt route eco final gds image check_floorplan check_floorplan_bad check_floorplan_layers_bad place_ir place_ir_budget place_image FORCE
+.PHONY: place_checks synth floorplan place cts grt route eco final gds image check_floorplan check_floorplan_bad check_floorplan_layers_bad grid_short_bad place_ir place_ir_budget place_image FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BLOCK_BUILD)/1_synth.v
@@ -89,6 +89,13 @@ check_floorplan_layers_bad: $(BLOCK_BUILD)/3_place.odb
 	    grep "^MISS $$item" $$log || { echo "check_floorplan failed on $$name, but not on $$item"; tail -20 $$log; exit 1; }; \
 	    echo "check_floorplan failed on $$name, as it must"; \
 	done
+
+# The grid stage's short check must find a VSS box drawn over a VDD shape.
+grid_short_bad: $(BLOCK_BUILD)/2_floorplan.odb
+	@$(OPENROAD) -exit -no_init tests/cases/grid_short.tcl > $(BLOCK_BUILD)/grid_short_bad.log 2>&1 || \
+	    { echo "grid_short_bad: the short check missed a drawn short"; tail -20 $(BLOCK_BUILD)/grid_short_bad.log; exit 1; }
+	@grep '^grid_short:' $(BLOCK_BUILD)/grid_short_bad.log
+	@echo "grid_short_bad: the drawn short is found, as it must be"
 
 # static IR estimate on the placed design, with each macro's Liberty power as
 # sign-off takes it

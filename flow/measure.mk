@@ -10,7 +10,7 @@ SPEF_TT ?=
 SPEF_FF ?=
 MEASURE = THREADS=$(MEASURE_THREADS) MEASURE_BUILD=$(MEASURE_BUILD) ODB=$(ODB) $(OPENROAD) -no_splash -exit -no_init
 
-.PHONY: clock_report clock_report_bad bus_plan pin_order cell_census
+.PHONY: clock_report clock_report_bad bus_plan pin_order cell_census slvt_share slvt_share_bad
 
 # One session for each corner. A corner passes only on its closing line, so that
 # a crash or an early exit is a failure.
@@ -54,3 +54,19 @@ cell_census: $(ODB)
 	@$(MEASURE) scripts/cell_census.tcl > $(MEASURE_BUILD)/cell_census.rst 2> $(MEASURE_BUILD)/cell_census.log || \
 	    { cat $(MEASURE_BUILD)/cell_census.log; exit 1; }
 	@cat $(MEASURE_BUILD)/cell_census.rst
+
+# SLVT share on the final database, and the same database with every cell swapped to SLVT
+slvt_share: $(ODB)
+	@mkdir -p $(MEASURE_BUILD)
+	@$(MEASURE) scripts/slvt_share.tcl > $(MEASURE_BUILD)/slvt_share.log 2>&1; status=$$?; \
+	grep -E '^(PASS|MISS)' $(MEASURE_BUILD)/slvt_share.log || tail -20 $(MEASURE_BUILD)/slvt_share.log; \
+	grep -q '^PASS slvt_share' $(MEASURE_BUILD)/slvt_share.log && exit $$status; exit 1
+
+slvt_share_bad: $(ODB)
+	@mkdir -p $(MEASURE_BUILD)
+	@if SLVT_SWAP_ALL=1 $(MEASURE) scripts/slvt_share.tcl > $(MEASURE_BUILD)/slvt_share_bad.log 2>&1; then \
+	    echo "slvt_share passed with every cell swapped to SLVT"; exit 1; \
+	fi
+	@grep '^MISS slvt_share: .* cap 28%' $(MEASURE_BUILD)/slvt_share_bad.log || \
+	    { echo "slvt_share failed, but not on the cap"; tail -20 $(MEASURE_BUILD)/slvt_share_bad.log; exit 1; }
+	@echo "slvt_share failed with every cell swapped to SLVT, as it must"

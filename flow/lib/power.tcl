@@ -108,6 +108,148 @@ proc add_rail_stacks {net other strap_layer rail_layer cross_layer track_layer v
     return [list $added $skipped]
 }
 
+# Supply shapes by net and layer, vias included, in squares of 2 um, so that a
+# new stack can be checked against the other net before it is drawn.
+set ::supply_bucket 8000
+
+# a net's special shapes by routing layer, as {layer {box ...}}, vias included
+proc supply_boxes {net} {
+    set boxes [dict create]
+    set parts [dict create]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                dict lappend boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                continue
+            }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            if {![dict exists $parts $via]} {
+                set shapes {}
+                foreach part [$via getBoxes] {
+                    set layer [$part getTechLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                    lappend shapes [list [$layer getName] [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+                }
+                dict set parts $via $shapes
+            }
+            lassign [$box getViaXY] x y
+            foreach shape [dict get $parts $via] {
+                lassign $shape layer px0 py0 px1 py1
+                dict lappend boxes $layer [list [expr {$x + $px0}] [expr {$y + $py0}] [expr {$x + $px1}] [expr {$y + $py1}]]
+            }
+        }
+    }
+    return $boxes
+}
+
+proc supply_index_add {key box} {
+    lassign $box x0 y0 x1 y1
+    for {set column [expr {$x0 / $::supply_bucket}]} {$column <= $x1 / $::supply_bucket} {incr column} {
+        for {set row [expr {$y0 / $::supply_bucket}]} {$row <= $y1 / $::supply_bucket} {incr row} {
+            dict lappend ::supply_index($key) $column,$row $box
+        }
+    }
+}
+
+proc supply_index {net layer} {
+    set key [$net getName],$layer
+    if {![info exists ::supply_index($key)]} {
+        foreach {shape_layer boxes} [supply_boxes $net] {
+            set shape_key [$net getName],$shape_layer
+            set ::supply_index($shape_key) [dict create]
+            foreach box $boxes {
+                supply_index_add $shape_key $box
+            }
+        }
+        if {![info exists ::supply_index($key)]} {
+            set ::supply_index($key) [dict create]
+        }
+    }
+    return $key
+}
+
+# 1 when no shape of the net on the layer comes within `spacing` of the box
+proc supply_clear {net layer box spacing} {
+    set key [supply_index $net $layer]
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - $spacing}]
+    set y0 [expr {$y0 - $spacing}]
+    set x1 [expr {$x1 + $spacing}]
+    set y1 [expr {$y1 + $spacing}]
+    for {set column [expr {$x0 / $::supply_bucket}]} {$column <= $x1 / $::supply_bucket} {incr column} {
+        for {set row [expr {$y0 / $::supply_bucket}]} {$row <= $y1 / $::supply_bucket} {incr row} {
+            if {![dict exists $::supply_index($key) $column,$row]} continue
+            foreach other [dict get $::supply_index($key) $column,$row] {
+                lassign $other ox0 oy0 ox1 oy1
+                if {$ox0 < $x1 && $ox1 > $x0 && $oy0 < $y1 && $oy1 > $y0} {
+                    return 0
+                }
+            }
+        }
+    }
+    return 1
+}
+
+# shapes {layer box} of a single-cut stack at (x, y) with a run on `track` up to
+# `landing`, where the top via stands
+proc stack_shapes {vias x y track run_half pad_half landing} {
+    set shapes {}
+    set top_via [lindex $vias end]
+    foreach via $vias {
+        set at [expr {$via eq $top_via ? $landing : $y}]
+        foreach part [$via getBoxes] {
+            if {[$part getTechLayer] eq "NULL" || [[$part getTechLayer] getType] ne "ROUTING"} continue
+            lappend shapes [list [[$part getTechLayer] getName] [list [expr {$x + [$part xMin]}] \
+                [expr {$at + [$part yMin]}] [expr {$x + [$part xMax]}] [expr {$at + [$part yMax]}]]]
+        }
+    }
+    if {$landing != $y} {
+        lappend shapes [list [$track getName] [list [expr {$x - $run_half}] [expr {min($y, $landing) - $pad_half}] \
+            [expr {$x + $run_half}] [expr {max($y, $landing) + $pad_half}]]]
+    }
+    return $shapes
+}
+
+# 1 when a stack's shapes keep the layer's spacing from every shape of the other net
+proc stack_clear {other shapes} {
+    set tech [ord::get_db_tech]
+    foreach shape $shapes {
+        lassign $shape layer box
+        if {![supply_clear $other $layer $box [[$tech findLayer $layer] getSpacing]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# records a drawn stack's shapes for the later checks of the other net
+proc stack_record {net shapes} {
+    foreach shape $shapes {
+        lassign $shape layer box
+        supply_index_add [supply_index $net $layer] $box
+    }
+}
+
+# Places where shapes of the two nets on one of the layers touch or overlap, as
+# {layer x y}
+proc supply_shorts {net other layers} {
+    set shorts {}
+    set boxes [supply_boxes $net]
+    foreach layer $layers {
+        if {![dict exists $boxes $layer]} continue
+        foreach box [dict get $boxes $layer] {
+            if {![supply_clear $other $layer $box 1]} {
+                lassign $box x0 y0 x1 y1
+                lappend shorts [list $layer [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+            }
+        }
+    }
+    return $shorts
+}
+
 # supply stripes of a macro instance on one layer, in block coordinates (dbu)
 proc macro_stripes {inst pin layer} {
     set master [$inst getMaster]
@@ -141,7 +283,7 @@ proc macro_stripes {inst pin layer} {
 # `shift` tracks, and runs along that track from the stripe to the strap when
 # the strap does not lie over the stripe. The straps cross the macro at their
 # own pitch, so the run is at most half of it. Returns the number of stacks.
-proc add_macro_stacks {inst net pin_layer strap_layer track_layer vias count margin shift} {
+proc add_macro_stacks {inst net other pin_layer strap_layer track_layer vias count margin shift} {
     set tech [ord::get_db_tech]
     set via_objects [lmap name $vias { $tech findVia $name }]
     set top_via [lindex $via_objects end]
@@ -163,28 +305,41 @@ proc add_macro_stacks {inst net pin_layer strap_layer track_layer vias count mar
         set step [expr {double($x1 - $x0 - 2 * $margin) / ($count - 1)}]
         for {set point 0} {$point < $count} {incr point} {
             set target [expr {$x0 + $margin + $point * $step}]
-            set x [expr {$origin + (round(($target - $origin) / $pitch) + $shift) * $pitch}]
-            set best ""
-            foreach strap $straps {
-                lassign $strap sx0 sy0 sx1 sy1
-                if {$sx0 > $x - 100 || $sx1 < $x + 100} continue
-                set landing [expr {min(max($y, $sy0 + $pad_half), $sy1 - $pad_half)}]
-                if {$best eq "" || abs($landing - $y) < abs($best - $y)} {
-                    set best $landing
+            set base [expr {round(($target - $origin) / $pitch) + $shift}]
+            set placed 0
+            foreach offset {0 2 -2 4 -4 6 -6} {
+                set x [expr {$origin + ($base + $offset) * $pitch}]
+                if {$x < $x0 + $run_half || $x > $x1 - $run_half} continue
+                set best ""
+                foreach strap $straps {
+                    lassign $strap sx0 sy0 sx1 sy1
+                    if {$sx0 > $x - 100 || $sx1 < $x + 100} continue
+                    set landing [expr {min(max($y, $sy0 + $pad_half), $sy1 - $pad_half)}]
+                    if {$best eq "" || abs($landing - $y) < abs($best - $y)} {
+                        set best $landing
+                    }
                 }
+                if {$best eq ""} {
+                    error "no $strap_layer strap of [$net getName] over the stripe at ($x, $y) of [$inst getName]"
+                }
+                set shapes [stack_shapes $via_objects $x $y $track $run_half $pad_half $best]
+                if {![stack_clear $other $shapes]} continue
+                foreach via [lrange $via_objects 0 end-1] {
+                    odb::dbSBox_create $swire $via $x $y STRIPE
+                }
+                if {$best != $y} {
+                    odb::dbSBox_create $swire $track [expr {$x - $run_half}] [expr {min($y, $best) - $pad_half}] \
+                        [expr {$x + $run_half}] [expr {max($y, $best) + $pad_half}] STRIPE
+                }
+                odb::dbSBox_create $swire $top_via $x $best STRIPE
+                stack_record $net $shapes
+                set placed 1
+                incr added
+                break
             }
-            if {$best eq ""} {
-                error "no $strap_layer strap of [$net getName] over the stripe at ($x, $y) of [$inst getName]"
+            if {!$placed} {
+                error "no column clear of [$other getName] for the stack at ($target, $y) of [$inst getName]"
             }
-            foreach via [lrange $via_objects 0 end-1] {
-                odb::dbSBox_create $swire $via $x $y STRIPE
-            }
-            if {$best != $y} {
-                odb::dbSBox_create $swire $track [expr {$x - $run_half}] [expr {min($y, $best) - $pad_half}] \
-                    [expr {$x + $run_half}] [expr {max($y, $best) + $pad_half}] STRIPE
-            }
-            odb::dbSBox_create $swire $top_via $x $best STRIPE
-            incr added
         }
     }
     return $added
@@ -331,7 +486,7 @@ proc remove_corner_stacks {net boxes vias cross_layer} {
 # nearest stack and does not end at the core's edge gets a stack `margin` inside
 # the end, from the rail up to the nearest strap of its net on `strap_layer`,
 # along a track of `track_layer` shifted by `shift` tracks. Returns the number.
-proc add_rail_end_stacks {net rail_layer strap_layer track_layer vias reach margin shift} {
+proc add_rail_end_stacks {net other rail_layer strap_layer track_layer vias reach margin shift} {
     set tech [ord::get_db_tech]
     set block [ord::get_db_block]
     set via_objects [lmap name $vias { $tech findVia $name }]
@@ -371,29 +526,47 @@ proc add_rail_end_stacks {net rail_layer strap_layer track_layer vias reach marg
             if {abs($end - $edge) < 100} continue
             set nearest [tcl::mathfunc::min {*}[lmap x $xs { expr {abs($x - $end)} }]]
             if {$nearest <= $reach} continue
+            # The other net's rail ends in neighbouring rows can end elsewhere, so
+            # the column moves inward by two tracks at a time until it is clear.
             set target [expr {$end + $inward * $margin}]
-            set x [expr {$origin + (round(($target - $origin) / $pitch) + $inward * $shift) * $pitch}]
-            set best ""
-            foreach strap $straps {
-                lassign $strap sx0 sy0 sx1 sy1
-                if {$sx0 > $x - 100 || $sx1 < $x + 100} continue
-                set landing [expr {min(max($y, $sy0 + $pad_half), $sy1 - $pad_half)}]
-                if {$best eq "" || abs($landing - $y) < abs($best - $y)} {
-                    set best $landing
+            set base [expr {round(($target - $origin) / $pitch) + $inward * $shift}]
+            set placed 0
+            foreach step {0 2 4 6 8 10} {
+                set x [expr {$origin + ($base + $inward * $step) * $pitch}]
+                if {$x < $x0 || $x > $x1} break
+                set best ""
+                foreach strap $straps {
+                    lassign $strap sx0 sy0 sx1 sy1
+                    if {$sx0 > $x - 100 || $sx1 < $x + 100} continue
+                    set landing [expr {min(max($y, $sy0 + $pad_half), $sy1 - $pad_half)}]
+                    if {$best eq "" || abs($landing - $y) < abs($best - $y)} {
+                        set best $landing
+                    }
                 }
+                if {$best eq ""} {
+                    error "no $strap_layer strap of [$net getName] over the rail end at ($x, $y)"
+                }
+                set shapes [stack_shapes [lrange $via_objects 0 end] $x $y $track $run_half $pad_half $best]
+                if {![stack_clear $other $shapes]} continue
+                foreach via [lrange $via_objects 0 end-1] {
+                    odb::dbSBox_create $swire $via $x $y STRIPE
+                }
+                if {$best != $y} {
+                    odb::dbSBox_create $swire $track [expr {$x - $run_half}] [expr {min($y, $best) - $pad_half}] \
+                        [expr {$x + $run_half}] [expr {max($y, $best) + $pad_half}] STRIPE
+                }
+                odb::dbSBox_create $swire $top_via $x $best STRIPE
+                stack_record $net $shapes
+                set placed 1
+                incr added
+                if {$step} {
+                    incr ::rail_end_stacks_moved
+                }
+                break
             }
-            if {$best eq ""} {
-                error "no $strap_layer strap of [$net getName] over the rail end at ($x, $y)"
+            if {!$placed} {
+                incr ::rail_ends_unfed
             }
-            foreach via [lrange $via_objects 0 end-1] {
-                odb::dbSBox_create $swire $via $x $y STRIPE
-            }
-            if {$best != $y} {
-                odb::dbSBox_create $swire $track [expr {$x - $run_half}] [expr {min($y, $best) - $pad_half}] \
-                    [expr {$x + $run_half}] [expr {max($y, $best) + $pad_half}] STRIPE
-            }
-            odb::dbSBox_create $swire $top_via $x $best STRIPE
-            incr added
         }
     }
     return $added

@@ -16,6 +16,16 @@ proc set_cell_use {} {
     set_dont_use [get_lib_cells $::dont_use_cells]
 }
 
+# Electrical repair with test_mode free. Under the functional case analysis the
+# reset bypass nets (test_mode AND rst_n, 18 loads) are constant, and
+# repair_design leaves a constant net alone, while sign-off's slew check counts
+# it: route_14 ended with one such net at 560 ps.
+proc repair_electrical {args} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design {*}$args
+    set_case_analysis 0 [get_ports test_mode]
+}
+
 proc read_stage {odb sdc} {
     read_timing_views SS
     read_db $odb

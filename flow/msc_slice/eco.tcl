@@ -7,10 +7,13 @@ source $root/flow/lib/session.tcl
 # a detailed route of the edited design (see eco_route_scope below).
 
 # ECO settings
-set eco_hold_margin_ps 4
+# Sign-off read route_14's worst hold at FF 6.1 ps below this stage's own
+# extraction (-2.0 against +4.1 ps), so the hold margin is 10 ps.
+set eco_hold_margin_ps 10
 set eco_hold_buffer_percent 2
 set eco_setup_iterations 200
 set eco_setup_margin_ps 5
+set eco_slew_margin_percent 10
 # What the ECO's detailed route starts from. "changed" keeps every wire but those
 # of the nets whose pins changed or moved and of the nets in the route stage's
 # violations. "all" takes every signal wire off and routes the edited design
@@ -156,7 +159,7 @@ if {$route_violations > $eco_max_route_violations} {
     # guides the incremental router could not read (GRT-0265), and without them
     # the incremental route completed.
     global_route -start_incremental
-    repair_design
+    repair_electrical -slew_margin $eco_slew_margin_percent
     if {$setup_before < 0.0} {
         repair_timing -setup -setup_margin $eco_setup_margin_ps -max_iterations $eco_setup_iterations \
             -skip_buffer_removal -skip_pin_swap -skip_gate_cloning

@@ -39,7 +39,7 @@ report_stage grt_first
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 foreach pass {1 2} {
     global_route -start_incremental
-    repair_design -slew_margin $slew_margin_percent
+    repair_electrical -slew_margin $slew_margin_percent
     repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $grt_repair_iterations
     set_dont_use $slvt_cells
     unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]

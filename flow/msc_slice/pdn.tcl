@@ -56,10 +56,15 @@ metric vss_corner_stacks_removed [remove_corner_stacks $vss $corner_boxes $stack
 # their own. The VDD and VSS stacks stand two M7 tracks apart.
 set rail_end_reach [expr {round(2.4 * $dbu)}]
 set rail_end_margin [expr {round(0.3 * $dbu)}]
-foreach net [list $vdd $vss] shift {0 2} {
-    metric [string tolower [$net getName]]_rail_end_stacks [add_rail_end_stacks $net M2 M8 M7 \
+# A stack is drawn only where it keeps the spacing to every shape of the other net.
+set ::rail_ends_unfed 0
+set ::rail_end_stacks_moved 0
+foreach net [list $vdd $vss] other [list $vss $vdd] shift {0 2} {
+    metric [string tolower [$net getName]]_rail_end_stacks [add_rail_end_stacks $net $other M2 M8 M7 \
         [lrange $stack_vias 0 end-1] $rail_end_reach $rail_end_margin $shift]
 }
+metric rail_ends_unfed $::rail_ends_unfed
+metric rail_end_stacks_moved $::rail_end_stacks_moved
 
 # Macro feed. The M8 and M9 straps run over the macros as over the cells, and
 # single-cut stacks join each of a macro's M4 supply stripes to the nearest M8
@@ -70,9 +75,17 @@ set macro_stack_margin [expr {round(0.3 * $dbu)}]
 set added 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $macro_masters} continue
-    foreach net [list $vdd $vss] shift {0 2} {
-        incr added [add_macro_stacks $inst $net M4 M8 M7 {VIA45 VIA56 VIA67 VIA78} \
+    foreach net [list $vdd $vss] other [list $vss $vdd] shift {0 2} {
+        incr added [add_macro_stacks $inst $net $other M4 M8 M7 {VIA45 VIA56 VIA67 VIA78} \
             $macro_stack_points $macro_stack_margin $shift]
     }
 }
 metric macro_stacks $added
+
+# A short between the supplies stops the flow here rather than at sign-off.
+array unset ::supply_index
+set shorts [supply_shorts $vss $vdd {M1 M2 M3 M4 M5 M6 M7 M8 M9}]
+metric supply_shorts [llength $shorts]
+if {[llength $shorts]} {
+    error "VDD and VSS touch at [llength $shorts] places, first [lrange $shorts 0 4]"
+}

@@ -121,7 +121,7 @@ report_stage global_place
 
 # port buffers and electrical repair
 buffer_ports -inputs -outputs
-repair_design
+repair_electrical
 report_stage repair_design
 
 # legal placement
@@ -130,9 +130,10 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage detail_place
 
-# Setup repair may swap a cell on a failing path to SLVT, the only place SLVT
-# enters, and its share is reported against the limit. The repair is bounded so
-# that the stage keeps its time in CI while paths far beyond a cycle remain.
+# Setup repair may swap a cell on a failing path to SLVT, as may the setup repairs
+# of the later stages. The share is reported here, and the own check slvt_share
+# holds the final database to the limit. The repair is bounded so that the stage
+# keeps its time in CI while paths far beyond a cycle remain.
 unset_dont_use $slvt_cells
 set_dont_use [get_lib_cells $dont_use_cells]
 repair_timing -setup -max_iterations $place_repair_iterations
