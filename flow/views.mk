@@ -85,10 +85,12 @@ $(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES)
 	    fi; \
 	done
 	@commit=$$(git rev-parse HEAD) || { echo "views: no git commit to record"; exit 1; }; \
+	rtl_commit=$$(git log -1 --format=%H -- rtl) && [ -n "$$rtl_commit" ] || { echo "views: no RTL commit to record"; exit 1; }; \
 	changed=$$(git status --porcelain | wc -l); \
 	{ \
 	    echo "msc_slice hand-off views from $(VIEWS_ODB), written by make views"; \
-	    echo "run $(RUN_NAME), commit $$commit"; \
+	    echo "run $(RUN_NAME), commit $$commit, RTL last changed in commit $$rtl_commit"; \
+	    echo "The run's sign-off verdict, IR drop and interface bound figures are in its run record in runs/."; \
 	    if [ $$changed -gt 0 ]; then \
 	        echo "The tree was dirty, with $$changed files changed or untracked, so the views may differ from that commit:"; \
 	        git status --porcelain | sed 's/^/    /'; \
