@@ -24,9 +24,9 @@ Testbench runs
    ``ordering``, "Back-to-back requests to one set and one line, writes meeting dirty-victim read units, victims followed by a refetch of the same line."
    ``stress``, "A write-miss stream to a fresh region, ``mem_req_ready`` low for long stretches with dirty victims, all return lines in use, credits at zero, 3,000 mixed requests with every wait checked, two passes that reuse every tracker entry, and woken reads and reserved completions filling the tracker while a miss holds the east port for 2,500 cycles, with every wait checked."
    ``hitstream``, "Three reserved completions and a woken read behind a channel queue, which forms when the channel latency drops from 128 to 8 cycles in a solid hit stream. Isolated misses and writes in a hit stream (prints ``mixed_requests_per_cycle``), fills and completions waiting behind hits, and a channel that pauses with a queue and then streams while installs wait."
-   ``steering``, "The install way of every line of a streamed new region, the BIAS = 0 way with and without region steering, a burst of second lines in regions with a known install way, installs found in the recent-install buffer's two oldest slots, the preferred-way share over 1,100 choices, and ``PREDICT_EN`` = 0."
+   ``steering``, "The install way of every line of a streamed new region, the BIAS = 0 way with and without region steering, a burst of second lines in regions with a known install way, installs found in the recent-install buffer's two oldest slots, a region whose newest install decision is the third newest of eight, a region streamed between other new regions, the preferred-way share over 1,100 choices, and ``PREDICT_EN`` = 0."
    ``core_reset``, "``rst_n`` alone in mid-traffic, a 3-cycle reset between two ``pclk`` edges with the reload seen in STATUS, a reset just after a dirty victim was accepted east, counter reads during and across a reset, the first-cycle access after it and the ``test_mode`` reset bypass."
-   ``apb``, "Every register and reset value, unmapped addresses, counters against the bench's own count, ENABLE cleared in mid-traffic, and ``apb_presetn`` alone in mid-traffic with an access in the first ``pclk`` cycle after it."
+   ``apb``, "Every register and reset value, unmapped addresses, counters against the bench's own count, ENABLE cleared in mid-traffic, ``CONFIG_LOADED`` 8 ``pclk`` cycles after a write, ``apb_presetn`` alone in mid-traffic with an access in the first ``pclk`` cycle after it, and CTRL and BIAS writes cut off by ``apb_presetn`` after their setup phase."
    ``findings``, "Each counterexample of the protocol models as a directed case, then the victim cases of the write install (see Victims and the hold-back below)."
    ``wait_bounds``, "Write installs whose victims were accepted while another request holds the east port, a lone reserved completion behind a channel queue, readers that become ready out of request order, and the hold-back cases of the section below, each against the interface's wait bounds."
 
@@ -39,6 +39,27 @@ valid dirty line comes strictly after backing memory took that line as a
 victim, that ``mem_req`` holds until taken, that
 idle outputs keep their stated values, and that no port accepts a transfer
 while its domain is in reset. A watchdog ends a hung run with ``BENCH FAIL``.
+
+Install decisions and cut-off writes
+------------------------------------
+
+These cases check how install decisions enter the recent-install buffer and
+that only a completed APB transfer writes CTRL or BIAS. Each fails on the RTL
+of commit 2cbf835 (the interleaved stream at round trips of 80 and 104 cycles)
+and passes on that of commit 33bb8e2.
+
+.. csv-table::
+   :header: "Case", "Run", "What it checks"
+   :widths: 18, 10, 62
+
+   "newest install decision", ``steering``, "At ``STEER_EN`` = 1 and ``BIAS`` = 0, one request at a time and every unit invalid at first, region A is installed, then six regions on other table entries, a second line of A, a region C on A's install-table entry and one more region. A's newest decision is then the third newest of the last eight, while its first has left the buffer. A third line of A, valid and clean in A's way, must be read in that way first with no mispredict. Four rounds."
+   "interleaved region stream", ``steering``, "At ``BIAS`` = 128 and a fixed round trip of 80, 104 and 128 cycles, 64 read misses to the consecutive lines of a new region at one per cycle, with a read miss of another new region after every 4 to 7 of them. Every line arrives before the region's first decision, and all 64 must be installed in one way."
+   "cut-off CTRL write", ``apb``, "A read-hit stream at CTRL = 7 whose lines sit in the way that is not preferred and are predicted by the lookup table. The master drives the setup phase of a write of CTRL = 5, ``apb_presetn`` falls before the next edge and stays low for 3 or 10 ``pclk`` cycles, and no access phase follows. Until the defaults stop the stream, no first read may go to the preferred way and no hit may be a mispredict."
+   "cut-off BIAS write", ``apb``, "The same cut-off, with ``BIAS`` = 255, in a stream of double misses to new regions at ``BIAS`` = 0, one request every 4 cycles so that installs are not held behind read units. An install written at least 4 cycles before the last cycle with ``mesh_req_ready`` high was decided before the defaults arrived, and it must be in the way that is not preferred."
+
+The ``apb`` run also reads STATUS exactly 8 ``pclk`` edges after each of six
+completed writes to CTRL and BIAS, and every such read must give
+``CONFIG_LOADED`` = 1.
 
 Victims and the hold-back
 -------------------------

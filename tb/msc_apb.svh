@@ -13,6 +13,13 @@ bit apb_error_result;
 int apb_waits_result;
 bit apb_aborted_result;
 
+// Rising pclk edges, and the edge at which the last transfer completed
+int pclk_edges = 0;
+int apb_complete_edge_result;
+
+always @(posedge apb_pclk)
+  pclk_edges++;
+
 // Drive at the falling pclk edge, sample a quarter period before the rising one
 initial begin
   apb_pending = 0;
@@ -22,6 +29,7 @@ initial begin
     apb_waits_result = 0;
     apb_read_result = 0;
     apb_error_result = 0;
+    apb_complete_edge_result = -1;
     @(negedge apb_pclk);
     apb_psel = 1;
     apb_penable = 0;
@@ -37,8 +45,10 @@ initial begin
         apb_aborted_result = 1;
         break;
       end
-      if (apb_pready)
+      if (apb_pready) begin
+        apb_complete_edge_result = pclk_edges + 1;
         break;
+      end
       @(negedge apb_pclk);
       apb_waits_result++;
       if (apb_waits_result > 400) begin

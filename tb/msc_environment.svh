@@ -255,6 +255,9 @@ package msc_bench;
     int max_reserved_wait;
     int max_install_wait;
     int max_woken_wait;
+    int unpredicted_first_reads;
+    int preferred_install_cycles [$];
+    int ready_cycle;
     int first_read_cycles [$];
     int accept_cycles [$];
     int reserved_accepts [$];
@@ -352,6 +355,8 @@ package msc_bench;
       window_hit_lines = 0;
       pool_tags_per_set = 1;
       dirty_overwrites = 0;
+      unpredicted_first_reads = 0;
+      ready_cycle = 0;
       clear_wait_figures();
       default_neighbours();
     endfunction
@@ -813,8 +818,10 @@ package msc_bench;
         report_error($sformatf("install of %h in way %0d, expected way %0d", record.address, way, expected_way));
       predictor.record_install(record.address, way);
       installs_total++;
-      if (way == preferred_way(record.address))
+      if (way == preferred_way(record.address)) begin
         installs_preferred++;
+        preferred_install_cycles.push_back(cycle);
+      end
       if (!region_install_count.exists(region_of(record.address))) begin
         region_install_count[region_of(record.address)] = 0;
         region_install_way[region_of(record.address)] = way;
@@ -928,6 +935,8 @@ package msc_bench;
         latency = cycle - record.accept_cycle;
         if (latency > max_accept_to_issue)
           max_accept_to_issue = latency;
+        if (record.predicted >= 0 && unit[0] != record.predicted)
+          unpredicted_first_reads++;
         if (check_prediction && record.predicted >= 0 && unit[0] != record.predicted)
           report_error($sformatf("request for %h read way %0d first, predicted way %0d", record.address, unit[0],
                                  record.predicted));
@@ -1197,8 +1206,10 @@ package msc_bench;
         report_error($sformatf("mesh_req_ready high %0d cycles after the core reset ended", cycle - reset_rise_cycle));
       if (requests_forbidden && mesh_req_ready)
         report_error("mesh_req_ready high while ENABLE = 0");
-      if (mesh_req_ready)
+      if (mesh_req_ready) begin
         configured = 1;
+        ready_cycle = cycle;
+      end
       if (configured && !mem_fill_ready)
         report_error("mem_fill_ready low while the core is out of reset and configured");
       if (mesh_rsp_write && !mesh_rsp_valid)

@@ -629,3 +629,234 @@ task automatic test_east_hold_rate();
   env.check_bounds = 0;
   env.payload_two_trips = 0;
 endtask
+
+// A line moved off the table entry of another, region[7:0]
+function automatic address_t region_off_entry(address_t line, address_t entry);
+  if (line[13:6] == entry[13:6])
+    line[6] = !line[6];
+  return line;
+endfunction
+
+// A region's newest install decision is the one that counts. Region A is
+// decided at BIAS = 0, six other regions follow, and a second line of A is
+// decided from the buffer. Region C then takes A's install-table entry and one
+// more region follows, so A's newest decision is the third newest of eight
+// while its first one has left the buffer. A third line of A, valid in A's
+// way, must be read in that way first.
+
+task automatic recent_install_newest(int rounds);
+  for (int round = 0; round < rounds; round++) begin
+    address_t first;
+    address_t line;
+    bit way;
+    int mispredicts_before;
+    first = env.random_address();
+    way = !preferred_way(first);
+    env.clear_set(set_of(first));
+    single(OPCODE_READ, first);
+
+    for (int region = 0; region < 6; region++) begin
+      line = region_off_entry(env.random_address(), first);
+      env.clear_set(set_of(line));
+      single(OPCODE_READ, line);
+    end
+    line = region_line(first, 1);
+    env.clear_set(set_of(line));
+    single(OPCODE_READ, line);
+    if (env.region_install_count[region_of(first)] != 2 || env.region_install_way[region_of(first)] != way)
+      env.report_error($sformatf("second line of region %h not installed in way %0d from the recent-install buffer",
+                                 region_of(first), way));
+
+    // region C on A's install-table entry, then one more region
+    line = make_address(tag_of(first) + 14'd1, set_of(region_line(first, 3)));
+    env.clear_set(set_of(line));
+    single(OPCODE_READ, line);
+    line = region_off_entry(env.random_address(), first);
+    env.clear_set(set_of(line));
+    single(OPCODE_READ, line);
+
+    line = region_line(first, 2);
+    env.clear_set(set_of(line));
+    env.preload(line, way, 0);
+    mispredicts_before = env.mispredict_count;
+    env.check_prediction = 1;
+    single(OPCODE_READ, line);
+    env.check_prediction = 0;
+    if (env.mispredict_count != mispredicts_before)
+      env.report_error($sformatf("third line of region %h read in way %0d first, its newest install decision gave way %0d",
+                                 region_of(first), !way, way));
+  end
+endtask
+
+// A region streamed at one line per cycle, with a line of another new region
+// after every 4 to 7 of its lines. Fewer than eight other decisions lie
+// between two of its own, so all 64 lines take the way of its first decision.
+// At this round trip every line arrives before that decision is made.
+task automatic recent_install_interleaved(int latency);
+  address_t base;
+  int countdown;
+  int in_way [2];
+  env.channel_latency_min = latency;
+  env.channel_latency_max = latency;
+  base = env.random_address();
+  base = make_address(tag_of(base), {set_of(base)[20:6], 6'd0});
+  countdown = env.stimulus_random.range(4, 7);
+  for (int line = 0; line < 64; line++) begin
+    env.clear_set(set_of(region_line(base, line)));
+    env.send(OPCODE_READ, region_line(base, line), 0);
+    countdown--;
+    if (countdown == 0) begin
+      address_t other;
+      other = env.random_address();
+      env.clear_set(set_of(other));
+      env.send(OPCODE_READ, other, 0);
+      countdown = env.stimulus_random.range(4, 7);
+    end
+  end
+  wait_quiet();
+
+  in_way = '{0, 0};
+  for (int line = 0; line < 64; line++)
+    for (int way = 0; way < 2; way++)
+      if (unit_holds(env.dram_value(unit_address(region_line(base, line), 1'(way))), region_line(base, line)))
+        in_way[way]++;
+  if (in_way[0] != 64 && in_way[1] != 64)
+    env.report_error($sformatf("region %h streamed between other regions at R = %0d: %0d lines in way 0, %0d in way 1",
+                               region_of(base), latency, in_way[0], in_way[1]));
+endtask
+
+// CONFIG_LOADED in a STATUS read that completes 8 pclk edges after a
+// configuration write completed
+task automatic config_loaded_after_write(bit [11:0] address, bit [31:0] data);
+  bit [31:0] read_data;
+  bit slave_error;
+  int waits;
+  bit aborted;
+  int completed;
+  register_write(address, data);
+  completed = apb_complete_edge_result;
+  while (pclk_edges < completed + 6) begin
+    @(posedge apb_pclk);
+    #1;
+  end
+  apb_access(0, REG_STATUS, 0, read_data, slave_error, waits, aborted);
+  if (aborted || slave_error || apb_complete_edge_result != completed + 8)
+    env.report_error($sformatf("STATUS read after a write to %h completed %0d edges after it, pslverr %0d", address,
+                               apb_complete_edge_result - completed, slave_error));
+  else if (read_data != 32'h2)
+    env.report_error($sformatf("STATUS reads %h 8 pclk cycles after a write to %h completed", read_data, address));
+endtask
+
+// A write whose setup phase is cut off by apb_presetn in the middle of a
+// stream, with no access phase after it. The write must have no effect, so the
+// core keeps its old configuration until the defaults arrive, and those set
+// ENABLE = 0. The stream waits in the queue until ENABLE is set again.
+task automatic apb_setup_cut_off(bit [11:0] address, bit [31:0] data, int reset_cycles);
+  @(posedge apb_pclk);
+  #1;
+  apb_psel = 1;
+  apb_penable = 0;
+  apb_pwrite = 1;
+  apb_paddr = address;
+  apb_pwdata = data;
+  @(negedge apb_pclk);
+  #1;
+  apb_presetn = 0;
+  reset_shadows();
+  @(posedge apb_pclk);
+  #1;
+  apb_psel = 0;
+  apb_pwrite = 0;
+  apb_paddr = 0;
+  apb_pwdata = 0;
+  repeat (reset_cycles - 1) @(posedge apb_pclk);
+  @(negedge apb_pclk);
+  #1;
+  apb_presetn = 1;
+
+  register_check(REG_CTRL, 3);
+  register_check(REG_BIAS);
+  expect_disabled(16);
+  while (env.requests.num() != 0)
+    @(posedge clk);
+endtask
+
+// CTRL = 5 cut off in a read-hit stream whose lines sit in the way that is not
+// preferred and are predicted by the lookup table. The old CTRL = 7 and the
+// defaults both predict, so no read may go to the preferred way first.
+task automatic cut_off_ctrl_write(int reset_cycles);
+  address_t stream [$];
+  address_t base;
+  int mispredicts_before;
+  int unpredicted_before;
+  int accepted_before;
+  env.channel_latency_min = 20;
+  env.channel_latency_max = 40;
+
+  // lookup table trained on one line of each of 16 regions
+  base = env.random_address();
+  for (int region = 0; region < 16; region++) begin
+    address_t first;
+    first = make_address(14'(env.stimulus_random.next()), {set_of(base)[20:14], set_of(base)[13:6] + 8'(region), 6'd0});
+    env.preload(first, !preferred_way(first), 0);
+    single(OPCODE_READ, first);
+    for (int line = 1; line < 64; line++) begin
+      env.preload(region_line(first, line), !preferred_way(first), 0);
+      stream.push_back(region_line(first, line));
+    end
+  end
+  mispredicts_before = env.mispredict_count;
+  unpredicted_before = env.unpredicted_first_reads;
+  accepted_before = env.accepted_total;
+  foreach (stream[index])
+    env.send(OPCODE_READ, stream[index], 0);
+  while (env.accepted_total - accepted_before < 200)
+    @(posedge clk);
+
+  apb_setup_cut_off(REG_CTRL, 32'h5, reset_cycles);
+  if (env.unpredicted_first_reads != unpredicted_before)
+    env.report_error($sformatf("%0d of %0d reads first went to a way not predicted, across a cut-off CTRL write",
+                               env.unpredicted_first_reads - unpredicted_before, env.accepted_total - accepted_before));
+  if (env.mispredict_count != mispredicts_before)
+    env.report_error($sformatf("%0d of %0d predicted hits mispredicted, across a cut-off CTRL write",
+                               env.mispredict_count - mispredicts_before, env.accepted_total - accepted_before));
+  check_counters();
+  enable_slice();
+  wait_quiet();
+endtask
+
+// BIAS = 255 cut off in a stream of double misses to new regions at BIAS = 0.
+// Until the defaults arrive every install decision takes the way that is not
+// preferred. An install written south while mesh_req_ready was still high some
+// cycles later was decided before the defaults arrived.
+task automatic cut_off_bias_write(int reset_cycles);
+  int accepted_before;
+  int early_preferred;
+  env.channel_latency_min = 4;
+  env.channel_latency_max = 4;
+  env.memory_latency_min = 1;
+  env.memory_latency_max = 1;
+  register_write(REG_BIAS, 0);
+  repeat (20) @(posedge apb_pclk);
+  for (int index = 0; index < 600; index++) begin
+    address_t line;
+    line = env.random_address();
+    env.clear_set(set_of(line));
+    env.send(OPCODE_READ, line, 3);
+  end
+  env.preferred_install_cycles.delete();
+  accepted_before = env.accepted_total;
+  while (env.accepted_total - accepted_before < 60)
+    @(posedge clk);
+
+  apb_setup_cut_off(REG_BIAS, 32'hFF, reset_cycles);
+  early_preferred = 0;
+  foreach (env.preferred_install_cycles[index])
+    if (env.preferred_install_cycles[index] + 4 <= env.ready_cycle)
+      early_preferred++;
+  if (early_preferred != 0)
+    env.report_error($sformatf("preferred-way installs at BIAS = 0 before the defaults, after a cut-off BIAS write: %0d",
+                               early_preferred));
+  enable_slice();
+  wait_quiet();
+endtask

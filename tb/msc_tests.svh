@@ -802,6 +802,18 @@ task automatic test_steering();
     env.memory_latency_max = 60;
   end
 
+  // the newest install decision of a region counts
+  recent_install_newest(4);
+  register_write(REG_BIAS, 128);
+  repeat (20) @(posedge apb_pclk);
+  recent_install_interleaved(80);
+  recent_install_interleaved(104);
+  recent_install_interleaved(128);
+  env.channel_latency_min = 40;
+  env.channel_latency_max = 40;
+  register_write(REG_BIAS, 0);
+  repeat (20) @(posedge apb_pclk);
+
   // STEER_EN = 0 and BIAS = 0: every install in the other way
   register_write(REG_CTRL, 32'h3);
   repeat (20) @(posedge apb_pclk);
@@ -1085,6 +1097,9 @@ task automatic test_apb();
   register_write(REG_BIAS, BIAS_RESET);
   repeat (8) @(posedge apb_pclk);
   status_check(32'h2);
+  for (int index = 0; index < 6; index++)
+    config_loaded_after_write(index % 2 == 0 ? REG_CTRL : REG_BIAS, index % 2 == 0 ? 32'h7 : 32'(BIAS_RESET - index));
+  register_write(REG_BIAS, BIAS_RESET);
 
   // ENABLE cleared in mid-traffic
   env.random_traffic(1000, 60, 35, 1, 80);
@@ -1173,6 +1188,12 @@ task automatic test_apb();
   enable_slice();
   env.random_traffic(300, 60, 35, 1, 80);
   wait_quiet();
+
+  // writes cut off after their setup phase by apb_presetn
+  cut_off_ctrl_write(3);
+  cut_off_ctrl_write(10);
+  cut_off_bias_write(3);
+  cut_off_bias_write(10);
 endtask
 
 // Counterexamples of the protocol model (M1 to M9)
