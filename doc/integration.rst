@@ -12,8 +12,9 @@ floorplan of run place_08 measured (49.95%).
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/msc_slice/views/`` from
-the final database and its GDS, so that every view describes the same layout.
+No views are handed off at present (see Not yet delivered). ``make views``
+writes the hand-off views into ``build/msc_slice/views/`` from the final
+database and its GDS, so that every view describes the same layout.
 The target fails when a view is missing, empty or lacks its leading statement.
 ``manifest.txt`` names the run (``RUN_NAME``, by default the branch and the
 short commit) and the commit that the views were built from. When the
@@ -518,19 +519,27 @@ run again under them. The specification's estimate is about 80 mW, with
 Not yet delivered
 -----------------
 
-The views and the pin order above come from the final database of run
-route_13, with its frozen outline and a clean route and LVS. The later run
-route_14 carries the RTL change, the new grid, the held bus stations and the
-trimmed macro clocks, and meets the IR limit (2.14% on VDD and 1.97% on VSS,
-an estimate), but it is not handed off. Its grid shorts VDD to VSS on M7
-beside the monitor keep-out, 20 pins miss the slew limit at SS, one hold path
-at FF misses by 2.0 ps, and its die grew to 107.892 x 269.730 um because the
-floorplan then still sized it from the synthesized area. These items remain
-open:
+No views are handed off until a run carries the current RTL and a passing
+grid. The figures in this document that name route_13 describe the views last
+written, from route_13's final database, and those views are not handed off.
+Their netlist comes from RTL commit 303d595, before commits 8e00a0a and
+33bb8e2, so it does not match the RTL on main. That RTL waits 1,539 cycles
+against the install bound of 316 and 1,187 cycles against the
+reserved-completion bound of 360, and route_13's grid has a static IR drop of
+6.75% on VDD and 5.49% on VSS against 3% at the current limits (run
+route_13ir). Each set of views names its run and the commit that last changed
+the RTL in its manifest, and its run record gives the verdict, the IR drop and
+the bound figures.
 
-* the short, which the grid stage must avoid (run record route_14),
-* the slew and hold misses, for the ECO stage,
-* 5 of the 38 macro clock pins, which lead the registers by less than 35 ps at
+The later run route_14 carries commit 8e00a0a and meets the IR limit (2.14% on
+VDD and 1.97% on VSS, an estimate), but its grid shorts VDD to VSS on M7
+beside the monitor keep-out, 20 pins miss the slew limit at SS, one hold path
+at FF misses by 2.0 ps, and its die grew to 107.892 x 269.730 um. The flow now
+mends each of these, and route_15, which also carries commit 33bb8e2, stopped
+in detailed routing. These items remain open:
+
+* a routed run of the current commit and its sign-off,
+* 5 of the 38 macro clock pins, which led the registers by less than 35 ps at
   SS on route_14,
 * the chip's bump pitch, which the IR figures assume to be 50 um (section IR
   drop between the levels),

@@ -200,8 +200,12 @@ Mutants
 ``make mutants`` draws 30 mutants over all modules and 20 more in control
 logic. A second draw is the same check with ``--seed 1``. Both draws depend on
 the RTL, so a change to the RTL draws partly different mutants under the same
-numbers. On the current RTL (commit 8e00a0a), with the bench of commit
-dd2bcee, the bench catches the following.
+numbers. On the current RTL (commit 33bb8e2) with the bench of commit
+91239eb, the first draw catches 27 of 30 and 18 of 20 (CI's check on commit
+d737fbd). Mutants 15, 17 and 23 of all modules and 92 and 96 of control logic
+survive, each the same change as in the table below, and mutant 91 is now
+caught. The second draw was not run on this RTL. On the RTL of commit
+8e00a0a, with the bench of commit dd2bcee, the bench caught the following.
 
 .. csv-table::
    :header: "Draw", "Command", "All modules (bar 26)", "Control logic (bar 14)"

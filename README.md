@@ -9,19 +9,26 @@ let a predicted hit cost one channel access. The block is built flat in ASAP7 at
 
 <img src="runs/msc_slice_route14_final.png" width="160" alt="final msc_slice of route_14: write-line macros at the south edge, return-line macros at the north edge, the three 128x64 macros on the east side of the middle band, the holding queue and middle station in the rows above the write lines, the keep-out and the blocked strips east of the last lane in red">
 
-**Not signed off.** The last full run, route_14 (`make signoff` in a clean clone of commit `b1bbf4d`, run record
-`runs/route_14_release.rst`), reads **SIGNOFF FAIL** with 21 checks passed and routing, ir, lvs, slack,
-electrical and goals failed. The layout has one short between VDD and VSS on M7 beside the
-monitor keep-out, 20 pins over the slew limit at SS, a hold miss of 2.0 ps at FF, and an outline 0.4% larger than
-the frozen one, because the floorplan then still derived the die from the synthesized area. The IR drop meets 3% on
-both rails, and the ir check failed only on a pending row that was stale by then. The function checks, DRC, the
-clocks and the other layout checks pass. The hand-off views and the pin order in the integration
-notes remain those of route_13, whose layout has the frozen outline and no short. `signoff/pending` lists each open item with its
-figure and cause.
+**Not signed off, and no views are handed off.** The last full run, route_14 (`make signoff` in a clean clone of
+commit `b1bbf4d`, run record `runs/route_14_release.rst`), reads **SIGNOFF FAIL** with 21 checks passed and routing,
+ir, lvs, slack, electrical and goals failed: one short between VDD and VSS on M7 beside the monitor keep-out, 20
+pins over the slew limit at SS, a hold miss of 2.0 ps at FF, and an outline 0.4% larger than the frozen one. Each
+cause is mended in the flow since (commit `cb69f11`), and two RTL faults are mended (commit `33bb8e2`: the
+recent-install buffer now holds the last eight install decisions, and a CTRL or BIAS write cut off by `apb_presetn`
+before its access phase has no effect). The rebuild with all of it, route_15 (`runs/route_15_stopped.rst`), was
+stopped in detailed routing, so no routed database carries the current RTL yet.
+
+The views last written, those of route_13, are not handed off. They come from RTL commit `303d595`, before the
+changes of commits `8e00a0a` and `33bb8e2`, so their netlist does not match the RTL on main. That RTL waits 1,539
+cycles against the install bound of 316 and 1,187 against the reserved-completion bound of 360, and route_13's grid
+has a static IR drop of 6.75% on VDD and 5.49% on VSS against 3% at the current limits (run route_13ir). Views are
+handed off again from the first run that carries the current RTL and a passing grid. `signoff/pending` lists each
+open item with its figure and cause.
 
 ## Targets and results
 
-Figures come from route_14 unless another run is named. Figures that rest on the macros' typical-only views or on
+Figures come from route_14 unless another run is named, since no later run reached sign-off. The latencies and
+throughput are the same on the current RTL and bench (CI, commit `d737fbd`). Figures that rest on the macros' typical-only views or on
 the Liberty's macro power are estimates.
 
 | target | specification | measured | run |
@@ -32,8 +39,8 @@ the Liberty's macro power are estimates.
 | read unit in to reissue out | at most 5 cycles | 4 | bench `latency` |
 | read unit in to hit line out | at most 7 cycles | 4 | bench `latency` |
 | fill in to line out | at most 6 cycles | 3 | bench `latency` |
-| install wait, write miss behind a held east port | at most 316 cycles at a 40-cycle round trip | 36 | bench `wait_bounds` |
-| reserved completion behind a channel queue | at most 360 cycles at R = 128 | 333 | bench `wait_bounds` |
+| install wait, write miss behind a held east port | at most 316 cycles at a 40-cycle round trip | 36; 73 on the current RTL and bench (CI, commit `d737fbd`) | bench `wait_bounds` |
+| reserved completion behind a channel queue | at most 360 cycles at R = 128 | 333; 322 on the current RTL and bench (CI, commit `d737fbd`) | bench `wait_bounds` |
 | setup at SS, func, extracted | met | +6.2 ps; TT +157.8, FF +226.7; shift +781.1 at SS | sign-off |
 | hold, extracted | met | **-2.0 ps at FF** on one endpoint; +14.4 at SS, +6.7 at TT | sign-off |
 | slew, extracted | at most 320 ps | **20 pins over at SS**, worst 560 ps | sign-off |
@@ -45,11 +52,11 @@ the Liberty's macro power are estimates.
 | macro clock lead at SS | 35 to 65 ps | 27.3 to 55.6 ps, **5 of 38 pins outside** | `make clock_report` |
 | bus stations | at the bus plan's positions | every station within 2.7 um; tightest step +28.2 ps | `make bus_plan` |
 | power (estimate) | about 80 mW in the specification's budget | 129.91 mW, with the macros at their Liberty power | sign-off |
-| SLVT share | at most 28% of cells | 0.50% of 86,584 cells | final stage |
+| SLVT share | at most 28% of cells | 0.50% of 86,584 cells | final stage (now also `make slvt_share`) |
 | outline | frozen at 107.676 x 269.190 um (28,985.0 to 28,985.6 um2, 1 : 2.5) | **107.892 x 269.730 um (29,101.7 um2)**: the floorplan still sizes the die from the synthesized area, which the RTL change raised | floorplan stage |
 | global-route overflow | none | 0 | global route stage |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (second draw 28 and 20, on the bench of commit `55b57ff`) | sign-off; `signoff run --only mutants --seed 1` |
-| coverage | 90% of lines and branches | 100% of 827 lines and 283 branches | sign-off |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (second draw 28 and 20, on the bench of commit `55b57ff`); on the current RTL and bench 27 of 30 and 18 of 20 (CI, commit `d737fbd`) | sign-off; `signoff run --only mutants --seed 1` |
+| coverage | 90% of lines and branches | 100% of 827 lines and 283 branches; on the current RTL 100% of 822 lines and 281 branches (CI, commit `d737fbd`) | sign-off |
 
 Our own scan shift passes through all 17 chains of the final netlist (16,460 flops, 4,352 bits), and the floorplan
 check, the four-state reset check and the view checks pass. The earlier state of this page, with the RTL freeze
@@ -57,36 +64,38 @@ notes, is in `runs/history.md`.
 
 ## What is open
 
-- The grid stage stacks the rail ends beside the monitor keep-out as it does beside a macro, and the VDD and VSS
-  stacks of neighbouring rows share an M7 column east of it, where they short. The grid stage must keep them apart,
-  which reruns the flow from the floorplan.
-- Slew at the 14 loads of one INVx1 and at a group of scan-enable inputs, which the ECO's `repair_design` does not
-  see as violations.
-- route_14's die grew to 107.892 x 269.730 um, because the floorplan sized it from the synthesized area. The
-  floorplan now takes the frozen width as given (107.676 um, 50.14% starting utilization with the changed RTL, in the
-  floorplan stage of `make test`), and no full run has carried that yet.
-- Hold at FF from a fill register on an early port tree into the lane 6 return-line macro, 2.0 ps short.
-- 5 of the 38 macro clock pins lead the registers by less than 35 ps at SS.
-- Mutants 15, 17, 23, 91, 92 and 96 of the first draw and 1 and 10 of the second survive, each answered in the
-  verification document (section Mutants).
-- The RTL changed after freeze to meet the interface's two wait bounds (commit `8e00a0a`), and the mutant proofs
-  in `tests/proofs` were made on the RTL before it.
+- A full run on the current commit. route_15 reached detailed routing and was stopped there. Its floorplan has the
+  frozen outline (107.676 x 269.190 um) and no supply short, and its placement and global route have no slew miss
+  (+15.2 ps setup and +8.3 ps hold at global route with the stage's margins). Its router left 11,686 violations
+  after three iterations of 25 to 30 minutes each, more slowly than route_14, for a reason not yet looked into.
+- The route_14 items of `signoff/pending` (lvs and routing, electrical, slack, goals, pin_check) stay until a sign-off
+  run shows them met. The grid stage now finds route_14's short itself: at route_14's die width it moves the 18
+  stacks concerned, and route_14's own stack placement counts 18 contacts at x = 71.888 um. The slew misses came from
+  the reset bypass net, which the functional case analysis makes constant and `repair_design` skipped; the flow now
+  repairs it with `test_mode` free. The scan-enable pins that route_14 also counted were not traced. The ECO now
+  repairs hold to a 10 ps margin.
+- 5 of the 38 macro clock pins led the registers by less than 35 ps at SS on route_14.
+- Mutants 15, 17 and 23 of the first draw over all modules and 92 and 96 in control logic survive on the current RTL,
+  each answered in the verification document (section Mutants). The second draw was not run on it.
+- The mutant proofs in `tests/proofs` were made on the RTL before commit `8e00a0a`.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: lock, design, bench, mutants and coverage by `signoff`, the four-state reset check, and the flow through placement with `signoff --early`, the floorplan checks and their bad inputs |
+| `make test` | what CI runs: lock, design, bench, mutants and coverage by `signoff`, the four-state reset check, and the flow through placement with `signoff --early`, the floorplan checks, the grid's short check and their bad inputs |
 | `make bench`, `make mutants`, `make coverage` | the function checks alone |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages; each is redone only when the content of its inputs changes; `make route ROUTE_END_ITERATION=N` bounds the router's iterations (default 30); `make eco` (default `ECO_EDITS=1`) repairs setup, slew and hold against the kit's extraction and routes the edited design again with the other wires kept; `ECO_EDITS=0` writes the routed database unchanged |
 | `make signoff` | from a clean checkout: the flow to GDS, then the full `signoff run` (figures to `runs/signoff.csv`) with the hand-off views, their checks and our own checks beside it, each logged in `build/logs/` |
 | `make views`, `make views-checks` | GDS, LEF abstract, netlists, SPEF, late and early Liberty models per corner and the SDC of each mode, with a manifest naming the run and commit; then the Liberty, pin and keep-out checks of the views with their bad inputs |
-| `make own-checks` | scan shift, clock report, bus plan, pin order, cell census, floorplan checks, four-state reset check and known misses, on the final database |
+| `make own-checks` | scan shift, clock report, bus plan, pin order, cell census, SLVT share, floorplan checks, four-state reset check and known misses, on the final database |
 | `make early` | constraints and taps on the placed database |
 | `make check_floorplan` | our own floorplan, layer and scan check (`CHECK_ODB` names another database); `check_floorplan_bad` and `check_floorplan_layers_bad` must fail |
 | `make scan_shift`, `make scan_shift_bad` | our own scan shift through all 17 chains of the final netlist, and a broken chain that must fail |
 | `make clock_report`, `make clock_report_bad` | our own clock figures per corner: insertion, skew, clock-pin slew, macro lead, port-register spread |
 | `make bus_plan`, `make pin_order`, `make cell_census` | the bus plan's measured figures, the pin order of each edge, and the placed cells by kind |
+| `make slvt_share`, `make slvt_share_bad` | the SLVT share of the final database against the specification's 28%, and the same database with every cell swapped to SLVT, which must fail |
+| `make grid_short_bad` | a VSS box drawn over a VDD shape of the floorplan's grid, which the grid stage's short check must find |
 | `make place_checks` | macros legal and every supply pin on its net, on the placed database |
 | `make xcheck` | our own four-state reset check in Icarus |
 | `make known-misses` | tests listed as failing on the current RTL; each must still fail (none is listed now) |
