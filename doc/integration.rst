@@ -535,8 +535,8 @@ The later run route_14 carries commit 8e00a0a and meets the IR limit (2.14% on
 VDD and 1.97% on VSS, an estimate), but its grid shorts VDD to VSS on M7
 beside the monitor keep-out, 20 pins miss the slew limit at SS, one hold path
 at FF misses by 2.0 ps, and its die grew to 107.892 x 269.730 um. The flow now
-mends each of these, and route_15, which also carries commit 33bb8e2, stopped
-in detailed routing. These items remain open:
+mends each of these, and route_15, which also carries commit 33bb8e2, routed
+clean and was stopped in the ECO. These items remain open:
 
 * a routed run of the current commit and its sign-off,
 * 5 of the 38 macro clock pins, which led the registers by less than 35 ps at

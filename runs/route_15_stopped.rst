@@ -1,5 +1,5 @@
-Rebuild with the mended RTL and grid, stopped in detailed routing (route_15)
-============================================================================
+Rebuild with the mended RTL and grid, stopped in the ECO (route_15)
+===================================================================
 
 route_15 is ``make gds THREADS=8 JOBS=8`` in a fresh clone of commit cb69f11
 with an empty build folder, to be followed by ``make signoff``. It carries the
@@ -7,9 +7,10 @@ two RTL mends of commit 33bb8e2 (the recent-install buffer takes every install
 decision in front, and CTRL and BIAS are written only at the edge that
 completes an APB transfer), the grid stage that keeps the VDD and VSS stacks
 apart and stops on a short, electrical repair with ``test_mode`` free, the
-ECO's 10 ps hold margin and the frozen die width. The session ended while the
-detailed router was in its fourth iteration, so the run has no routed
-database, no ECO and no sign-off. Its figures up to global route are below.
+ECO's 10 ps hold margin and the frozen die width. The detailed route ended
+clean, and the session ended while the ECO's own detailed route was in its
+second iteration, so the run has no final database, no views and no full
+sign-off. A sign-off run of a few checks on the routed database is below.
 
 Stages
 ------
@@ -28,16 +29,24 @@ hold stage                 18:33     86,035 cells, setup -0.7 ps, hold +3.3 ps
 global route               19:27     86,623 cells, +15.2 ps with the 15 ps
                                      margin, hold +8.3 ps, no overflow, no slew
                                      miss, 54.24% of the resources used
-detailed route             stopped   41,962 violations after iteration 0,
-                                     13,052 after 1, 11,686 after 2, each
-                                     iteration 25 to 30 minutes
+detailed route             21:18     0 violations (41,962 after iteration 0,
+                                     13,052 after 1, 11,686 after 2, 1,150
+                                     after 3, 0 after 10), 111 min
+ECO                        stopped   on its own extraction: setup -11.4 ps,
+                                     hold +5.4 ps, 2 slew misses at the start;
+                                     7 slew nets mended with 4 buffers, 10
+                                     cells resized for setup (+6.4 ps), 33 hold
+                                     buffers (+10.0 ps); its detailed route
+                                     left 587 violations after iteration 0
+                                     (25 min) and was stopped in iteration 1
 =========================  ========  ============================================
 
 The stages up to global route ran beside CI's function checks and a CI dry
 run, so their times are not comparable with route_14's. The detailed router
-alone took 27 minutes for its first iteration, where route_14's whole route
-took 66, and it left more violations after each iteration (route_14: 35,578
-after iteration 0). Why this route converges more slowly was not looked into.
+ran alone and took 111 minutes against route_14's 66, with more violations
+after each early iteration (route_14: 35,578 after iteration 0). The ECO's
+route of 82 changed nets also took 25 minutes for its first iteration. Why
+these routes converge more slowly was not looked into.
 
 Grid short
 ----------
@@ -96,13 +105,14 @@ Hold
 ----
 
 route_14's ECO read +4.1 ps hold at FF where sign-off read -2.0 ps. The ECO
-now repairs hold to a 10 ps margin. route_15 did not reach the ECO.
+now repairs hold to a 10 ps margin, and on route_15 it inserted 33 hold
+buffers to reach +10.0 ps on its own extraction before it was stopped.
 
 What was not done
 -----------------
 
-No routed database, no ECO, no views, no own checks on a final database and
-no sign-off. The RTL mends are covered by the bench (see the verification
+No final database, no views, no own checks on a final database and no full
+sign-off. The RTL mends are covered by the bench (see the verification
 document, section Install decisions and cut-off writes), and CI's function
 checks passed on them and on the new bench (CI dry run of commit d737fbd):
 all 12 bench runs, coverage at 100% of 822 lines and 281 branches, and

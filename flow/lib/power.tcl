@@ -108,7 +108,7 @@ proc add_rail_stacks {net other strap_layer rail_layer cross_layer track_layer v
     return [list $added $skipped]
 }
 
-# Supply shapes by net and layer, vias included, in squares of 2 um, so that a
+# Supply shapes by net and layer, vias included, in squares of 8000 dbu, so that a
 # new stack can be checked against the other net before it is drawn.
 set ::supply_bucket 8000
 

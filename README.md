@@ -15,8 +15,8 @@ ir, lvs, slack, electrical and goals failed: one short between VDD and VSS on M7
 pins over the slew limit at SS, a hold miss of 2.0 ps at FF, and an outline 0.4% larger than the frozen one. Each
 cause is mended in the flow since (commit `cb69f11`), and two RTL faults are mended (commit `33bb8e2`: the
 recent-install buffer now holds the last eight install decisions, and a CTRL or BIAS write cut off by `apb_presetn`
-before its access phase has no effect). The rebuild with all of it, route_15 (`runs/route_15_stopped.rst`), was
-stopped in detailed routing, so no routed database carries the current RTL yet.
+before its access phase has no effect). The rebuild with all of it, route_15 (`runs/route_15_stopped.rst`), routed
+clean and was stopped in the ECO, so no final database carries the current RTL yet.
 
 The views last written, those of route_13, are not handed off. They come from RTL commit `303d595`, before the
 changes of commits `8e00a0a` and `33bb8e2`, so their netlist does not match the RTL on main. That RTL waits 1,539
@@ -64,10 +64,10 @@ notes, is in `runs/history.md`.
 
 ## What is open
 
-- A full run on the current commit. route_15 reached detailed routing and was stopped there. Its floorplan has the
-  frozen outline (107.676 x 269.190 um) and no supply short, and its placement and global route have no slew miss
-  (+15.2 ps setup and +8.3 ps hold at global route with the stage's margins). Its router left 11,686 violations
-  after three iterations of 25 to 30 minutes each, more slowly than route_14, for a reason not yet looked into.
+- A full run on the current commit. route_15 routed clean and was stopped in the ECO's detailed route. Its
+  floorplan has the frozen outline (107.676 x 269.190 um) and no supply short, its placement and global route have
+  no slew miss (+15.2 ps setup and +8.3 ps hold at global route with the stage's margins), and its detailed route
+  ended with no violation after 111 minutes, more slowly than route_14's 66, for a reason not yet looked into.
 - The route_14 items of `signoff/pending` (lvs and routing, electrical, slack, goals, pin_check) stay until a sign-off
   run shows them met. The grid stage now finds route_14's short itself: at route_14's die width it moves the 18
   stacks concerned, and route_14's own stack placement counts 18 contacts at x = 71.888 um. The slew misses came from
