@@ -108,6 +108,39 @@ route_14's ECO read +4.1 ps hold at FF where sign-off read -2.0 ps. The ECO
 now repairs hold to a 10 ps margin, and on route_15 it inserted 33 hold
 buffers to reach +10.0 ps on its own extraction before it was stopped.
 
+Sign-off on the routed database
+-------------------------------
+
+While the ECO ran, ``signoff run signoff/msc_slice.toml -j 4 -D stage=5_2_route
+--only parasitics,routing,electrical,slack`` read the routed database before
+the ECO (19 minutes). Its own lines::
+
+    OPEN  electrical   11 of 13 items passed
+        fail slew/func/FF: 2 pins over; worst u_tracker.stage2_hash[8]$_DFF_P_/SE
+             0.3244 ns (at most 0.32), u_tracker.g_entry[89].u_static_gate.u_cell/SE 0.3203 ns
+        fail slew/shift/FF: the same 2 pins
+    FAIL  parasitics   0 of 3 items passed
+        fail SS: 58 of 89072 loaded nets have no or partial parasitics (unrouted or open?):
+             macro_clock_delay_0_0, macro_clock_delay_0_1, ... and 53 more
+    OPEN  slack        34 of 36 items passed
+        fail setup/func/SS: -0.011412 ns, fill_index[1]$_SDFF_PP0_/QN to
+             u_return_lines.g_lane[7].u_sram.u_macro/waddr_in[1]; 5 of 34886 endpoints miss
+        fail hold/shift/FF: -0.000158 ns, apb_presetn to
+             u_apb_reset_sync.u_sync.stage_first$_DFF_P_/D; 1 of 34865 endpoints miss
+
+The reset-bypass net is gone from the slew misses, and SS and TT have none.
+Two scan-enable inputs of tracker cells remain at FF, 0.3 and 4.4 ps over the
+320 ps limit (route_14: 20, 24 and 17 pins at SS, TT and FF). The setup miss
+of -11.4 ps at SS is the one that the ECO's repair met (+6.4 ps on its own
+extraction). The hold miss of 0.16 ps at FF is in the shift mode, from
+``apb_presetn`` into its synchronizer. The ECO times only the functional
+constraints, where that path is false for hold, so it cannot see this miss.
+The parasitics check found 58 nets of the hold stage's macro clock chains
+without full parasitics on this database. route_14's final database passed
+the same check, and whether the ECO and final stages change this was not
+seen. The routing check was also started and had not finished when the
+run was stopped.
+
 What was not done
 -----------------
 

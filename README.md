@@ -72,8 +72,11 @@ notes, is in `runs/history.md`.
   run shows them met. The grid stage now finds route_14's short itself: at route_14's die width it moves the 18
   stacks concerned, and route_14's own stack placement counts 18 contacts at x = 71.888 um. The slew misses came from
   the reset bypass net, which the functional case analysis makes constant and `repair_design` skipped; the flow now
-  repairs it with `test_mode` free. The scan-enable pins that route_14 also counted were not traced. The ECO now
-  repairs hold to a 10 ps margin.
+  repairs it with `test_mode` free. Sign-off on route_15's routed database before its ECO counts only two
+  scan-enable pins over the limit, at FF by 0.3 and 4.4 ps, and reads -11.4 ps setup at SS (which the ECO repairs)
+  and -0.16 ps hold at FF in shift, from `apb_presetn` into its synchronizer, which the ECO does not time. It also
+  found 58 nets of the macro clock chains without full parasitics on that database. The ECO now repairs hold to a
+  10 ps margin.
 - 5 of the 38 macro clock pins led the registers by less than 35 ps at SS on route_14.
 - Mutants 15, 17 and 23 of the first draw over all modules and 92 and 96 in control logic survive on the current RTL,
   each answered in the verification document (section Mutants). The second draw was not run on it.
