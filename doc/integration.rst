@@ -536,7 +536,8 @@ VDD and 1.97% on VSS, an estimate), but its grid shorts VDD to VSS on M7
 beside the monitor keep-out, 20 pins miss the slew limit at SS, one hold path
 at FF misses by 2.0 ps, and its die grew to 107.892 x 269.730 um. The flow now
 mends each of these, and route_15, which also carries commit 33bb8e2, routed
-clean and was stopped in the ECO. These items remain open:
+clean, ended its ECO 13.8 ps short of setup at SS and was stopped in the final
+stage. These items remain open:
 
 * a routed run of the current commit and its sign-off,
 * 5 of the 38 macro clock pins, which led the registers by less than 35 ps at

@@ -8,9 +8,10 @@ decision in front, and CTRL and BIAS are written only at the edge that
 completes an APB transfer), the grid stage that keeps the VDD and VSS stacks
 apart and stops on a short, electrical repair with ``test_mode`` free, the
 ECO's 10 ps hold margin and the frozen die width. The detailed route ended
-clean, and the session ended while the ECO's own detailed route was in its
-second iteration, so the run has no final database, no views and no full
-sign-off. A sign-off run of a few checks on the routed database is below.
+clean, the ECO ended with setup 13.8 ps short at SS on its own extraction,
+and the run was stopped in the final stage so that the work could land. It
+has no final database, no views and no full sign-off. A sign-off run of a few
+checks on the routed database is below.
 
 Stages
 ------
@@ -32,13 +33,15 @@ global route               19:27     86,623 cells, +15.2 ps with the 15 ps
 detailed route             21:18     0 violations (41,962 after iteration 0,
                                      13,052 after 1, 11,686 after 2, 1,150
                                      after 3, 0 after 10), 111 min
-ECO                        stopped   on its own extraction: setup -11.4 ps,
+ECO                        22:45     on its own extraction: setup -11.4 ps,
                                      hold +5.4 ps, 2 slew misses at the start;
                                      7 slew nets mended with 4 buffers, 10
-                                     cells resized for setup (+6.4 ps), 33 hold
-                                     buffers (+10.0 ps); its detailed route
-                                     left 587 violations after iteration 0
-                                     (25 min) and was stopped in iteration 1
+                                     cells resized for setup (+6.4 ps before
+                                     its route), 33 hold buffers; its route of
+                                     82 nets ended clean (587 violations after
+                                     iteration 0, 25 min); after it, setup
+                                     -13.8 ps and hold +10.0 ps, 86,660 cells
+final stage                stopped   
 =========================  ========  ============================================
 
 The stages up to global route ran beside CI's function checks and a CI dry
@@ -127,6 +130,14 @@ the ECO (19 minutes). Its own lines::
              u_return_lines.g_lane[7].u_sram.u_macro/waddr_in[1]; 5 of 34886 endpoints miss
         fail hold/shift/FF: -0.000158 ns, apb_presetn to
              u_apb_reset_sync.u_sync.stage_first$_DFF_P_/D; 1 of 34865 endpoints miss
+
+The ECO's setup miss after its route is the same path: ``fill_index[1]``
+drives the write address of every lane's return-line macro, -13.8 ps to lane
+7 and -8.9 ps to lane 6. The ECO's repair warned ``RSZ-0075 makeBufferedNet
+failed for driver fill_index\[1\]$_SDFF_PP0_/QN`` and resized cells instead,
+and the reroute of the changed nets took back what the resizing gained. The
+register needs a buffer tree or copies near the macros before the ECO, which
+route_14's placement gave by chance (+6.2 ps).
 
 The reset-bypass net is gone from the slew misses, and SS and TT have none.
 Two scan-enable inputs of tracker cells remain at FF, 0.3 and 4.4 ps over the

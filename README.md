@@ -16,7 +16,8 @@ pins over the slew limit at SS, a hold miss of 2.0 ps at FF, and an outline 0.4%
 cause is mended in the flow since (commit `cb69f11`), and two RTL faults are mended (commit `33bb8e2`: the
 recent-install buffer now holds the last eight install decisions, and a CTRL or BIAS write cut off by `apb_presetn`
 before its access phase has no effect). The rebuild with all of it, route_15 (`runs/route_15_stopped.rst`), routed
-clean and was stopped in the ECO, so no final database carries the current RTL yet.
+clean, ended its ECO 13.8 ps short of setup and was stopped in the final stage, so no final database carries the
+current RTL yet.
 
 The views last written, those of route_13, are not handed off. They come from RTL commit `303d595`, before the
 changes of commits `8e00a0a` and `33bb8e2`, so their netlist does not match the RTL on main. That RTL waits 1,539
@@ -64,7 +65,9 @@ notes, is in `runs/history.md`.
 
 ## What is open
 
-- A full run on the current commit. route_15 routed clean and was stopped in the ECO's detailed route. Its
+- A full run on the current commit. route_15 routed clean, and its ECO ended 13.8 ps short of setup at SS on the path
+  from `fill_index[1]` to the return-line macros' write address, which the ECO could not buffer (RSZ-0075); that
+  register needs a buffer tree or copies near the macros. The run was stopped in the final stage. Its
   floorplan has the frozen outline (107.676 x 269.190 um) and no supply short, its placement and global route have
   no slew miss (+15.2 ps setup and +8.3 ps hold at global route with the stage's margins), and its detailed route
   ended with no violation after 111 minutes, more slowly than route_14's 66, for a reason not yet looked into.
@@ -73,8 +76,8 @@ notes, is in `runs/history.md`.
   stacks concerned, and route_14's own stack placement counts 18 contacts at x = 71.888 um. The slew misses came from
   the reset bypass net, which the functional case analysis makes constant and `repair_design` skipped; the flow now
   repairs it with `test_mode` free. Sign-off on route_15's routed database before its ECO counts only two
-  scan-enable pins over the limit, at FF by 0.3 and 4.4 ps, and reads -11.4 ps setup at SS (which the ECO repairs)
-  and -0.16 ps hold at FF in shift, from `apb_presetn` into its synchronizer, which the ECO does not time. It also
+  scan-enable pins over the limit, at FF by 0.3 and 4.4 ps, and reads -11.4 ps setup at SS and -0.16 ps hold at FF
+  in shift, from `apb_presetn` into its synchronizer, which the ECO does not time. It also
   found 58 nets of the macro clock chains without full parasitics on that database. The ECO now repairs hold to a
   10 ps margin.
 - 5 of the 38 macro clock pins led the registers by less than 35 ps at SS on route_14.
