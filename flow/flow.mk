@@ -16,7 +16,7 @@ RC_FITTED := flow/msc_slice/rc_fitted.tcl
 # design.json also holds the bench runs, so synthesis follows the RTL files alone.
 SYNTH_SOURCES := $(if $(RTL_FILES),$(RTL_FILES),$(sort $(wildcard rtl/*.v rtl/*.sv)))
 
-.PHONY: place_checks synth floorplan place cts grt route eco final gds image check_floorplan check_floorplan_bad check_floorplan_layers_bad grid_short_bad place_ir place_ir_budget place_image FORCE
+.PHONY: place_checks synth floorplan place cts grt route eco fix final gds image check_floorplan check_floorplan_bad check_floorplan_layers_bad grid_short_bad place_ir place_ir_budget place_image FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BLOCK_BUILD)/1_synth.v
@@ -26,6 +26,7 @@ cts: $(BLOCK_BUILD)/4_cts.odb
 grt: $(BLOCK_BUILD)/5_1_grt.odb
 route: $(BLOCK_BUILD)/5_2_route.odb
 eco: $(BLOCK_BUILD)/5_3_eco.odb
+fix: $(BLOCK_BUILD)/5_4_fix.odb
 final: $(BLOCK_BUILD)/6_final.odb
 gds: $(BLOCK_BUILD)/6_final.gds
 
@@ -173,8 +174,20 @@ $(BLOCK_BUILD)/5_3_eco.stamp: $(BLOCK_BUILD)/5_2_route.odb FORCE
 $(BLOCK_BUILD)/5_3_eco.odb: $(BLOCK_BUILD)/5_3_eco.stamp
 	$(call run_stage,5_3_eco,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/eco.tcl)
 
-$(BLOCK_BUILD)/6_final.stamp: $(BLOCK_BUILD)/5_3_eco.odb FORCE
-	$(call stamp,$(BLOCK_BUILD)/5_3_eco.odb flow/msc_slice/final.tcl flow/lib/names.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl)
+# Last ECO on the ECO's routed database: nets named as instances renamed before
+# extraction, a buffer for each net over the slew bound on that extraction, SLVT
+# twins on the worst setup paths (functional mode), and slower twins on the
+# worst hold paths of the shift mode. Only the new buffers' nets are routed again.
+$(BLOCK_BUILD)/5_4_fix.stamp: $(BLOCK_BUILD)/5_3_eco.odb FORCE
+	$(call stamp,$(BLOCK_BUILD)/5_3_eco.odb flow/msc_slice/fix.tcl flow/msc_slice/fix_shift.tcl flow/lib/vt_swap.tcl \
+	    flow/lib/names.tcl flow/msc_slice/extract.tcl flow/msc_slice/func.sdc flow/msc_slice/shift.sdc $(SETUP) flow/lib/session.tcl)
+
+$(BLOCK_BUILD)/5_4_fix.odb: $(BLOCK_BUILD)/5_4_fix.stamp
+	$(call run_stage,5_4_fix,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/fix.tcl)
+	$(call run_stage,5_4_fix_shift,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/fix_shift.tcl)
+
+$(BLOCK_BUILD)/6_final.stamp: $(BLOCK_BUILD)/5_4_fix.odb FORCE
+	$(call stamp,$(BLOCK_BUILD)/5_4_fix.odb flow/msc_slice/final.tcl flow/lib/names.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl)
 
 $(BLOCK_BUILD)/6_final.odb: $(BLOCK_BUILD)/6_final.stamp
 	$(call run_stage,6_final,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/final.tcl)
