@@ -91,6 +91,9 @@ if {[dict size $slew_nets] > 0} {
     set buffer_master [lindex [get_lib_cells $fix_buffer_cell] 0]
     dict for {net_name pins} $slew_nets {
         set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            error "fix: net $net_name is not in the database"
+        }
         set driver ""
         set loads {}
         foreach iterm [$net getITerms] {
@@ -118,15 +121,24 @@ if {[dict size $slew_nets] > 0} {
             lassign $entry distance iterm x y
             set sx [expr {$sx + $x}]
             set sy [expr {$sy + $y}]
-            lappend far_pins [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+            # The database's names carry their escapes already.
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[llength $pin] != 1} {
+                error "fix: load pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of $net_name not found"
+            }
+            lappend far_pins $pin
         }
         set cx [expr {$sx / [llength $far] / $dbu}]
         set cy [expr {$sy / [llength $far] / $dbu}]
-        insert_buffer -buffer_cell $buffer_master -net [get_nets [string map {[ \\[ ] \\]} $net_name]] \
+        insert_buffer -buffer_cell $buffer_master -net [get_nets $net_name] \
             -load_pins $far_pins -location [list $cx $cy] \
             -buffer_name fix_slew_buffer_$inserted -net_name fix_slew_net_$inserted
         puts [format "fix: net %s, %d loads, the furthest %d behind fix_slew_buffer_%d at %.2f %.2f um" \
             $net_name [llength $loads] [llength $far] $inserted $cx $cy]
+        set buffer [$block findInst fix_slew_buffer_$inserted]
+        if {$buffer eq "NULL" || [llength [[$block findNet fix_slew_net_$inserted] getITerms]] != [llength $far] + 1} {
+            error "fix: the buffer for $net_name was not inserted with its [llength $far] loads"
+        }
         lappend reroute_nets $net_name fix_slew_net_$inserted
         incr inserted
     }
