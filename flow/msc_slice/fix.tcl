@@ -135,11 +135,27 @@ if {[dict size $slew_nets] > 0} {
             -buffer_name fix_slew_buffer_$inserted -net_name fix_slew_net_$inserted
         puts [format "fix: net %s, %d loads, the furthest %d behind fix_slew_buffer_%d at %.2f %.2f um" \
             $net_name [llength $loads] [llength $far] $inserted $cx $cy]
-        set buffer [$block findInst fix_slew_buffer_$inserted]
-        if {$buffer eq "NULL" || [llength [[$block findNet fix_slew_net_$inserted] getITerms]] != [llength $far] + 1} {
+        # insert_buffer may add a number to the names given, so the new net is
+        # found from its loads.
+        set new_net [[lindex $far 0 1] getNet]
+        set on_new_net 0
+        foreach entry $far {
+            if {[[lindex $entry 1] getNet] eq $new_net} {
+                incr on_new_net
+            }
+        }
+        set new_driver ""
+        foreach iterm [$new_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set new_driver [$iterm getInst]
+            }
+        }
+        if {$on_new_net != [llength $far] || [llength [$new_net getITerms]] != [llength $far] + 1 ||
+            $new_driver eq "" || [[$new_driver getMaster] getName] ne $fix_buffer_cell} {
             error "fix: the buffer for $net_name was not inserted with its [llength $far] loads"
         }
-        lappend reroute_nets $net_name fix_slew_net_$inserted
+        puts "fix: buffer [$new_driver getName] drives net [$new_net getName]"
+        lappend reroute_nets $net_name [$new_net getName]
         incr inserted
     }
 }
