@@ -26,7 +26,7 @@ cts: $(BLOCK_BUILD)/4_cts.odb
 grt: $(BLOCK_BUILD)/5_1_grt.odb
 route: $(BLOCK_BUILD)/5_2_route.odb
 eco: $(BLOCK_BUILD)/5_3_eco.odb
-fix: $(BLOCK_BUILD)/5_4_fix.odb
+fix: $(BLOCK_BUILD)/5_5_shift.odb
 final: $(BLOCK_BUILD)/6_final.odb
 gds: $(BLOCK_BUILD)/6_final.gds
 
@@ -174,20 +174,31 @@ $(BLOCK_BUILD)/5_3_eco.stamp: $(BLOCK_BUILD)/5_2_route.odb FORCE
 $(BLOCK_BUILD)/5_3_eco.odb: $(BLOCK_BUILD)/5_3_eco.stamp
 	$(call run_stage,5_3_eco,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/eco.tcl)
 
-# Last ECO on the ECO's routed database: nets named as instances renamed before
-# extraction, a buffer for each net over the slew bound on that extraction, SLVT
-# twins on the worst setup paths (functional mode), and slower twins on the
-# worst hold paths of the shift mode. Only the new buffers' nets are routed again.
+# Last ECO on the ECO's routed database, functional mode: nets named as
+# instances renamed before extraction, a buffer for each net over the slew bound
+# on that extraction, SLVT twins on the worst setup paths. Only the new buffers'
+# nets are routed again. fix_shift.tcl and shift.sdc stay among the inputs so
+# that route_15's stage stays valid: fix_shift.tcl, a two-corner shift session,
+# stopped on RVT twins without a LEF master and is not run; 5_5_shift does its
+# work.
 $(BLOCK_BUILD)/5_4_fix.stamp: $(BLOCK_BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$(BLOCK_BUILD)/5_3_eco.odb flow/msc_slice/fix.tcl flow/msc_slice/fix_shift.tcl flow/lib/vt_swap.tcl \
 	    flow/lib/names.tcl flow/msc_slice/extract.tcl flow/msc_slice/func.sdc flow/msc_slice/shift.sdc $(SETUP) flow/lib/session.tcl)
 
-$(BLOCK_BUILD)/5_4_fix.odb: $(BLOCK_BUILD)/5_4_fix.stamp
+$(BLOCK_BUILD)/5_4_fix.func.odb: $(BLOCK_BUILD)/5_4_fix.stamp
 	$(call run_stage,5_4_fix,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/fix.tcl)
-	$(call run_stage,5_4_fix_shift,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/fix_shift.tcl)
 
-$(BLOCK_BUILD)/6_final.stamp: $(BLOCK_BUILD)/5_4_fix.odb FORCE
-	$(call stamp,$(BLOCK_BUILD)/5_4_fix.odb flow/msc_slice/final.tcl flow/lib/names.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl)
+# Shift-mode hold at FF, one corner loaded as sign-off does: slower twins on the
+# worst hold paths, no routing.
+$(BLOCK_BUILD)/5_5_shift.stamp: $(BLOCK_BUILD)/5_4_fix.func.odb FORCE
+	$(call stamp,$(BLOCK_BUILD)/5_4_fix.func.odb $(BLOCK_BUILD)/5_4_fix.spef flow/msc_slice/shift_hold.tcl flow/lib/vt_swap.tcl \
+	    flow/msc_slice/shift.sdc $(SETUP) flow/lib/session.tcl)
+
+$(BLOCK_BUILD)/5_5_shift.odb: $(BLOCK_BUILD)/5_5_shift.stamp
+	$(call run_stage,5_5_shift,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/shift_hold.tcl)
+
+$(BLOCK_BUILD)/6_final.stamp: $(BLOCK_BUILD)/5_5_shift.odb FORCE
+	$(call stamp,$(BLOCK_BUILD)/5_5_shift.odb flow/msc_slice/final.tcl flow/lib/names.tcl flow/msc_slice/func.sdc $(SETUP) flow/lib/session.tcl)
 
 $(BLOCK_BUILD)/6_final.odb: $(BLOCK_BUILD)/6_final.stamp
 	$(call run_stage,6_final,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/msc_slice/final.tcl)

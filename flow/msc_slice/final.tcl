@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/kit.tcl
 source $root/flow/lib/session.tcl
 
-read_stage_built $build/5_4_fix.odb $root/flow/msc_slice/func.sdc
+read_stage_built $build/5_5_shift.odb $root/flow/msc_slice/func.sdc
 set block [ord::get_db_block]
 
 # names: no net keeps an instance's name (flow/lib/names.tcl)
