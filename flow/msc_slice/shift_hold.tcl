@@ -4,10 +4,10 @@ source $root/flow/lib/session.tcl
 source $root/flow/lib/vt_swap.tcl
 
 # Shift-mode hold at FF on the last ECO's database, in a session with the FF
-# corner alone, as sign-off times it: the constraints place the input ports'
-# edges at the clock's mean arrival at the registers, and with two corners
-# loaded that mean mixes them (the two-corner session of fix_shift.tcl read
-# +0.3 ps where sign-off read -0.16 ps on route_15). Cells of the worst hold
+# corner alone, as sign-off times it. On route_15 this session read the worst
+# shift hold at +0.3 ps where sign-off read -0.16 ps on the same path
+# (apb_presetn into its synchronizer); the difference was not traced, so the
+# margin is 1 ps. Cells of the worst hold
 # paths go to the slower twin of the same cell, SLVT to LVT or LVT to RVT. The
 # RVT cells' LEF is read here, since the earlier stages leave RVT out of the
 # database; a cell whose twin has no LEF master is not swapped. A twin has the
