@@ -12,7 +12,10 @@ floorplan of run place_08 measured (49.95%).
 Views
 -----
 
-No views are handed off at present (see Not yet delivered). ``make views``
+The views handed off are those of run route_15, written by ``make views`` in
+that run's ``make signoff`` at commit 50cdfeb, whose manifest names run
+``main-50cdfeb`` and RTL commit 33bb8e2 (run record route_15 in ``runs/``,
+SIGNOFF PASS). ``make views``
 writes the hand-off views into ``build/msc_slice/views/`` from the final
 database and its GDS, so that every view describes the same layout.
 The target fails when a view is missing, empty or lacks its leading statement.
@@ -124,35 +127,34 @@ the hold uncertainty. Reading the output tables between their load points
 takes a fraction of it, because the tables are linear between the points and
 the port's arrival is not quite.
 
-The tool's models of route_13 fail the check at every corner. With the
-measured tables, route_13's final database passes at every corner (``make
-views`` for the Liberty files and ``make liberty_check``, 2 threads):
+The handed-off models of route_15 pass the check at every corner (``make
+views`` and ``make liberty_check`` in that run's ``make signoff``):
 
-.. csv-table:: Largest output difference against the block, route_13
-   :header: "Corner", "Tool's model, late", "Tool's model read for hold", "Measured late model", "Measured early model", "Check time"
-   :widths: 8, 22, 22, 14, 14, 10
+.. csv-table:: Largest output difference against the block, route_15
+   :header: "Corner", "Measured late model", "Measured early model", "Check time"
+   :widths: 10, 30, 30, 10
 
-   SS, "-3.14 ps, 59 outputs over 2 ps", "+28.67 ps, 3,406 over", +0.32 ps, +0.33 ps, 76 s
-   TT, "-2.75 ps, 18 over", "+19.37 ps, 3,406 over", +0.33 ps, +0.33 ps, 65 s
-   FF, "-2.56 ps, 16 over", "+13.78 ps, 3,406 over", +0.32 ps, +0.32 ps, 74 s
+   SS, "+0.33 ps, mean 0.02 ps", "+0.33 ps, mean 0.02 ps", 106 s
+   TT, "+0.33 ps, mean 0.01 ps", "+0.33 ps, mean 0.01 ps", 104 s
+   FF, "+0.32 ps, mean 0.01 ps", "+0.32 ps, mean 0.01 ps", 103 s
 
-The tool's largest late difference is at the rise of ``mesh_rsp_data[489]``,
-and read for hold its late table lies furthest above the block at the fall
-of ``mesh_req_ready``. In the measured models the largest difference is at
-the fall of ``mem_req_data[469]`` at every corner, where 10 fF falls between
-two load points. The 6,672 setup and hold arcs of the inputs agree to
-0.00 ps in every model, and every port that has a path in the block has an
-arc in each model. Read at 10 fF without the pin's capacitance, as the check
-first did, the tool's models looked up to 14.57, 10.11 and 7.57 ps early at
-SS, TT and FF. The measured models give their pins no capacitance, so both
+The largest difference is at the fall of ``mem_req_tag[0]`` at every corner,
+and none of the 3,406 output arcs, 3,340 setup arcs and 3,336 hold arcs of a
+model lies over the bound. The tool's own models (``liberty_<corner>.model``)
+were not checked on route_15. On route_13 they failed the check at every
+corner, late by up to -3.14 ps at SS (59 outputs over 2 ps) and, read for
+hold, up to +28.67 ps (all 3,406 outputs over), which is why the views carry
+the measured tables. Read at 10 fF without the pin's capacitance, as the check
+first did, route_13's tool models looked up to 14.57, 10.11 and 7.57 ps early
+at SS, TT and FF. The measured models give their pins no capacitance, so both
 readings agree on them.
 
 ``make liberty_check_bad`` moves one setup arc of the SS model by 10 ps, and
 the check fails on that arc, as it must. Given the late SS model as the early
-one, it fails on the early clock-to-output of all 3,406 output arcs, by up to
-29.31 ps. Both cases took 144 s together.
+one, it fails on the early clock-to-output of all 3,406 output arcs, on
+route_15 by up to 27.92 ps (the rise of ``mesh_rsp_data[306]``).
 
-``make pin_check`` passed on route_13's views, with 3,500 signal pins in the
+``make pin_check`` passed on route_15's views, with 3,500 signal pins in the
 LEF and as many port bits in the netlist, and ``make pin_check_bad`` fails on
 the traded pins. It runs in under a second. What it holds equal is given in
 section Pin order as built.
@@ -175,15 +177,18 @@ moment, so any skew that the chip leaves between the two trees comes out of
 the neighbour's share of the budget. Inside the block, every port register
 lies within 5% of the period (50 ps for ``clk``) of its clock's mean, at
 every corner. The figures are from ``make clock_report`` on the final
-database of route_13 with its SPEF.
+database of route_15 with its SPEF.
 
-.. csv-table:: Insertion from the clock pin to the registers, route_13
+.. csv-table:: Insertion from the clock pin to the registers, route_15
    :header: "Corner", "``clk`` min, mean, max (ps)", "``clk`` register skew", "``clk`` port registers, worst from the mean", "``apb_pclk`` min, mean, max (ps)", "``apb_pclk`` port registers, worst from the mean"
    :widths: 8, 18, 12, 16, 18, 16
 
-   SS, "348.4, 404.8, 472.4", 124.0 ps, 48.5 ps, "191.5, 203.1, 218.4", 15.3 ps
-   TT, "253.3, 296.7, 348.5", 95.2 ps, 32.9 ps, "137.8, 146.3, 156.9", 10.5 ps
-   FF, "200.2, 237.0, 280.6", 80.4 ps, 25.3 ps, "108.3, 115.2, 123.4", 8.2 ps
+   SS, "349.8, 382.9, 431.0", 81.2 ps, 33.1 ps, "143.6, 149.5, 155.2", 5.9 ps
+   TT, "257.2, 280.2, 322.3", 65.1 ps, 23.0 ps, "102.3, 107.0, 111.1", 4.6 ps
+   FF, "205.9, 223.3, 265.8", 59.9 ps, 17.4 ps, "79.7, 83.8, 87.1", 3.9 ps
+
+The 38 macro clock pins lead the register mean by 40.6 to 53.6 ps at SS, 28.7
+to 40.2 ps at TT and 22.1 to 33.1 ps at FF (same run and check).
 
 The Liberty models carry this insertion in their arcs, so a chip that times
 on them needs no figure from this table. The table is for a chip that
@@ -454,20 +459,19 @@ as the floorplan. The session that writes the abstract stops when the
 database's routing blockages are not that box, so the opening lies where the
 block's router was kept out.
 
-.. csv-table:: LEF obstructions from the final database of route_13
+.. csv-table:: LEF obstructions from the final database of route_15
    :header: "Layers", "Written by ``write_abstract_lef``", "In ``msc_slice.lef``"
    :widths: 24, 30, 46
 
    "M1 to M5", "0 0 107.676 269.19", "0 0 107.676 82.23, 0 97.23 107.676 269.19, 0 82.23 56.338 97.23 and 71.338 82.23 107.676 97.23"
-   "M6 to M9, LVTN, LVTP, SLVTN, SLVTP", "0 0 107.676 269.19", "0 0 107.676 269.19"
+   "M6 to M9, LVTN, LVTP, SLVTN, SLVTP, RVTN, RVTP", "0 0 107.676 269.19", "0 0 107.676 269.19"
 
 ``make keepout_check`` holds the LEF to this. It fails when an obstruction on
 M1 to M5 reaches into the keep-out, when M1 to M5 leave any other part of the
 outline open, or when M6 to M9 do not cover the keep-out.
 ``make keepout_check_bad`` gives it a LEF in which M3 and M6 trade their
-obstructions, and the check must fail on both layers. On the views of
-route_13, written before the split, it fails on M1 to M5. On the LEF written
-again from the same database it passes.
+obstructions, and the check must fail on both layers. On route_15's LEF the
+check passes and the bad case fails on M3 and M6.
 
 Layers
 ------
@@ -492,58 +496,30 @@ across it. Only the pad layer above M9 is left free.
 Power
 -----
 
-The power of route_13 comes from sign-off's power check on the final
+The power of route_15 comes from sign-off's power check on the final
 netlist, with the activity of the testbench's workload run (a correctly
 predicted hit stream at a 128-cycle round trip), in the functional mode at
 TT. Every figure is an estimate. The macros have only the kit's typical
 view, and the power in it is the kit's figure for a register file, not a
-measured one.
+measured one. The split below sums the check's per-instance figures.
 
-.. csv-table:: Power of route_13 (estimate)
+.. csv-table:: Power of route_15 (estimate)
    :header: "Part", "Power (mW)"
    :widths: 60, 20
 
-   "cells: clock network", 9.17
-   "cells: registers", 9.42
-   "cells: logic", 6.36
-   "19 macros, by their Liberty (about 5.5 mW each)", 104.66
-   "cells and macros", 129.61
-   "macro power added by the limits then in force", 41.0
-   "total of route_13's check", 170.61
+   "standard cells, clock network included", 25.44
+   "19 macros, by their Liberty (about 5.5 mW each)", 104.67
+   "total of the check", 130.11
 
-The limits now take each macro's power from its Liberty alone, so the check
-would give the 129.6 mW of cells and macros for the same run. It has not been
-run again under them. The specification's estimate is about 80 mW, with
-41 mW in the macros at the 2 and 3 mW a macro that the IR analysis takes.
+The specification's estimate is about 80 mW, with 41 mW in the macros at the
+2 and 3 mW a macro that the IR analysis takes.
 
-Not yet delivered
------------------
+Open items
+----------
 
-No views are handed off until a run carries the current RTL and a passing
-grid. The figures in this document that name route_13 describe the views last
-written, from route_13's final database, and those views are not handed off.
-Their netlist comes from RTL commit 303d595, before commits 8e00a0a and
-33bb8e2, so it does not match the RTL on main. That RTL waits 1,539 cycles
-against the install bound of 316 and 1,187 cycles against the
-reserved-completion bound of 360, and route_13's grid has a static IR drop of
-6.75% on VDD and 5.49% on VSS against 3% at the current limits (run
-route_13ir). Each set of views names its run and the commit that last changed
-the RTL in its manifest, and its run record gives the verdict, the IR drop and
-the bound figures.
+These items remain open:
 
-The later run route_14 carries commit 8e00a0a and meets the IR limit (2.14% on
-VDD and 1.97% on VSS, an estimate), but its grid shorts VDD to VSS on M7
-beside the monitor keep-out, 20 pins miss the slew limit at SS, one hold path
-at FF misses by 2.0 ps, and its die grew to 107.892 x 269.730 um. The flow now
-mends each of these, and route_15, which also carries commit 33bb8e2, routed
-clean, ended its ECO 13.8 ps short of setup at SS and was stopped in the final
-stage. These items remain open:
-
-* a routed run of the current commit and its sign-off,
-* 5 of the 38 macro clock pins, which led the registers by less than 35 ps at
-  SS on route_14,
 * the chip's bump pitch, which the IR figures assume to be 50 um (section IR
   drop between the levels),
 * the path by which the monitor in the keep-out is wired, which the chip team
-  has to give, since the block leaves only M1 to M5 free inside it,
-* sign-off of the block.
+  has to give, since the block leaves only M1 to M5 free inside it.

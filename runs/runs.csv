@@ -31,4 +31,4 @@ pdn_01,pdn_01_macro_feed.rst,69073,75811,107.676x269.190,49.95,placement (route_
 place_09,place_09_bus_stations.rst,69073,75811,107.676x269.190,49.95,placement (route_13's netlist with held bus registers),0.4,0.0,not run,0 (global route trial),not run,not run,not run,not run,not run,"stations, holding queue, fill and victim registers held at the bus plan's positions through global placement; every station within 4.3 um of the plan; hit-path station step 145 um against 140 planned (route_13: 250)"
 cts_03,cts_03_macro_lead_trim.rst,69073,85355,107.676x269.190,49.95,clock tree and hold (route_13's placement),-0.3,not run,2.9,not run,not run,not run,not run,not run,not run,"macro clock buffers fed through trimmed delay chains from earlier tree nets: SS lead 36.9 to 45.4 ps on all 38 pins, estimated parasitics (route_13: 15.2 to 113.7, 17 outside)"
 route_14,route_14_release.rst,69541,77360,107.892x269.730,49.93,"GDS from a clean clone (make signoff, commit b1bbf4d flow); full sign-off SIGNOFF FAIL",6.2,0.0,-2.0,0,"0 router violations, 0 after the ECO route; DRC clean in 60 of 297 windows; LVS and routing: one VDD to VSS short on M7",13090.2,0.50,2.14,1.97,"RTL change for the two wait bounds, macro feed grid, held bus stations, trimmed macro clocks; fails lvs and routing (short beside the keep-out), electrical (20 slew pins at SS), slack (hold -2.0 ps at FF), ir (stale pending row; drop met), outline grown by 0.4%; flow 2 h 42 min"
-route_15,route_15_stopped.rst,69541,77374,107.676x269.190,50.14,"final stage, stopped so that the work could land (make gds in a clean clone of commit cb69f11); slack figures after the ECO, on its own extraction",-13.8,-36.4,10.0,0,"detailed route clean after 10 iterations (41,962 after iteration 0); ECO route clean",13082.4,0.44,not run,not run,"RTL mends of the recent-install buffer and the cut-off APB write, grid stage that keeps VDD and VSS stacks apart (no contact counted), electrical repair with test_mode free (no slew miss at placement and global route), ECO hold margin 10 ps; slack and area at global route"
+route_15,route_15_release.rst,69541,77374,107.676x269.190,50.14,"GDS from a clean clone (make gds at commit cb69f11 to the ECO; make fix and make signoff at 50cdfeb); full sign-off SIGNOFF PASS",3.6,0.0,2.2,0,"0 router violations, 0 after the ECO and last-ECO routes; DRC clean in 60 of 297 windows; LVS and routing clean",13086.7,0.45,1.81,1.86,"RTL mends of the recent-install buffer and the cut-off APB write (33bb8e2); grid without supply contact; last ECO: nets renamed before extraction, 2 slew buffers on scan-enable nets, one SLVT swap for setup, one RVT swap for shift hold; views handed off; make signoff 79 min"

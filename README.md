@@ -7,30 +7,19 @@ way predictor and region-steered installs, after "ACCORD: Associativity for DRAM
 and Way-Prediction" (ISCA 2018, sections on probabilistic and ganged way-steering) with an 85% preferred-way bias,
 let a predicted hit cost one channel access. The block is built flat in ASAP7 at 1.0 GHz with 19 SRAM macros.
 
-<img src="runs/msc_slice_route14_final.png" width="160" alt="final msc_slice of route_14: write-line macros at the south edge, return-line macros at the north edge, the three 128x64 macros on the east side of the middle band, the holding queue and middle station in the rows above the write lines, the keep-out and the blocked strips east of the last lane in red">
+<img src="runs/msc_slice_route15_final.png" width="160" alt="final msc_slice of route_15: write-line macros at the south edge, return-line macros at the north edge, the three 128x64 macros on the east side of the middle band, the keep-out and the blocked strips east of the last lane in red">
 
-**Not signed off, and no views are handed off.** The last full run, route_14 (`make signoff` in a clean clone of
-commit `b1bbf4d`, run record `runs/route_14_release.rst`), reads **SIGNOFF FAIL** with 21 checks passed and routing,
-ir, lvs, slack, electrical and goals failed: one short between VDD and VSS on M7 beside the monitor keep-out, 20
-pins over the slew limit at SS, a hold miss of 2.0 ps at FF, and an outline 0.4% larger than the frozen one. Each
-cause is mended in the flow since (commit `cb69f11`), and two RTL faults are mended (commit `33bb8e2`: the
-recent-install buffer now holds the last eight install decisions, and a CTRL or BIAS write cut off by `apb_presetn`
-before its access phase has no effect). The rebuild with all of it, route_15 (`runs/route_15_stopped.rst`), routed
-clean, ended its ECO 13.8 ps short of setup and was stopped in the final stage, so no final database carries the
-current RTL yet.
-
-The views last written, those of route_13, are not handed off. They come from RTL commit `303d595`, before the
-changes of commits `8e00a0a` and `33bb8e2`, so their netlist does not match the RTL on main. That RTL waits 1,539
-cycles against the install bound of 316 and 1,187 against the reserved-completion bound of 360, and route_13's grid
-has a static IR drop of 6.75% on VDD and 5.49% on VSS against 3% at the current limits (run route_13ir). Views are
-handed off again from the first run that carries the current RTL and a passing grid. `signoff/pending` lists each
-open item with its figure and cause.
+**Signed off: SIGNOFF PASS, and the views are handed off.** The run is route_15 (run record `runs/route_15_release.rst`): `make gds` in a clean clone of
+commit `cb69f11` to the ECO, then the last ECO stages, the final stage and `make signoff THREADS=8 JOBS=8` at commit
+`50cdfeb`, in the same clone with its build folder. It carries the RTL of commit `33bb8e2`. The views written by that
+run's `make views` are the ones handed off; their manifest names run `main-50cdfeb` and RTL commit `33bb8e2`. Later
+commits change only documents, the run record, the runs table and the figures file.
 
 ## Targets and results
 
-Figures come from route_14 unless another run is named, since no later run reached sign-off. The latencies and
-throughput are the same on the current RTL and bench (CI, commit `d737fbd`). Figures that rest on the macros' typical-only views or on
-the Liberty's macro power are estimates.
+Figures come from route_15 unless another run is named. Latencies, throughput and wait figures are the bench's, run
+by sign-off's bench check in route_15. Figures that rest on the macros' typical-only views or on the Liberty's macro
+power are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,50 +29,54 @@ the Liberty's macro power are estimates.
 | read unit in to reissue out | at most 5 cycles | 4 | bench `latency` |
 | read unit in to hit line out | at most 7 cycles | 4 | bench `latency` |
 | fill in to line out | at most 6 cycles | 3 | bench `latency` |
-| install wait, write miss behind a held east port | at most 316 cycles at a 40-cycle round trip | 36; 73 on the current RTL and bench (CI, commit `d737fbd`) | bench `wait_bounds` |
-| reserved completion behind a channel queue | at most 360 cycles at R = 128 | 333; 322 on the current RTL and bench (CI, commit `d737fbd`) | bench `wait_bounds` |
-| setup at SS, func, extracted | met | +6.2 ps; TT +157.8, FF +226.7; shift +781.1 at SS | sign-off |
-| hold, extracted | met | **-2.0 ps at FF** on one endpoint; +14.4 at SS, +6.7 at TT | sign-off |
-| slew, extracted | at most 320 ps | **20 pins over at SS**, worst 560 ps | sign-off |
-| static IR drop (estimate) | at most 3% | VDD 2.14%, VSS 1.97%, at each macro's Liberty power | sign-off, `make ir_rails` |
-| LVS and routing | clean | **one VDD to VSS short on M7** | sign-off |
+| install wait, write miss behind a held east port | at most 316 cycles at a 40-cycle round trip | 73 | bench `wait_bounds` |
+| reserved completion behind a channel queue | at most 360 cycles at R = 128 | 322 | bench `wait_bounds` |
+| setup, func, extracted | met | +3.6 ps at SS, +167.3 at TT, +234.4 at FF; shift +796.9 at SS | sign-off |
+| hold, extracted | met | +2.2 ps at FF, +14.0 at SS, +13.1 at TT; shift +1.9 at FF | sign-off |
+| slew, extracted | at most 320 ps | no pin over | sign-off |
+| static IR drop (estimate) | at most 3% | VDD 1.81%, VSS 1.86%, at each macro's Liberty power | sign-off, `make ir_rails` |
+| LVS and routing | clean | clean | sign-off |
 | DRC | clean | clean in the deck's 60 of 297 windows | sign-off |
-| clock-pin slew at TT | at most 60 ps | 44.3 ps | `make clock_report` |
-| port-register spread | within 50 ps of the mean | 41.4 ps at SS, 32.3 ps at TT | `make clock_report` |
-| macro clock lead at SS | 35 to 65 ps | 27.3 to 55.6 ps, **5 of 38 pins outside** | `make clock_report` |
-| bus stations | at the bus plan's positions | every station within 2.7 um; tightest step +28.2 ps | `make bus_plan` |
-| power (estimate) | about 80 mW in the specification's budget | 129.91 mW, with the macros at their Liberty power | sign-off |
-| SLVT share | at most 28% of cells | 0.50% of 86,584 cells | final stage (now also `make slvt_share`) |
-| outline | frozen at 107.676 x 269.190 um (28,985.0 to 28,985.6 um2, 1 : 2.5) | **107.892 x 269.730 um (29,101.7 um2)**: the floorplan still sizes the die from the synthesized area, which the RTL change raised | floorplan stage |
+| clock-pin slew at TT | at most 60 ps | 38.7 ps | `make clock_report` |
+| port-register spread | within 50 ps of the mean | 33.1 ps at SS, 23.0 at TT, 17.4 at FF | `make clock_report` |
+| macro clock lead at SS | 35 to 65 ps | 40.6 to 53.6 ps on all 38 pins | `make clock_report` |
+| bus stations | at the bus plan's positions | every station within 3.2 um of its planned rows; tightest step +58.5 ps | `make bus_plan` |
+| power (estimate) | about 80 mW in the specification's budget | 130.11 mW, with the macros at their Liberty power | sign-off |
+| SLVT share | at most 28% of cells | 0.45% of 86,662 cells (391 SLVT) | `make slvt_share` |
+| outline | 107.676 x 269.190 um (28,985 um2, 1 : 2.5) | as specified | sign-off goals, `make check_floorplan` |
 | global-route overflow | none | 0 | global route stage |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (second draw 28 and 20, on the bench of commit `55b57ff`); on the current RTL and bench 27 of 30 and 18 of 20 (CI, commit `d737fbd`) | sign-off; `signoff run --only mutants --seed 1` |
-| coverage | 90% of lines and branches | 100% of 827 lines and 283 branches; on the current RTL 100% of 822 lines and 281 branches (CI, commit `d737fbd`) | sign-off |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (survivors 15, 17, 23, 92, 96) | sign-off |
+| coverage | 90% of lines and branches | 100%: no line or branch left uncovered (822 lines and 281 branches on this RTL in CI) | sign-off |
 
 Our own scan shift passes through all 17 chains of the final netlist (16,460 flops, 4,352 bits), and the floorplan
-check, the four-state reset check and the view checks pass. The earlier state of this page, with the RTL freeze
-notes, is in `runs/history.md`.
+check, the four-state reset check, the SLVT share and the view checks (Liberty, pin order, keep-out) pass, each
+with its bad input failing. The earlier state of this page is in `runs/history.md`.
 
 ## What is open
 
-- A full run on the current commit. route_15 routed clean, and its ECO ended 13.8 ps short of setup at SS on the path
-  from `fill_index[1]` to the return-line macros' write address, which the ECO could not buffer (RSZ-0075); that
-  register needs a buffer tree or copies near the macros. The run was stopped in the final stage. Its
-  floorplan has the frozen outline (107.676 x 269.190 um) and no supply short, its placement and global route have
-  no slew miss (+15.2 ps setup and +8.3 ps hold at global route with the stage's margins), and its detailed route
-  ended with no violation after 111 minutes, more slowly than route_14's 66, for a reason not yet looked into.
-- The route_14 items of `signoff/pending` (lvs and routing, electrical, slack, goals, pin_check) stay until a sign-off
-  run shows them met. The grid stage now finds route_14's short itself: at route_14's die width it moves the 18
-  stacks concerned, and route_14's own stack placement counts 18 contacts at x = 71.888 um. The slew misses came from
-  the reset bypass net, which the functional case analysis makes constant and `repair_design` skipped; the flow now
-  repairs it with `test_mode` free. Sign-off on route_15's routed database before its ECO counts only two
-  scan-enable pins over the limit, at FF by 0.3 and 4.4 ps, and reads -11.4 ps setup at SS and -0.16 ps hold at FF
-  in shift, from `apb_presetn` into its synchronizer, which the ECO does not time. It also
-  found 58 nets of the macro clock chains without full parasitics on that database. The ECO now repairs hold to a
-  10 ps margin.
-- 5 of the 38 macro clock pins led the registers by less than 35 ps at SS on route_14.
+- route_15's stages up to the ECO ran at commit `cb69f11` and were kept at `50cdfeb` by their content stamps, since
+  their inputs are the same there (the floorplan stage ran again on a comment change and wrote a database with the
+  same MD5 sum). A run from an empty build folder at the current commit has not been made.
+- The detailed route took 111 minutes against route_14's 66, and the ECO's and the last ECO's routes of a few nets
+  took 20 to 25 minutes for their first iteration. Why these routes converge slowly was not looked into.
+- The ECO stage extracts its database without renaming the nets that carry an instance's name, so it reads the
+  58 macro clock chain nets (`macro_clock_delay_N_M`, named by `flow/lib/clock_ports.tcl` like their buffers)
+  without parasitics: on route_15 it read setup at -13.8 ps where sign-off read -0.5 ps. The last ECO stage
+  (`5_4_fix`) renames them before it extracts. Naming those nets apart where they are made, or renaming them in
+  the ECO stage, would redo the stages from the hold stage or the ECO, and is left for the next rebuild.
+- The last ECO's extraction writes its log to `5_4_fix.log`, the stage's own log name, so the stage log loses its
+  middle. `flow/msc_slice/fix_shift.tcl`, the first shift-mode session, stopped on an RVT twin without a LEF
+  master and is not run; it stays among stage 5_4_fix's inputs so that route_15's stage stays valid.
+- The shift hold stage (`5_5_shift`) read +0.3 ps on the path from `apb_presetn` into its synchronizer, where
+  sign-off read -0.16 ps before the swap. The difference was not traced; sign-off reads +1.9 ps after it.
+- One cell of the final database is RVT (`_113869_`, INVx1, the shift hold fix). The earlier stages use LVT and
+  SLVT only.
 - Mutants 15, 17 and 23 of the first draw over all modules and 92 and 96 in control logic survive on the current RTL,
   each answered in the verification document (section Mutants). The second draw was not run on it.
 - The mutant proofs in `tests/proofs` were made on the RTL before commit `8e00a0a`.
+- The chip's bump pitch, which the IR figures assume to be 50 um, and the wiring path of the monitor in the
+  keep-out are the chip team's to give (integration notes, sections IR drop between the levels and Monitor
+  keep-out).
 
 ## Using the repository
 
@@ -91,7 +84,7 @@ notes, is in `runs/history.md`.
 |---|---|
 | `make test` | what CI runs: lock, design, bench, mutants and coverage by `signoff`, the four-state reset check, and the flow through placement with `signoff --early`, the floorplan checks, the grid's short check and their bad inputs |
 | `make bench`, `make mutants`, `make coverage` | the function checks alone |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages; each is redone only when the content of its inputs changes; `make route ROUTE_END_ITERATION=N` bounds the router's iterations (default 30); `make eco` (default `ECO_EDITS=1`) repairs setup, slew and hold against the kit's extraction and routes the edited design again with the other wires kept; `ECO_EDITS=0` writes the routed database unchanged |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make fix`, `make final`, `make gds` | the flow stages; each is redone only when the content of its inputs changes; `make route ROUTE_END_ITERATION=N` bounds the router's iterations (default 30); `make eco` (default `ECO_EDITS=1`) repairs setup, slew and hold against the kit's extraction and routes the edited design again with the other wires kept; `ECO_EDITS=0` writes the routed database unchanged; `make fix` runs the last ECO (stage 5_4_fix: nets named as instances renamed before extraction, a buffer for each net over 300 ps of slew, SLVT twins on the worst setup path, a route of the changed nets) and the shift hold stage (5_5_shift: slower twins on the worst shift hold paths at FF, no routing) |
 | `make signoff` | from a clean checkout: the flow to GDS, then the full `signoff run` (figures to `runs/signoff.csv`) with the hand-off views, their checks and our own checks beside it, each logged in `build/logs/` |
 | `make views`, `make views-checks` | GDS, LEF abstract, netlists, SPEF, late and early Liberty models per corner and the SDC of each mode, with a manifest naming the run and commit; then the Liberty, pin and keep-out checks of the views with their bad inputs |
 | `make own-checks` | scan shift, clock report, bus plan, pin order, cell census, SLVT share, floorplan checks, four-state reset check and known misses, on the final database |

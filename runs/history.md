@@ -51,3 +51,40 @@ goals. The kit has no antenna rules, so antenna does not apply. The power check'
 the cells and 104.66 mW in the macros by their Liberty (an estimate). Our own scan shift passes through all 17
 chains of route_13's final netlist (16,450 flops, 4,352 bits checked) and fails on a broken chain.
 
+## Targets and results at route_14
+
+The README's table as it stood after run route_14 (record `runs/route_14_release.rst`), before route_15.
+
+Figures come from route_14 unless another run is named, since no later run reached sign-off. The latencies and
+throughput are the same on the current RTL and bench (CI, commit `d737fbd`). Figures that rest on the macros' typical-only views or on
+the Liberty's macro power are estimates.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| requests per cycle, hit stream at a 128-cycle round trip | at least 1.0 | 1.0 | bench `workload` |
+| hit lines per cycle, same stream | at least 1.0 | 1.0 | bench `workload` |
+| request accepted to way read issued | at most 7 cycles | 5 | bench `latency` |
+| read unit in to reissue out | at most 5 cycles | 4 | bench `latency` |
+| read unit in to hit line out | at most 7 cycles | 4 | bench `latency` |
+| fill in to line out | at most 6 cycles | 3 | bench `latency` |
+| install wait, write miss behind a held east port | at most 316 cycles at a 40-cycle round trip | 36; 73 on the current RTL and bench (CI, commit `d737fbd`) | bench `wait_bounds` |
+| reserved completion behind a channel queue | at most 360 cycles at R = 128 | 333; 322 on the current RTL and bench (CI, commit `d737fbd`) | bench `wait_bounds` |
+| setup at SS, func, extracted | met | +6.2 ps; TT +157.8, FF +226.7; shift +781.1 at SS | sign-off |
+| hold, extracted | met | **-2.0 ps at FF** on one endpoint; +14.4 at SS, +6.7 at TT | sign-off |
+| slew, extracted | at most 320 ps | **20 pins over at SS**, worst 560 ps | sign-off |
+| static IR drop (estimate) | at most 3% | VDD 2.14%, VSS 1.97%, at each macro's Liberty power | sign-off, `make ir_rails` |
+| LVS and routing | clean | **one VDD to VSS short on M7** | sign-off |
+| DRC | clean | clean in the deck's 60 of 297 windows | sign-off |
+| clock-pin slew at TT | at most 60 ps | 44.3 ps | `make clock_report` |
+| port-register spread | within 50 ps of the mean | 41.4 ps at SS, 32.3 ps at TT | `make clock_report` |
+| macro clock lead at SS | 35 to 65 ps | 27.3 to 55.6 ps, **5 of 38 pins outside** | `make clock_report` |
+| bus stations | at the bus plan's positions | every station within 2.7 um; tightest step +28.2 ps | `make bus_plan` |
+| power (estimate) | about 80 mW in the specification's budget | 129.91 mW, with the macros at their Liberty power | sign-off |
+| SLVT share | at most 28% of cells | 0.50% of 86,584 cells | final stage (now also `make slvt_share`) |
+| outline | frozen at 107.676 x 269.190 um (28,985.0 to 28,985.6 um2, 1 : 2.5) | **107.892 x 269.730 um (29,101.7 um2)**: the floorplan still sizes the die from the synthesized area, which the RTL change raised | floorplan stage |
+| global-route overflow | none | 0 | global route stage |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (second draw 28 and 20, on the bench of commit `55b57ff`); on the current RTL and bench 27 of 30 and 18 of 20 (CI, commit `d737fbd`) | sign-off; `signoff run --only mutants --seed 1` |
+| coverage | 90% of lines and branches | 100% of 827 lines and 283 branches; on the current RTL 100% of 822 lines and 281 branches (CI, commit `d737fbd`) | sign-off |
+
+Our own scan shift passes through all 17 chains of the final netlist (16,460 flops, 4,352 bits), and the floorplan
+check, the four-state reset check and the view checks pass.
